@@ -1,0 +1,400 @@
+..
+   ============================================================================
+   specification.rst    design specification of the vega engine tile
+   ============================================================================
+
+===================================
+Vega engine tile: specification
+===================================
+
+The vega engine tile (``vega_engine``) is one of 32 tiles of the options-risk
+accelerator, each beside its own pair of pricing pipelines. A sweep shocks
+each selected volatility-surface node (16 expiries by 16 strike buckets, 256
+nodes), reprices every position that depends on the node through the pricer
+neighbor, and adds (bumped price minus base price) times scale into that
+node's bucket of the position's book. The scale is the quantity divided by the
+bump size and is loaded by the host with the base price. The tile is
+implemented flat in ASAP7 with 19 SRAM macros, at 850 MHz at the SS corner
+(0.63 V, 100 C).
+
+The ports, packets and ordering rules are in the interface datasheet. This
+document gives the units, the pipeline, the scheduler, the memories, the
+floorplan, the clocking and the budgets. Rev A is the main design. Rev B adds
+the starvation guard of section 5.4 as an ECO on the routed rev A database.
+
+1 Clocks, resets and modes
+==========================
+
+1.1 Clocks
+----------
+
+The clocks and modes are given below. These names are used unchanged in the
+RTL, the constraints, the flow and the sign-off configuration.
+
+============== ========== ================= ==================================
+Name           Kind       Value             Use
+============== ========== ================= ==================================
+``core_clk``   clock port 1.176 ns          sweep, tables, grid, pricer lanes
+``host_clk``   clock port 2.000 ns          both AXI4-Stream ports
+``func``       mode       ``scan_en`` = 0,  both clocks at their functional
+                          ``test_mode`` = 0 periods
+``shift``      mode       ``scan_en`` = 1,  both clock ports at 10 ns, names
+                          ``test_mode`` = 1 unchanged
+============== ========== ================= ==================================
+
+1.2 Reset structure
+-------------------
+
+Every register has a synchronous reset or none, except the reset
+synchronizers, because no ASAP7 scan flop has an asynchronous reset. Four
+``reset_synchronizer`` instances (two stages, asynchronous assertion,
+synchronous release, bypassed by ``test_mode``) give the internal resets below.
+
+================= ============ ================ ===============================
+Internal reset    Clock        Pin              Resets
+================= ============ ================ ===============================
+``core_reset``    ``core_clk`` ``core_rst_n``   core logic, core FIFO halves
+``host_in_core``  ``core_clk`` ``host_rst_n``   core FIFO halves; returns the
+                                                decoder to its header state and
+                                                stops a readout
+``host_reset``    ``host_clk`` ``host_rst_n``   host FIFO halves, the readout
+                                                output register, the packet
+                                                flags
+``core_in_host``  ``host_clk`` ``core_rst_n``   host FIFO halves
+================= ============ ================ ===============================
+
+Each FIFO half is reset by the OR of the two synchronized resets of its
+domain. Both assert without a clock, so a reset of either pin stops both
+halves of each FIFO at once, before either pointer moves. The halves leave
+reset in their own domains with both pointers at zero.
+
+The host side of the ingress FIFO keeps a packet-open flag (set by a beat
+without tlast, cleared by one with tlast), reset only by ``host_reset``. If
+the flag is set when ``core_in_host`` asserts, the host side discards beats
+through the next tlast once the core is ready again. The host side of the
+readout FIFO has an output register and a packet-open flag, both reset only by
+``host_reset``. After a core reset the offered beat stays until accepted and,
+if the packet is still open, one abort beat closes it.
+
+``core_ready`` is high when ``core_reset`` is low and the grid clear after
+reset has finished. It crosses to ``host_clk`` through a ``bit_synchronizer``
+and enables ``ingress_tready``. The ports are gated combinationally by the
+synchronized resets, so that they go idle without waiting for a clock edge.
+
+2 Units
+=======
+
+The units below are one module each, one module per file in ``rtl/``. The
+cell counts are those of the first synthesis, given in the run records.
+
+==================== ======== ================================================
+Unit                 Clock    Function
+==================== ======== ================================================
+``vega_engine``      both     top level: ports, port registers, macros
+``stream_fifo`` (x2) both     asynchronous FIFO, 8 entries of 130 bits, Gray
+                              pointers, reset crossing, packet-open flag
+``command_decoder``  core     packet parsing, table writes, configuration
+                              registers, status beats, command ordering
+``node_walker``      core     8 node cursors, node directory and position-list
+                              reads, window fill of up to 4 entries a cycle
+``scheduler``        core     window of ``WINDOW_DEPTH`` entries, 2 picks a
+                              cycle, bank history, credits, context slots
+``request_stage``    core     position-table read, context write, request
+                              ports
+``difference_lane``  core     context read, FP32 subtract, multiply, rounding
+(x2)                          to 48-bit fixed point, result port register
+``grid_crossbar``    core     registers both lanes' updates and routes them to
+                              8 banks
+``grid_bank`` (x8)   core     read-modify-write of one grid macro with
+                              forwarding, clear and readout access
+``grid_readout``     core     grid clear after reset, clear-on-read readout,
+                              merge of status beats into the readout FIFO
+wrappers             both     ``sram_256x64``, ``sram_256x32``,
+                              ``regfile_64x64``, ``clock_gate``,
+                              ``bit_synchronizer``, ``reset_synchronizer``
+==================== ======== ================================================
+
+``WINDOW_DEPTH`` is the size parameter, 12 to 24. It is 16.
+
+3 Pipeline
+==========
+
+A pick in sweep cycle t runs through the fixed pipeline below. No stage after
+the pick can stall, because a pick needs a credit, a context slot and free
+bank slots before it is made.
+
+========= ====================================================================
+Cycle     Step
+========= ====================================================================
+t         pick in the scheduler, registered at the end of the cycle
+t + 1     position-table address at its bank
+t + 2     base price and scale registered in the request stage
+t + 3     request on ``pricer_requestN``, context written at its slot
+t + 51    result on ``pricer_resultN``, registered at the east edge
+t + 52    context read address at the lane's register file
+t + 53    to t + 58: subtract, multiply, rounding to fixed point
+t + 59    crossbar register
+t + L     grid bank read (L = 60)
+t + L + 3 grid bank write of sum and count
+========= ====================================================================
+
+The scheduler relies only on the read of a grid bank being followed by its
+write exactly three cycles later, at the same L for both lanes.
+
+4 Memories
+==========
+
+The tile holds 19 macros, each behind a wrapper. The wrappers carry the
+project's simulation models, because the kit's ``fakeram`` model ORs writes and
+the kit's ``fakeregfile`` model has other ports. Every SRAM has a read latency
+of one cycle: an address registered at the end of cycle t gives its data in
+cycle t + 1.
+
+=============== ====================== ===== ========== ======================
+Memory          Macro                  Count Word       Bank and address
+=============== ====================== ===== ========== ======================
+grid            ``fakeram_256x64``     8     {count,    bank = book XOR
+                                             sum}       node[2:0], address =
+                                                        {book, node[7:3]}
+position lists  ``fakeram_256x64``     4     4 entries  word w: bank = w[1:0],
+                                                        address = w[9:2]
+node directory  ``fakeram7_256x32``    1     entry      address = node
+position table  ``fakeram_256x64``     4     {scale,    bank = position[1:0],
+                                             base}      address =
+                                                        position[9:2]
+context         ``fakeregfile_64x64``  2     {scale,    one per lane, address
+                                             base}      = context slot
+=============== ====================== ===== ========== ======================
+
+All Liberty views of the macros are typical only. Macro timing carries a 10%
+derate at every corner, and every power figure that uses them is an estimate.
+
+5 Node walker and scheduler
+===========================
+
+This section defines the sweep cycle by cycle. The reference model follows it
+exactly, and the order and spacing of requests on both lanes are checked
+against the model. Sweep cycle 0 is the first cycle after the decoder accepts
+a ``SWEEP`` on a table that is not stale. All state below is registered and
+is updated at the end of each cycle from the values at its start.
+
+5.1 Walker
+----------
+
+Cursor c (0 to 7) visits the selected nodes n = 8k + c in increasing k. Each
+cursor is in one of the states NEED, WAIT, LIST and DONE, and holds the next k
+to look at, an entry index e (12 bits) and a remaining count r (13 bits). At
+sweep cycle 0 every cursor is in NEED with k = 0.
+
+In each cycle:
+
+#. Directory. The lowest cursor in NEED is served. If no node 8k' + c with
+   k' >= k is selected, the cursor goes to DONE. Otherwise the directory is
+   read at the lowest such node, the cursor goes to WAIT, and k becomes k' + 1.
+#. Directory data. A cursor in WAIT since the previous cycle takes the entry.
+   With a count of zero it goes to NEED, otherwise to LIST with e = list
+   start and r = count.
+#. List read. Let span be the window span (section 5.2) and pending the number
+   of entries taken by the list read of the previous cycle. If span + pending
+   + 4 <= ``WINDOW_DEPTH``, the first cursor in LIST in the order list_rr,
+   list_rr + 1, ... (modulo 8) is served, and list_rr becomes that cursor + 1.
+   It reads word e / 4 and takes m = min(4 - e mod 4, r) entries, from e mod 4
+   upward. Then e = e + m (modulo 4,096) and r = r - m, and a cursor with
+   r = 0 goes to NEED.
+#. Fill. The entries taken in the previous cycle arrive. Those whose book is
+   not selected by the book mask are dropped, and the rest are written in
+   order into the slots tail, tail + 1, ... of the window.
+
+A cursor that leaves LIST in step 3 and one that leaves WAIT in step 2 can be
+served again only in the next cycle. list_rr is 0 at sweep cycle 0.
+
+5.2 Window
+----------
+
+The window is a ring of ``WINDOW_DEPTH`` slots. Each slot holds valid,
+position, node and book. The grid bank of an entry is book XOR node[2:0], and
+its position-table bank is position[1:0]. The window has a head (the oldest
+valid slot), a tail (the next slot to fill) and a span, the number of slots
+from head to tail. Slots outside the span are never valid. Slots inside it
+can be empty (holes) where entries were picked out of order.
+
+At the end of each cycle the picks clear their slots, the fill sets its slots,
+and the tail moves past the filled slots. The head then moves to the first
+valid slot from the old head onward, or to the new tail if no slot is valid.
+The span is the distance from the new head to the new tail.
+
+5.3 Picks (rev A)
+-----------------
+
+The scheduler keeps a rotating pointer ptr, the grid banks picked in each of
+the last three cycles (up to two a cycle), and for each lane a credit count
+(16 after reset) and a count of contexts in flight (0 after reset). Lane l can
+issue when its credit count is above zero and fewer than 64 of its contexts
+are in flight.
+
+In each cycle:
+
+#. An entry is eligible if its slot is valid and its grid bank was not picked
+   exactly three cycles earlier (that bank's write would meet this read).
+#. Pick A, on lane 0: if lane 0 can issue, the first eligible slot in the
+   order ptr, ptr + 1, ..., ptr + W - 1 (modulo W).
+#. Pick B, on lane 1: if lane 1 can issue, the first eligible slot in the
+   order ptr - 1, ptr - 2, ..., ptr - W (modulo W) that is not A and, if A was
+   made, has a grid bank and a position-table bank other than A's.
+#. ptr becomes ptr + 1 (modulo W), whether or not a pick was made.
+
+A pick uses one credit and one context of its lane. The context slot is the
+lane's slot counter, which then counts up by one. A cycle with the registered
+``pricer_requestN_credit`` high returns one credit: the credit input sampled at
+the end of cycle u is added at the end of cycle u + 1, and can serve a pick in
+cycle u + 2. A result on lane l, registered at the east edge at the end of
+cycle v, ends the context at the end of cycle v + 1. With the pricer's fixed
+latency of 48 cycles, at most 53 contexts of a lane are in flight, so the
+limit of 64 never binds.
+
+The two picks of one cycle therefore use different grid banks and different
+position-table banks. Each grid bank sees at most one read and one write in a
+cycle.
+
+5.4 Starvation guard (rev B)
+----------------------------
+
+Rev B adds a 4-bit starvation count s, zero after reset. The oldest entry is
+the valid entry at the head. It is eligible for the guard when it is eligible
+(5.3, step 1) and lane 0 can issue.
+
+#. If s = 15 and the oldest entry is eligible, pick A is the oldest entry.
+   Pick B follows as in 5.3 against that A.
+#. Otherwise the picks are those of rev A.
+#. At the end of the cycle, s becomes 0 if the oldest entry was picked or the
+   window has no oldest entry. Otherwise, if the oldest entry was eligible and
+   not picked, s becomes min(s + 1, 15). Otherwise s holds.
+
+The forced pick keeps every eligibility rule, because a pick on a bank picked
+three cycles earlier would meet that bank's write.
+
+5.5 Completion
+--------------
+
+The sweep is complete when every cursor is in DONE, no list read is pending,
+the window is empty, no context of either lane is in flight and no update is
+left in the difference lanes, the crossbar or the grid banks. The completion
+beat is then written to the readout FIFO, and the decoder accepts the next
+packet.
+
+6 Difference lanes and grid
+===========================
+
+6.1 Difference lane
+-------------------
+
+Each lane registers its result port at the east edge, reads its context
+register file at the tag's slot, and computes the contribution of interface
+section 5.1 in a pipeline of 7 cycles (t + 52 to t + 58). It sends {bank,
+address, value, count increment} to the crossbar. The grid address follows
+from the tag's node and book. A NaN contribution is sent with a count
+increment of zero and a value of zero, so that the bank timing is unchanged.
+
+6.2 Grid bank
+-------------
+
+A grid bank reads its macro at cycle L and writes sum and count at L + 3. At
+the read it compares the address with the two older updates still in its
+pipeline (read at L - 1 and L - 2) and takes the newest matching sum and count
+instead of the macro's data. A read at L - 3 on the same bank cannot occur
+(section 5.3). The bank accepts a read on any cycle that is not a write.
+
+6.3 Grid readout and clear
+--------------------------
+
+After a core reset, ``grid_readout`` writes zero to all 256 addresses of all 8
+banks in 256 cycles, and then raises ``core_ready``. A ``READOUT`` reads one
+grid beat (two entries, in two banks) in one cycle and writes zero to both
+entries in the next. It stops at a beat boundary when ``host_in_core`` asserts.
+
+7 Floorplan
+===========
+
+The die is a 3:2 rectangle. The macros stand in a north row and a south row,
+in pairs whose pin edges face a shared channel. A ``fakeram`` has its pins on
+its west edge in R0 and on its east edge in MY. The center band holds the
+logic. Data flows west to east on the sweep path and east to west on readout.
+
+================== ===========================================================
+Place              Contents
+================== ===========================================================
+north row, west    position lists L0 to L3 (two facing pairs), node directory
+south row, west    position table P0 to P3 (two facing pairs)
+north row, east    grid G0 to G3 (two facing pairs), their ``grid_bank`` logic
+                   in the channels
+south row, east    grid G4 to G7, likewise
+center, west       stream FIFOs, command decoder, readout, host pins
+center, middle     node walker below the lists, scheduler region
+center, east       request stage, context macros, difference lanes, crossbar,
+                   pricer pins
+================== ===========================================================
+
+The grid channels are 20 um wide, because each holds two ``grid_bank`` units
+and the hold buffers of 148 macro inputs. The list and position-table channels
+are 14 um wide. The exact die size is set from the first synthesis and frozen
+at RTL freeze.
+
+Routing uses M1 to M7. A third of the M7 tracks is kept free for the top's
+result broadcast, as vertical keep-out stripes over the whole tile height. The
+power grid has M1 and M2 rails, M5 and M6 straps that cross the macros (which
+block M1 to M4), and M7 straps outside the keep-outs. The tile is fed at the
+crossings of its M7 straps with the top's M8 straps.
+
+8 Timing budgets
+================
+
+The core period is 1,176 ps. After 35 ps of setup uncertainty, 5% OCV on data
+and clock paths, clock to Q and setup, about 950 ps is left for logic and wire
+at SS. The SRAM clock to output is 218 ps typical, 240 ps with the 10% derate,
+so every SRAM output goes to a register with little logic between.
+
+The pricer ports have a budget of 470 ps outside the tile. Inside, 1,176 - 470
+- 35 - 96 (clock to Q of the port register) leaves 575 ps, so each pricer port
+has one register next to the east edge. The host ports leave 2,000 - 1,100 -
+60 - 96 = 744 ps. Hold uses 10 ps of uncertainty at SS and FF. Each crossing
+has ``set_max_delay -ignore_clock_latency`` of at most 1.176 ns and
+``set_false_path -hold``.
+
+The scheduler loop (valid bits, head, pointer, bank history, credits, slot
+counters) stays within one cycle. Everything that leaves the loop is
+registered. The loop is to close with at least 120 ps of setup slack at SS,
+so that the rev B guard fits. Its registers are kept in one placement region
+in the core center, below the tile's density, with spare cells.
+
+9 Scan and clock gating
+=======================
+
+Scan is full scan with 16 chains, each within one clock domain, with lengths
+balanced within 10%. Flops are swapped to scan flops by a script after the
+floorplan and stitched by location after global placement. The reset
+synchronizers are bypassed by ``test_mode`` and are not in a chain. No chain
+ends on a synchronizer's first stage.
+
+Clock gates use ``ICGx1_ASAP7_75t_R`` through the ``clock_gate`` wrapper, with
+the test enable on ``scan_en``. They gate the window, the FIFO storage, the
+lane pipelines, the bank units and the configuration registers. The context
+macros' read and write clocks are gated by their enables.
+
+10 Verification
+===============
+
+The reference model (``model/``) is bit exact for the grid, the status beats
+and the completion beats, and cycle exact for the order and spacing of the
+requests on both lanes. It generates the bench's cases into ``tests/cases/``.
+The testbench drives the ports only, with a pricer model of exact 48-cycle
+latency whose credit delay is programmable.
+
+10.1 Throughput workload
+------------------------
+
+The workload has 1,024 positions in 8 books, 256 nodes all selected, all books
+selected, and 4,096 list entries, 16 for each node. It is generated by the
+model with a fixed seed. ``sweep_cycles`` is counted in ``core_clk`` cycles
+from the ingress handshake of the ``SWEEP`` beat to the readout handshake of
+its completion beat, with ``readout_tready`` held high and a credit delay of
+2 cycles. It must be at most 2,600 with ``WINDOW_DEPTH`` = 16.

@@ -1,0 +1,95 @@
+# ------------------------------------------------------------------------------
+# vega_engine.limits.toml    specification limits of the vega engine tile
+# ------------------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M7"
+
+# Macro power budgets
+[power.macro_mw]
+fakeram_256x64    = 6.0
+fakeram7_256x32   = 6.0
+fakeregfile_64x64 = 3.0
+
+[timing]
+max_delay_ns = 1.176
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["func"]
+period_ns      = 1.176
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name           = "host_clk"
+modes          = ["func"]
+period_ns      = 2.000
+uncertainty_ns = [0.010, 0.060]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.000
+uncertainty_ns = [0.010, 0.060]
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "pricer_*"
+modes     = ["func"]
+input_ns  = [0.000, 0.470]
+output_ns = [0.000, 0.470]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "ingress_*"
+modes     = ["func"]
+input_ns  = [0.000, 1.100]
+output_ns = [0.000, 1.100]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "readout_*"
+modes     = ["func"]
+input_ns  = [0.000, 1.100]
+output_ns = [0.000, 1.100]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.000, 4.000]
+output_ns = [0.000, 4.000]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_sweep_cycles"
+max    = 2600
