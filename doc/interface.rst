@@ -353,7 +353,8 @@ most 2 cycles after it takes a request, so that credits never limit the
 request rate. Longer credit delays are allowed and only slow the sweep.
 
 The tag is {node [16:9], book [8:6], context slot [5:0]}. The context slot of
-a lane counts up by one with every request of that lane, from 0 after reset.
+a lane counts up by one with every request of that lane, from 0 at the start
+of each sweep.
 
 7 Ordering rules
 ================

@@ -243,6 +243,9 @@ In each cycle:
    made, has a grid bank and a position-table bank other than A's.
 #. ptr becomes ptr + 1 (modulo W), whether or not a pick was made.
 
+ptr and both slot counters are 0 in sweep cycle 0. The credit counts and the
+bank history carry over from the cycles before the sweep.
+
 A pick uses one credit and one context of its lane. The context slot is the
 lane's slot counter, which then counts up by one. A cycle with the registered
 ``pricer_requestN_credit`` high returns one credit: the credit input sampled at
