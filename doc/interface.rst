@@ -294,10 +294,11 @@ Bits      Field               Content
 [19]      stale               the stale register after the command
 [20]      readout_aborted     a readout was cut by a host reset since the last
                               status beat
+[21]      sum_overflow        sweep only: a grid add left the exact range
 [47:32]   requests            sweep only: requests sent, saturating at 65,535
 ========= =================== ================================================
 
-The flags in bits [18:16] are cleared when a sweep starts. The abort beat of a
+The flags in bits [18:16] and [21] are cleared when a sweep starts. The abort beat of a
 core reset has opcode 0x06, status ``ABORTED`` and all other bits zero.
 
 5 Sweep
@@ -333,7 +334,9 @@ The difference and product are computed as follows.
 #. The sum is added modulo 2^48. The count saturates at 65,535.
 
 A grid sum is exact while the true total lies in -2^31 to 2^31 - 2^-16. Beyond
-that it wraps modulo 2^32, with no flag.
+that it wraps modulo 2^32. A grid add whose signed 48-bit result overflows
+sets ``sum_overflow``. The sum modulo 2^48 does not depend on the order of the
+adds, but the flag can: a partial sum can leave the range and return.
 
 5.2 Completion
 --------------

@@ -1,0 +1,105 @@
+..
+   ============================================================================
+   design_review.rst    review findings of the plan and their cover
+   ============================================================================
+
+=================================
+Vega engine tile: design review
+=================================
+
+The plan was reviewed before any design work, and a second reading of the plan
+against the requirements added four cases. Each finding below is stated as its
+failing case, with its severity, the fix that the specification now carries,
+and the testbench run or implementation run that covers it. Run names are the
+testbench's plusargs (``case=...`` or ``test=...``) or the run records in
+``runs/``.
+
+1 Findings of the first review
+==============================
+
+The findings of the first review are listed below.
+
+==== ======================================= ======== ============================= =========================
+Id   Failing case                            Severity Fix                           Covered by
+==== ======================================= ======== ============================= =========================
+R1   A host reset during a table load left   serious  The synchronized host reset   ``test=host_reset``
+     the decoder expecting payload, so the            in the core domain returns
+     next sweep header was written into the           the decoder to its header
+     table. A readout went on into the reset          state and stops a readout at
+     FIFO.                                            a beat boundary. The next
+                                                      status beat reports the abort.
+R2   A core reset during a table load made   serious  The host side of the ingress  ``test=core_reset``
+     the decoder take a payload beat as a             FIFO keeps a packet-open flag
+     header. An open readout packet never             and discards through the next
+     got its tlast.                                   tlast. The host side of the
+                                                      readout FIFO closes an open
+                                                      packet with an abort beat.
+R3   Two products of 1.5e9 summed past the   serious  Products round to 48 bits     ``case=fp_corners``
+     grid range and wrapped with no flag. An          with 16 fraction bits and
+     infinite price saturated with no flag.           saturate at 2^31 with the
+                                                      ``saturated`` flag. An add
+                                                      that overflows sets
+                                                      ``sum_overflow``. Infinity and
+                                                      NaN set their own flags.
+R4   A bump change after a table load made   serious  A bump change sets stale, and ``case=bump_change``
+     every bucket wrong by the bump ratio.            a sweep on a stale table is
+                                                      refused with ``STALE``.
+R5   The rev B forced pick ignored bank      serious  The forced pick keeps every   rev B bench run with the
+     history and credits.                             eligibility rule and waits    count held at 15 on a
+                                                      at 15 until the oldest entry  blocked bank (rev B, not
+                                                      is eligible.                  built yet)
+R6   A 10 um grid channel could not hold two serious  Grid channels are 20 um, list placement run, channel
+     bank units and their hold buffers.               and position-table channels   density from the placed
+                                                      14 um.                        database
+R7   The context register files drew about   serious  Both clocks of each context   power run on the workload
+     3.7 mW against a 3 mW budget.                    macro are gated by their      (not run yet)
+                                                      enables. The remaining figure
+                                                      is an estimate from typical
+                                                      Liberty.
+R8   60 ps of rev A slack on the pick loop   serious  The loop closes with at least placement run, loop
+     left too little for the rev B select.            120 ps of slack at SS.        paths at SS
+R9   The cell estimate left out the hold     minor    The estimate counts them.     placement run, cell count
+     buffers at 1,510 macro inputs.                                                 by kind
+R10  With 8 credits and a long round trip    minor    16 credits a lane and a       ``case=workload`` (delay 2),
+     the sweep took 2,725 cycles.                     credit return within 2 cycles ``case=credit_stall``
+                                                      as an interface assumption.   (delay 20)
+R11  The port budgets inside the tile were   minor    575 ps for the pricer ports   sign-off port timing
+     overstated.                                      and 744 ps for the host
+                                                      ports.
+R12  The rev B guard's four flops are new    minor    The rev B ``[frozen]`` table  rev B sign-off run (not
+     clock sinks on a frozen tree.                    lists them under ``except``.  built yet)
+R13  With ``scan_en`` held at 1 in the flow,  minor    The flow's constraints leave  sign-off hold in mode
+     shift hold on gated registers was not            ``scan_en`` and ``test_mode`` ``shift``
+     repaired.                                        free.
+==== ======================================= ======== ============================= =========================
+
+2 Findings of the second reading
+================================
+
+The four cases below were worked through the plan against the requirements.
+Each held for the plan and is fixed in the specification.
+
+==== ======================================= ======== ============================= =========================
+Id   Failing case                            Severity Fix                           Covered by
+==== ======================================= ======== ============================= =========================
+S1   A contribution of 40,000.0 was cut to   serious  Each product is rounded once  ``case=fp_corners``
+     32,767.99998 by a 32-bit product                 to 48 bits with 16 fraction
+     format, and small contributions were             bits and saturates only at
+     lost with fewer fraction bits.                   2^31. Sums add modulo 2^48.
+S2   A readout sent right behind a sweep     serious  Commands run in strict order. ``case=ordering``
+     cleared entries that late updates then           The decoder holds the next
+     landed in, and a table load behind a             packet until the sweep's
+     sweep could write a bank in the cycle            completion beat or the
+     of a pick's read.                                readout's last clear.
+S3   A host reset alone moved the ingress    serious  Each FIFO half is reset by    ``test=reset_length``,
+     write pointer to 0 before the core saw           both synchronized resets of   ``test=host_reset``
+     the reset, so the core read a stale              its domain, which assert
+     sweep header and ran it again.                   without a clock, so both
+                                                      halves stop before a pointer
+                                                      moves.
+S4   A core reset withdrew an offered        serious  The offered beat is held in a ``test=core_reset``
+     readout beat before the host took it.            host-side output register
+                                                      reset only by the host reset,
+                                                      then an abort beat closes the
+                                                      packet.
+==== ======================================= ======== ============================= =========================

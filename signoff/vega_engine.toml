@@ -1,0 +1,50 @@
+# ------------------------------------------------------------------------------
+# vega_engine.toml    sign-off configuration of the vega engine tile
+# ------------------------------------------------------------------------------
+
+include = "signoff/vega_engine.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/1_synth.v"
+odb   = "build/flow/6_final.odb"
+gds   = "build/flow/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros with the project's simulation models
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan, added after synthesis
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chains stitched by the flow after placement"
