@@ -41,6 +41,7 @@ SUM_MASK = (1 << 48) - 1
 PRODUCT_MAX = (1 << 47) - 1
 PRODUCT_MIN = -(1 << 47)
 COUNT_MAX = 0xFFFF
+SUM_OVERFLOW_FLAG = 1 << 5
 REQUEST_FIELD_MAX = 0xFFFF
 
 # Core cycles outside the sweep proper: about 4 from the ingress handshake of
@@ -248,6 +249,7 @@ class Scheduler:
         self.credits = [INITIAL_CREDITS, INITIAL_CREDITS]
         self.history = [(), (), ()]
         self.starvation_count = 0
+        self.trace = None
 
     def run(self, node_mask, book_mask, directory, list_words, cycle_limit=200000):
         """Simulate one accepted sweep; return (picks, last_cycle)."""
@@ -381,6 +383,9 @@ class Scheduler:
                 credit_events.setdefault(cycle + credit_return_cycle, []).append(lane)
                 release_events.setdefault(cycle + context_end_cycle, []).append(lane)
 
+            if self.trace is not None:
+                self.trace.append((cycle, oldest, oldest_eligible, pick_a, pick_b, starvation_count))
+
             # starvation count
             if self.starvation_guard:
                 if oldest is None or oldest in (pick_a, pick_b):
@@ -429,3 +434,227 @@ class Scheduler:
         if picks:
             last_cycle = max(last_cycle, picks[-1].cycle + BANK_READ_OFFSET + BANK_WRITE_DELAY)
         return picks, last_cycle
+
+
+# ----------------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------------
+
+class Request:
+    __slots__ = ("sweep", "offset", "lane", "position", "node", "tag", "price", "bump")
+
+    def __init__(self, sweep, offset, lane, position, node, tag, price, bump):
+        self.sweep = sweep
+        self.offset = offset
+        self.lane = lane
+        self.position = position
+        self.node = node
+        self.tag = tag
+        self.price = price
+        self.bump = bump
+
+
+class SweepRecord:
+    __slots__ = ("index", "requests", "last_cycle", "sweep_cycles", "flags")
+
+    def __init__(self, index, requests, last_cycle, flags):
+        self.index = index
+        self.requests = requests
+        self.last_cycle = last_cycle
+        self.sweep_cycles = INGRESS_OVERHEAD + last_cycle + 1 + COMPLETION_OVERHEAD
+        self.flags = flags
+
+
+class UnloadedRead(Exception):
+    pass
+
+
+class Engine:
+    """Decoder, tables, sweep and grid of one tile from reset.
+
+    pricer(position, node, bump) gives the FP32 price that the pricer model
+    returns for a request.
+    """
+
+    def __init__(self, pricer, window_depth=16, credit_delay=2, starvation_guard=False):
+        self.pricer = pricer
+        self.scheduler = Scheduler(window_depth, credit_delay, starvation_guard)
+
+        self.positions = [None] * POSITIONS
+        self.list_words = [None] * LIST_WORDS
+        self.directory = [None] * NODES
+        self.bump = 0
+        self.book_mask = 0xFF
+        self.node_mask = (1 << NODES) - 1
+        self.stale = 1
+        self.sums = [[0] * NODES for _ in range(BOOKS)]
+        self.counts = [[0] * NODES for _ in range(BOOKS)]
+
+        self.readout = []
+        self.requests = []
+        self.sweeps = []
+        self.statuses = []
+
+    # status beats
+    def _status(self, opcode, status, flags=0, requests=0):
+        data = opcode & 0xFF | status << 8 | flags << 16 | self.stale << 19 | requests << 32
+        self.readout.append((1, 1, data))
+        self.statuses.append((opcode, status))
+
+    # packet decoder
+    def run(self, beats):
+        index = 0
+        while index < len(beats):
+            header, last = beats[index]
+            index += 1
+            opcode = header & 0xFF
+
+            if opcode in (SWEEP, READOUT):
+                if not last:
+                    index = self._discard(beats, index)
+                    self._status(opcode, STATUS_LONG)
+                elif opcode == SWEEP:
+                    self._sweep()
+                else:
+                    self._readout()
+                continue
+
+            if opcode == CONFIG:
+                length = 2
+            elif opcode in (LOAD_POSITIONS, LOAD_LISTS):
+                length = (header >> 32 & 0x1FF) + 1
+            elif opcode == LOAD_DIRECTORY:
+                length = (header >> 32 & 0x3F) + 1
+            else:
+                if not last:
+                    index = self._discard(beats, index)
+                self._status(opcode, STATUS_BAD_OPCODE)
+                continue
+
+            received = []
+            status = STATUS_OK
+            while not last and len(received) < length:
+                data, last = beats[index]
+                index += 1
+                received.append(data)
+                if opcode != CONFIG:
+                    self._load(opcode, header, len(received) - 1, data)
+            if len(received) < length:
+                status = STATUS_SHORT
+                if opcode == LOAD_POSITIONS:
+                    self.stale = 1
+            else:
+                if opcode == CONFIG:
+                    self._configure(header, received)
+                elif opcode == LOAD_POSITIONS:
+                    self.stale = 0
+                if not last:
+                    index = self._discard(beats, index)
+                    status = STATUS_LONG
+            self._status(opcode, status)
+
+    @staticmethod
+    def _discard(beats, index):
+        while True:
+            if index >= len(beats):
+                raise ValueError("ingress ends inside a packet")
+            _, last = beats[index]
+            index += 1
+            if last:
+                return index
+
+    def _configure(self, header, received):
+        bump = header >> 32 & 0xFFFFFFFF
+        if bump != self.bump:
+            self.stale = 1
+        self.bump = bump
+        self.book_mask = header >> 64 & 0xFF
+        self.node_mask = received[0] | received[1] << 128
+
+    def _load(self, opcode, header, beat, data):
+        if opcode == LOAD_POSITIONS:
+            first = (header >> 17 & 0x1FF) * 2
+            for half in range(2):
+                position = (first + 2 * beat + half) % POSITIONS
+                word = data >> (64 * half) & ((1 << 64) - 1)
+                self.positions[position] = (word & 0xFFFFFFFF, word >> 32)
+        elif opcode == LOAD_LISTS:
+            first = (header >> 17 & 0x1FF) * 2
+            for half in range(2):
+                word_index = (first + 2 * beat + half) % LIST_WORDS
+                self.list_words[word_index] = data >> (64 * half) & ((1 << 64) - 1)
+        else:
+            first = (header >> 18 & 0x3F) * 4
+            for j in range(4):
+                node = (first + 4 * beat + j) % NODES
+                self.directory[node] = data >> (32 * j) & 0xFFFFFFFF
+
+    # sweep
+    def _sweep(self):
+        if self.stale:
+            self._status(SWEEP, STATUS_STALE)
+            return
+
+        self._check_loaded()
+        picks, last_cycle = self.scheduler.run(
+            self.node_mask, self.book_mask, self.directory, self.list_words)
+
+        flags = 0
+        first_cycle = picks[0].cycle if picks else 0
+        sweep_index = len(self.sweeps)
+        requests = []
+        for pick in picks:
+            price = self.pricer(pick.position, pick.node, self.bump)
+            base, scale = self.positions[pick.position]
+            result = contribution(price, base, scale)
+            flags |= result.nan | result.infinity << 1 | result.saturated << 2
+            book, node = pick.book, pick.node
+
+            # adds to one entry come in pick order, because both lanes share L
+            current = self.sums[book][node]
+            if current > PRODUCT_MAX:
+                current -= 1 << 48
+            total = current + result.value
+            if not PRODUCT_MIN <= total <= PRODUCT_MAX:
+                flags |= SUM_OVERFLOW_FLAG
+            self.sums[book][node] = total & SUM_MASK
+            self.counts[book][node] = min(self.counts[book][node] + result.increment, COUNT_MAX)
+            requests.append(Request(sweep_index, pick.cycle - first_cycle, pick.lane,
+                                    pick.position, pick.node, pick.tag, price, self.bump))
+
+        self.requests.extend(requests)
+        record = SweepRecord(sweep_index, requests, last_cycle, flags)
+        self.sweeps.append(record)
+        self._status(SWEEP, STATUS_OK, flags, min(len(picks), REQUEST_FIELD_MAX))
+
+    def _check_loaded(self):
+        for node in range(NODES):
+            if not self.node_mask >> node & 1:
+                continue
+            entry = self.directory[node]
+            if entry is None:
+                raise UnloadedRead(f"directory entry of node {node}")
+            start = entry & 0xFFF
+            for offset in range(entry >> 12 & 0x1FFF):
+                index = (start + offset) % LIST_ENTRIES
+                word = self.list_words[index // 4]
+                if word is None:
+                    raise UnloadedRead(f"list word {index // 4}")
+                field = word >> (16 * (index % 4)) & 0xFFFF
+                if self.book_mask >> (field >> 10 & 7) & 1 and self.positions[field & 0x3FF] is None:
+                    raise UnloadedRead(f"position {field & 0x3FF}")
+
+    # readout
+    def grid_entry(self, book, node):
+        return self.counts[book][node] << 48 | self.sums[book][node]
+
+    def _readout(self):
+        for beat in range(GRID_BEATS):
+            node = beat // 4
+            book = 2 * (beat % 4)
+            data = self.grid_entry(book, node) | self.grid_entry(book + 1, node) << 64
+            self.readout.append((0, 0, data))
+            for b in (book, book + 1):
+                self.sums[b][node] = 0
+                self.counts[b][node] = 0
+        self._status(READOUT, STATUS_OK)
