@@ -331,6 +331,9 @@ The difference and product are computed as follows.
    ``infinity_seen``.
 #. A NaN price or base, or a NaN d or product (infinity - infinity, zero times
    infinity) adds nothing, leaves the count unchanged and sets ``nan_seen``.
+#. A contribution that is NaN sets only ``nan_seen``, even where d or the
+   scale was infinite. An infinite contribution sets only ``infinity_seen``.
+   ``saturated`` is decided on the rounded product.
 #. The sum is added modulo 2^48. The count saturates at 65,535.
 
 A grid sum is exact while the true total lies in -2^31 to 2^31 - 2^-16. Beyond
