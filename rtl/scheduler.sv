@@ -86,15 +86,14 @@ module scheduler #(
     return second[DEPTH-1:0] | second[2*DEPTH-1:DEPTH];
   endfunction
 
-  function automatic slot_index_t encode(slot_mask_t one_hot);
-    slot_index_t index;
-    index = '0;
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      if (one_hot[slot]) begin
-        index = index | slot_index_t'(slot);
-      end
+  // Slots above a one-hot slot, by log-depth prefix OR
+  function automatic slot_mask_t above(slot_mask_t one_hot);
+    slot_mask_t seen;
+    seen = one_hot << 1;
+    for (int step = 1; step < DEPTH; step = 2 * step) begin
+      seen = seen | (seen << step);
     end
-    return index;
+    return seen;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -104,11 +103,13 @@ module scheduler #(
   logic [DEPTH-1:0][9:0] slot_position;
   logic [DEPTH-1:0][7:0] slot_node;
   logic [DEPTH-1:0][2:0] slot_book;
+  logic [DEPTH-1:0][7:0] slot_grid_bank;
   slot_mask_t            slot_valid;
-  slot_mask_t            slot_blocked;
+  slot_mask_t            slot_eligible;
 
   slot_mask_t            pointer_mask;
   slot_mask_t            head_select;
+  slot_mask_t            above_head;
   slot_mask_t            tail_select;
   slot_index_t           tail_index;
   logic [4:0]            span;
@@ -122,43 +123,23 @@ module scheduler #(
   logic [1:0]            lane_ready;
 
   // --------------------------------------------------------------------------
-  // Bank decode
-  // --------------------------------------------------------------------------
-
-  logic [7:0][DEPTH-1:0] grid_member;
-  logic [3:0][DEPTH-1:0] table_member;
-
-  always_comb begin
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      for (int bank = 0; bank < 8; bank++) begin
-        grid_member[bank][slot] = ((slot_book[slot] ^ slot_node[slot][2:0]) == 3'(bank));
-      end
-      for (int bank = 0; bank < 4; bank++) begin
-        table_member[bank][slot] = (slot_position[slot][1:0] == 2'(bank));
-      end
-    end
-  end
-
-  // --------------------------------------------------------------------------
   // Pick A
   // --------------------------------------------------------------------------
 
-  // slot_blocked holds the bank history check, computed one cycle ahead
   slot_mask_t eligible;
-  slot_mask_t request_a;
   slot_mask_t rotation_a;
   slot_mask_t pick_a;
+  slot_mask_t pick_b;
   logic       picked_a;
 
-  assign eligible   = slot_valid & ~slot_blocked;
-  assign request_a  = eligible & {DEPTH{lane_ready[0]}};
-  assign rotation_a = first_upward(request_a, pointer_mask);
-  assign picked_a   = |request_a;
+  assign eligible   = slot_eligible;
+  assign rotation_a = first_upward(eligible, pointer_mask) & {DEPTH{lane_ready[0]}};
+  assign picked_a   = lane_ready[0] && |eligible;
 
   assign oldest_valid    = !window_empty;
   assign oldest_eligible = |(head_select & eligible) & lane_ready[0];
 
-  // rev B replaces pick A here, ahead of the bank lookup of pick B
+  // rev B replaces pick A here, ahead of the select of pick B
   generate
     if (STARVATION_GUARD != 0) begin : guard
       logic [3:0] starvation_count;
@@ -187,41 +168,53 @@ module scheduler #(
   // Pick B
   // --------------------------------------------------------------------------
 
-  logic [7:0] grid_bank_a;
-  logic [3:0] table_bank_a;
-  slot_mask_t conflict;
-  slot_mask_t request_b;
-  slot_mask_t pick_b;
-  logic       picked_b;
+  // Pick B is searched once for every slot that pick A could take, in
+  // parallel with pick A, and the grant of pick A then selects one result.
+  // This keeps the bank lookup of pick A off the loop. A slot conflicts with
+  // itself, so pick B never repeats pick A.
+  logic [DEPTH-1:0][DEPTH-1:0] pair_conflict;
+  logic [DEPTH-1:0][DEPTH-1:0] follow_pick;
+  slot_mask_t                  follow_any;
+  slot_mask_t                  lone_request;
+  slot_mask_t                  lone_pick;
+  logic                        picked_b;
 
   always_comb begin
-    for (int bank = 0; bank < 8; bank++) begin
-      grid_bank_a[bank] = |(pick_a & grid_member[bank]);
-    end
-    for (int bank = 0; bank < 4; bank++) begin
-      table_bank_a[bank] = |(pick_a & table_member[bank]);
-    end
-    conflict = pick_a;
-    for (int bank = 0; bank < 8; bank++) begin
-      conflict = conflict | (grid_member[bank] & {DEPTH{grid_bank_a[bank]}});
-    end
-    for (int bank = 0; bank < 4; bank++) begin
-      conflict = conflict | (table_member[bank] & {DEPTH{table_bank_a[bank]}});
+    for (int first = 0; first < DEPTH; first++) begin
+      for (int second = 0; second < DEPTH; second++) begin
+        pair_conflict[first][second] = |(slot_grid_bank[first] & slot_grid_bank[second])
+                                     || slot_position[first][1:0] == slot_position[second][1:0];
+      end
     end
   end
 
-  assign request_b = eligible & ~conflict & {DEPTH{lane_ready[1]}};
-  assign pick_b    = first_downward(request_b, pointer_mask);
-  assign picked_b  = |request_b;
+  assign lone_request = eligible;
+  assign lone_pick    = first_downward(lone_request, pointer_mask);
+
+  for (genvar first = 0; first < DEPTH; first++) begin : follow
+    slot_mask_t follow_request;
+
+    assign follow_request     = lone_request & ~pair_conflict[first];
+    assign follow_pick[first] = first_downward(follow_request, pointer_mask);
+    assign follow_any[first]  = |follow_request;
+  end
+
+  always_comb begin
+    pick_b = lone_pick & {DEPTH{!picked_a}};
+    for (int first = 0; first < DEPTH; first++) begin
+      pick_b = pick_b | (follow_pick[first] & {DEPTH{pick_a[first]}});
+    end
+    pick_b = pick_b & {DEPTH{lane_ready[1]}};
+  end
+
+  assign picked_b = lane_ready[1] && (|(pick_a & follow_any) || (!picked_a && |lone_request));
 
   // --------------------------------------------------------------------------
   // Head candidates
   // --------------------------------------------------------------------------
 
   // The new head is the old head, the second or third valid slot, or the old
-  // tail. Their distances to the tail come from state, so only the final
-  // select waits for the picks.
-  slot_mask_t                 above_head;
+  // tail. Their distances to the tail come from state.
   slot_mask_t                 after_head;
   slot_mask_t                 second_select;
   slot_mask_t                 third_select;
@@ -231,15 +224,6 @@ module scheduler #(
   logic [4:0]                 second_distance;
   logic [4:0]                 third_distance;
   slot_mask_t                 picks;
-  logic                       head_kept;
-  logic                       second_kept;
-
-  always_comb begin
-    above_head = '0;
-    for (int slot = 1; slot < DEPTH; slot++) begin
-      above_head[slot] = above_head[slot-1] | head_select[slot-1];
-    end
-  end
 
   assign after_head    = slot_valid & ~head_select;
   assign second_select = first_upward(after_head, above_head);
@@ -263,30 +247,53 @@ module scheduler #(
     end
   end
 
-  assign picks       = pick_a | pick_b;
-  assign head_kept   = !window_empty && !(|(head_select & picks));
-  assign second_kept = second_valid && !(|(second_select & picks));
+  // Whether pick B takes the head or the second slot is also known per
+  // candidate of pick A.
+  slot_mask_t follow_takes_head;
+  slot_mask_t follow_takes_second;
+  logic       head_picked;
+  logic       second_picked;
+
+  always_comb begin
+    for (int first = 0; first < DEPTH; first++) begin
+      follow_takes_head[first]   = |(follow_pick[first] & head_select);
+      follow_takes_second[first] = |(follow_pick[first] & second_select);
+    end
+  end
+
+  assign head_picked   = |(pick_a & head_select)
+                      || (lane_ready[1] && (|(pick_a & follow_takes_head) || (!picked_a && |(lone_pick & head_select))));
+  assign second_picked = |(pick_a & second_select)
+                      || (lane_ready[1] && (|(pick_a & follow_takes_second) || (!picked_a && |(lone_pick & second_select))));
+  assign picks         = pick_a | pick_b;
 
   // --------------------------------------------------------------------------
   // Fill
   // --------------------------------------------------------------------------
 
-  logic [3:0]            fill_take;
-  logic [3:0]            fill_blocked;
-  slot_mask_t            fill_write;
-  logic [DEPTH-1:0][3:0] fill_source;
+  logic [3:0]             fill_take;
+  logic [3:0]             fill_blocked;
+  logic [3:0][7:0]        fill_grid_bank;
+  logic [DEPTH-1:0][7:0]  fill_bank_data;
+  slot_mask_t             fill_write;
+  logic [DEPTH-1:0][3:0]  fill_source;
   logic [DEPTH-1:0][20:0] fill_data;
 
   always_comb begin
     for (int entry = 0; entry < 4; entry++) begin
-      fill_take[entry]    = fill_count > 3'(entry);
-      fill_blocked[entry] = banks_before[fill_entry[entry][2:0] ^ fill_entry[entry][5:3]];
+      fill_take[entry] = fill_count > 3'(entry);
+      for (int bank = 0; bank < 8; bank++) begin
+        fill_grid_bank[entry][bank] = (fill_entry[entry][2:0] ^ fill_entry[entry][5:3]) == 3'(bank);
+      end
+      fill_blocked[entry] = |(banks_before & fill_grid_bank[entry]);
     end
     for (int slot = 0; slot < DEPTH; slot++) begin
-      fill_data[slot] = '0;
+      fill_data[slot]      = '0;
+      fill_bank_data[slot] = '0;
       for (int entry = 0; entry < 4; entry++) begin
         fill_source[slot][entry] = tail_select[(slot - entry + DEPTH) % DEPTH] & fill_take[entry];
-        fill_data[slot] = fill_data[slot] | (fill_entry[entry] & {21{fill_source[slot][entry]}});
+        fill_data[slot]      = fill_data[slot] | (fill_entry[entry] & {21{fill_source[slot][entry]}});
+        fill_bank_data[slot] = fill_bank_data[slot] | (fill_grid_bank[entry] & {8{fill_source[slot][entry]}});
       end
       fill_write[slot] = |fill_source[slot];
     end
@@ -307,26 +314,39 @@ module scheduler #(
       .gated_clk (slot_clk)
     );
 
+    logic [20:0] stored_entry;
+    logic [7:0]  stored_bank;
+
     always_ff @(posedge slot_clk) begin
-      slot_position[slot] <= fill_data[slot][20:11];
-      slot_node[slot]     <= fill_data[slot][10:3];
-      slot_book[slot]     <= fill_data[slot][2:0];
+      stored_entry <= fill_data[slot];
+      stored_bank  <= fill_bank_data[slot];
     end
+
+    // grid bank decoded on fill and kept one-hot for the pair conflicts
+    assign slot_grid_bank[slot] = stored_bank;
+
+    assign slot_position[slot] = stored_entry[20:11];
+    assign slot_node[slot]     = stored_entry[10:3];
+    assign slot_book[slot]     = stored_entry[2:0];
   end
 
-  // An entry is blocked in the next cycle when its bank was picked two
-  // cycles before this one.
+  // Eligibility is registered. A slot is blocked in the next cycle when its
+  // grid bank was picked two cycles before this one.
+  slot_mask_t valid_next;
+
+  assign valid_next = (slot_valid & ~picks) | fill_write;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      slot_valid   <= '0;
-      slot_blocked <= '0;
+      slot_valid    <= '0;
+      slot_eligible <= '0;
     end else begin
-      slot_valid <= (slot_valid & ~picks) | fill_write;
+      slot_valid <= valid_next;
       for (int slot = 0; slot < DEPTH; slot++) begin
         if (fill_write[slot]) begin
-          slot_blocked[slot] <= |(fill_blocked & fill_source[slot]);
+          slot_eligible[slot] <= !(|(fill_blocked & fill_source[slot]));
         end else begin
-          slot_blocked[slot] <= |(banks_before & ~(grid_member[7:0][slot] ^ 8'hff) & 8'hff) ? 1'b0 : 1'b0;
+          slot_eligible[slot] <= valid_next[slot] && !(|(banks_before & slot_grid_bank[slot]));
         end
       end
     end
@@ -346,30 +366,59 @@ module scheduler #(
   assign span_third  = third_distance + 5'(fill_count);
   assign span_none   = 5'(fill_count);
 
+  slot_mask_t tail_moved;
+
+  always_comb begin
+    case (fill_count)
+      3'd1:    tail_moved = {tail_select[DEPTH-2:0], tail_select[DEPTH-1]};
+      3'd2:    tail_moved = {tail_select[DEPTH-3:0], tail_select[DEPTH-1:DEPTH-2]};
+      3'd3:    tail_moved = {tail_select[DEPTH-4:0], tail_select[DEPTH-1:DEPTH-3]};
+      3'd4:    tail_moved = {tail_select[DEPTH-5:0], tail_select[DEPTH-1:DEPTH-4]};
+      default: tail_moved = tail_select;
+    endcase
+  end
+
+  // The head, its thermometer and the span follow from two late flags, whether the picks took
+  // the head and whether they took the second valid slot. An empty window
+  // has span 0 and head equal to tail, so it needs no case of its own.
+  slot_mask_t later_select;
+  slot_mask_t last_select;
+  slot_mask_t above_later;
+  slot_mask_t above_last;
+  logic [4:0] span_later;
+  logic [4:0] span_last;
+  logic       later_valid;
+
+  assign later_select = second_valid ? second_select : tail_select;
+  assign span_later   = second_valid ? span_second : span_none;
+  assign last_select  = third_valid ? third_select : tail_select;
+  assign span_last    = third_valid ? span_third : span_none;
+  assign later_valid  = second_picked ? third_valid : second_valid;
+  assign above_later  = above(later_select);
+  assign above_last   = above(last_select);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       head_select  <= slot_mask_t'(1);
+      above_head   <= slot_mask_t'(~1);
       tail_select  <= slot_mask_t'(1);
       tail_index   <= '0;
       span         <= '0;
       window_empty <= 1'b1;
     end else begin
-      if (head_kept) begin
+      if (!head_picked) begin
         span <= span_head;
-      end else if (second_kept) begin
-        head_select <= second_select;
-        span        <= span_second;
-      end else if (third_valid) begin
-        head_select <= third_select;
-        span        <= span_third;
+      end else if (!second_picked) begin
+        head_select <= later_select;
+        above_head  <= above_later;
+        span        <= span_later;
       end else begin
-        head_select <= tail_select;
-        span        <= span_none;
+        head_select <= last_select;
+        above_head  <= above_last;
+        span        <= span_last;
       end
-      window_empty <= !(head_kept || second_kept || third_valid) && fill_count == 3'd0;
-      for (int slot = 0; slot < DEPTH; slot++) begin
-        tail_select[slot] <= |(fill_take[3:0] & 4'b0000) | tail_select[(slot - int'(fill_count) + DEPTH) % DEPTH];
-      end
+      window_empty <= (head_picked ? !later_valid : window_empty) && fill_count == 3'd0;
+      tail_select  <= tail_moved;
       if (int'(tail_index) + int'(fill_count) >= DEPTH) begin
         tail_index <= slot_index_t'(int'(tail_index) + int'(fill_count) - DEPTH);
       end else begin
@@ -394,11 +443,12 @@ module scheduler #(
   // Bank history
   // --------------------------------------------------------------------------
 
-  logic [7:0] grid_bank_b;
+  logic [7:0] banks_picked;
 
   always_comb begin
-    for (int bank = 0; bank < 8; bank++) begin
-      grid_bank_b[bank] = |(pick_b & grid_member[bank]);
+    banks_picked = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      banks_picked = banks_picked | (slot_grid_bank[slot] & {8{picks[slot]}});
     end
   end
 
@@ -407,7 +457,7 @@ module scheduler #(
       banks_last   <= '0;
       banks_before <= '0;
     end else begin
-      banks_last   <= grid_bank_a | grid_bank_b;
+      banks_last   <= banks_picked;
       banks_before <= banks_last;
     end
   end

@@ -1,0 +1,335 @@
+// ============================================================================
+// node_walker.sv    node cursors, directory and list reads
+// ============================================================================
+
+module node_walker #(
+  parameter int WINDOW_DEPTH = 16
+) (
+  input  logic             clk,
+  input  logic             reset,
+
+  input  logic             table_write_valid,
+  input  logic [1:0]       table_write_target,
+  input  logic [9:0]       table_write_address,
+  input  logic [63:0]      table_write_data,
+
+  input  logic             sweep_start,
+  input  logic [255:0]     node_mask,
+  input  logic [7:0]       book_mask,
+
+  input  logic [4:0]       window_span,
+  output logic [2:0]       fill_count,
+  output logic [3:0][20:0] fill_entry,
+  output logic             walker_idle
+);
+
+  typedef enum logic [1:0] {
+    NEED = 2'd0,
+    WAIT = 2'd1,
+    LIST = 2'd2,
+    DONE = 2'd3
+  } cursor_state_t;
+
+  localparam logic [1:0] TARGET_LISTS     = 2'd1;
+  localparam logic [1:0] TARGET_DIRECTORY = 2'd2;
+
+  // --------------------------------------------------------------------------
+  // Cursor state
+  // --------------------------------------------------------------------------
+
+  cursor_state_t [7:0]       state;
+  logic          [7:0][5:0]  next_group;
+  logic          [7:0][11:0] entry_index;
+  logic          [7:0][12:0] remaining;
+  logic          [2:0]       list_rr;
+
+  logic          [2:0]       pending_count;
+  logic          [3:0]       pending_take;
+  logic          [1:0]       pending_bank;
+  logic          [7:0]       pending_node;
+
+  // bits 31 to 25 of a directory entry are reserved
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic          [31:0]      directory_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic          [3:0][63:0] list_data;
+
+  // --------------------------------------------------------------------------
+  // Directory read
+  // --------------------------------------------------------------------------
+
+  logic [7:0]  need;
+  logic [7:0]  need_select;
+  logic [2:0]  need_cursor;
+  logic [5:0]  need_group;
+  logic [31:0] need_column;
+  logic [31:0] group_candidates;
+  logic        group_found;
+  logic [4:0]  found_group;
+  logic        directory_read;
+
+  always_comb begin
+    for (int cursor = 0; cursor < 8; cursor++) begin
+      need[cursor] = state[cursor] == NEED;
+    end
+  end
+
+  assign need_select = need & (~need + 8'd1);
+
+  always_comb begin
+    need_cursor = '0;
+    need_group  = '0;
+    need_column = '0;
+    for (int cursor = 0; cursor < 8; cursor++) begin
+      if (need_select[cursor]) begin
+        need_cursor = need_cursor | 3'(cursor);
+        need_group  = need_group | next_group[cursor];
+        for (int group = 0; group < 32; group++) begin
+          need_column[group] = need_column[group] | node_mask[8 * group + cursor];
+        end
+      end
+    end
+  end
+
+  // selected nodes of the cursor at or after its next group
+  always_comb begin
+    for (int group = 0; group < 32; group++) begin
+      group_candidates[group] = need_column[group] && 6'(group) >= need_group;
+    end
+    found_group = '0;
+    for (int group = 31; group >= 0; group--) begin
+      if (group_candidates[group]) begin
+        found_group = 5'(group);
+      end
+    end
+  end
+
+  assign group_found    = |group_candidates;
+  assign directory_read = |need && group_found;
+
+  // --------------------------------------------------------------------------
+  // List read
+  // --------------------------------------------------------------------------
+
+  logic [7:0]  listing;
+  logic [7:0]  rr_mask;
+  logic [15:0] listing_unrolled;
+  logic [15:0] listing_first;
+  logic [7:0]  list_select;
+  logic        window_room;
+  logic        list_read;
+  logic [2:0]  list_cursor;
+  logic [11:0] list_index;
+  logic [12:0] list_remaining;
+  logic [5:0]  list_group;
+  logic [2:0]  list_count;
+  logic [3:0]  list_take;
+
+  always_comb begin
+    for (int cursor = 0; cursor < 8; cursor++) begin
+      listing[cursor] = state[cursor] == LIST;
+      rr_mask[cursor] = 3'(cursor) >= list_rr;
+    end
+  end
+
+  // round robin from list_rr
+  assign listing_unrolled = {listing & ~rr_mask, listing & rr_mask};
+  assign listing_first    = listing_unrolled & (~listing_unrolled + 16'd1);
+  assign list_select      = listing_first[7:0] | listing_first[15:8];
+
+  assign window_room = 7'(window_span) + 7'(pending_count) + 7'd4 <= 7'(WINDOW_DEPTH);
+  assign list_read   = window_room && |listing;
+
+  always_comb begin
+    list_cursor    = '0;
+    list_index     = '0;
+    list_remaining = '0;
+    list_group     = '0;
+    for (int cursor = 0; cursor < 8; cursor++) begin
+      if (list_select[cursor]) begin
+        list_cursor    = list_cursor | 3'(cursor);
+        list_index     = list_index | entry_index[cursor];
+        list_remaining = list_remaining | remaining[cursor];
+        list_group     = list_group | next_group[cursor];
+      end
+    end
+  end
+
+  // entries taken from the word, from the cursor's offset upward
+  always_comb begin
+    if (list_remaining < 13'(3'd4 - 3'(list_index[1:0]))) begin
+      list_count = 3'(list_remaining);
+    end else begin
+      list_count = 3'd4 - 3'(list_index[1:0]);
+    end
+    for (int position = 0; position < 4; position++) begin
+      list_take[position] = 3'(position) >= 3'(list_index[1:0])
+                         && 3'(position) < 3'(list_index[1:0]) + list_count;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Cursor update
+  // --------------------------------------------------------------------------
+
+  logic [12:0] directory_count;
+  logic [11:0] directory_start;
+
+  assign directory_count = directory_data[24:12];
+  assign directory_start = directory_data[11:0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state   <= {8{DONE}};
+      list_rr <= '0;
+    end else if (sweep_start) begin
+      state      <= {8{NEED}};
+      next_group <= '0;
+      list_rr    <= '0;
+    end else begin
+      for (int cursor = 0; cursor < 8; cursor++) begin
+        case (state[cursor])
+          NEED: begin
+            if (need_select[cursor]) begin
+              if (group_found) begin
+                state[cursor]      <= WAIT;
+                next_group[cursor] <= 6'(found_group) + 6'd1;
+              end else begin
+                state[cursor] <= DONE;
+              end
+            end
+          end
+          WAIT: begin
+            entry_index[cursor] <= directory_start;
+            remaining[cursor]   <= directory_count;
+            if (directory_count == '0) begin
+              state[cursor] <= NEED;
+            end else begin
+              state[cursor] <= LIST;
+            end
+          end
+          LIST: begin
+            if (list_read && list_select[cursor]) begin
+              entry_index[cursor] <= list_index + 12'(list_count);
+              remaining[cursor]   <= list_remaining - 13'(list_count);
+              if (list_remaining == 13'(list_count)) begin
+                state[cursor] <= NEED;
+              end
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+      if (list_read) begin
+        list_rr <= list_cursor + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || sweep_start) begin
+      pending_count <= '0;
+      pending_take  <= '0;
+    end else if (list_read) begin
+      pending_count <= list_count;
+      pending_take  <= list_take;
+    end else begin
+      pending_count <= '0;
+      pending_take  <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (list_read) begin
+      pending_bank <= list_index[3:2];
+      pending_node <= {5'(list_group - 6'd1), list_cursor};
+    end
+  end
+
+  // The walker is idle once every cursor is done and the last fill is out.
+  logic all_done;
+
+  always_comb begin
+    all_done = 1'b1;
+    for (int cursor = 0; cursor < 8; cursor++) begin
+      all_done = all_done && state[cursor] == DONE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walker_idle <= 1'b1;
+    end else begin
+      walker_idle <= all_done && !sweep_start;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Fill
+  // --------------------------------------------------------------------------
+
+  logic [63:0]     fill_word;
+  logic [3:0]      fill_keep;
+  logic [3:0][2:0] fill_rank;
+
+  assign fill_word = list_data[pending_bank];
+
+  always_comb begin
+    for (int position = 0; position < 4; position++) begin
+      fill_keep[position] = pending_take[position] && book_mask[fill_word[16*position+10 +: 3]];
+    end
+    fill_rank[0] = 3'd0;
+    fill_rank[1] = 3'(fill_keep[0]);
+    fill_rank[2] = 3'(fill_keep[0]) + 3'(fill_keep[1]);
+    fill_rank[3] = 3'(fill_keep[0]) + 3'(fill_keep[1]) + 3'(fill_keep[2]);
+    fill_count   = fill_rank[3] + 3'(fill_keep[3]);
+    fill_entry = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int position = 0; position < 4; position++) begin
+        if (fill_keep[position] && fill_rank[position] == 3'(slot)) begin
+          fill_entry[slot] = {fill_word[16*position +: 10], pending_node, fill_word[16*position+10 +: 3]};
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Macros
+  // --------------------------------------------------------------------------
+
+  logic list_write;
+  logic directory_write;
+
+  assign list_write      = table_write_valid && table_write_target == TARGET_LISTS;
+  assign directory_write = table_write_valid && table_write_target == TARGET_DIRECTORY;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : list_bank
+    logic       bank_write;
+    logic       bank_read;
+    logic [7:0] bank_address;
+
+    assign bank_write   = list_write && table_write_address[1:0] == 2'(bank);
+    assign bank_read    = list_read && list_index[3:2] == 2'(bank);
+    assign bank_address = bank_write ? table_write_address[9:2] : list_index[11:4];
+
+    sram_256x64 memory (
+      .clk   (clk),
+      .ce    (bank_write || bank_read),
+      .we    (bank_write),
+      .addr  (bank_address),
+      .wdata (table_write_data),
+      .rdata (list_data[bank])
+    );
+  end
+
+  sram_256x32 directory_memory (
+    .clk   (clk),
+    .ce    (directory_write || directory_read),
+    .we    (directory_write),
+    .addr  (directory_write ? table_write_address[7:0] : {found_group, need_cursor}),
+    .wdata (table_write_data[31:0]),
+    .rdata (directory_data)
+  );
+
+endmodule
