@@ -8,6 +8,8 @@
     "rtl/sram_256x32.sv",
     "rtl/regfile_64x64.sv",
     "rtl/stream_fifo.sv",
+    "rtl/ingress_guard.sv",
+    "rtl/readout_guard.sv",
     "rtl/command_decoder.sv",
     "rtl/node_walker.sv",
     "rtl/scheduler.sv",
@@ -20,16 +22,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "host_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "host_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "host_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "host_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "vega_engine_tb",
-    "files": ["tb/pricer_model.sv", "tb/vega_engine_tb.sv"],
+    "files": [
+      "tb/pricer_model.sv",
+      "tb/vega_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -49,9 +74,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/vega_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_sweep_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sweep_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

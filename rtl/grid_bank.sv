@@ -17,7 +17,8 @@ module grid_bank (
   input  logic [7:0]  access_address,
   output logic [63:0] access_data,
 
-  output logic        bank_idle
+  output logic        bank_idle,
+  output logic        flag_overflow
 );
 
   // ==========================================================================
@@ -74,6 +75,7 @@ module grid_bank (
   logic [7:0]  write_address;
   logic [15:0] write_count;
   logic [47:0] write_sum;
+  logic        write_overflow;
 
   logic        memory_enable;
   logic        memory_write;
@@ -158,14 +160,22 @@ module grid_bank (
   // L+3: write of sum and count
   // ==========================================================================
 
+  logic [47:0] added_sum;
+
+  assign added_sum = operand_sum + add_value;
+
   always_ff @(posedge write_clk) begin
-    write_address <= add_address;
-    write_sum     <= operand_sum + add_value;
+    write_address  <= add_address;
+    write_sum      <= added_sum;
+    write_overflow <= operand_sum[47] == add_value[47] && added_sum[47] != operand_sum[47];
     if (operand_count == 16'hFFFF) begin
       write_count <= operand_count;
     end else begin
       write_count <= operand_count + {15'd0, add_increment};
     end
   end
+
+  // signed overflow of the add, reported at the write
+  assign flag_overflow = write_valid && write_overflow;
 
 endmodule
