@@ -81,7 +81,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings.mk",
+    "config": "flow/settings",
     "sdc": [
       "constraints/func.sdc"
     ]
