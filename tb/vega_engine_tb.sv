@@ -303,7 +303,7 @@ module vega_engine_tb;
     gap_lfsr = lfsr_step(gap_lfsr);
     gap      = (gap_seed != 0) && (gap_lfsr[1:0] == 2'b00);
 
-    if (ingress_offer && !handshake && ingress_next < ingress_total) begin
+    if (ingress_offer && !handshake && host_rst_n && ingress_next < ingress_total) begin
       ingress_offer <= 1'b1;
     end
     else if (ingress_next < ingress_total && !gap) begin
