@@ -147,7 +147,7 @@ class Case:
             raise KeyError(f"no price for position {position} node {node}")
         return self.default_price(position, node, bump)
 
-    def simulate(self, window_depth=16, starvation_guard=False):
+    def simulate(self, window_depth=18, starvation_guard=False):
         guard = starvation_guard or self.starvation_guard
         engine = model.Engine(self.price, window_depth, self.credit_delay, guard)
         engine.run(self.beats)
@@ -905,7 +905,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("--output", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                          "..", "tests", "cases"))
-    parser.add_argument("--window-depth", type=int, default=16)
+    parser.add_argument("--window-depth", type=int, default=18)
     parser.add_argument("--starvation-guard", action="store_true")
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--report", action="store_true", help="print figures, write nothing")

@@ -187,7 +187,7 @@ def test_workload_issues_every_entry_once():
 def test_small_cases_keep_pick_rules():
     for builder in generate_cases.CASES[1:]:
         case = builder()
-        engine = model.Engine(case.price, 16, case.credit_delay)
+        engine = model.Engine(case.price, 18, case.credit_delay)
         collected = []
         run = engine.scheduler.run
 
@@ -207,8 +207,8 @@ def test_small_cases_keep_pick_rules():
 def test_after_reset_independent_of_window_start():
     case = generate_cases.after_reset()
     reference = None
-    for start in range(16):
-        engine = model.Engine(case.price, 16, case.credit_delay)
+    for start in range(18):
+        engine = model.Engine(case.price, 18, case.credit_delay)
         engine.scheduler.head = start
         engine.scheduler.tail = start
         engine.run(case.beats)
@@ -220,7 +220,7 @@ def test_after_reset_independent_of_window_start():
 
 def starvation_trace(guard):
     case = generate_cases.workload()
-    engine = model.Engine(case.price, 16, case.credit_delay, guard)
+    engine = model.Engine(case.price, 18, case.credit_delay, guard)
     engine.scheduler.trace = []
     engine.run(case.beats)
     assert len(engine.requests) == 4096
@@ -250,7 +250,7 @@ def test_starvation_case_blocks_then_forces():
     case = generate_cases.starvation()
     traces = {}
     for guard in (False, True):
-        engine = model.Engine(case.price, 16, case.credit_delay, guard)
+        engine = model.Engine(case.price, 18, case.credit_delay, guard)
         engine.scheduler.trace = []
         engine.run(case.beats)
         traces[guard] = (engine.scheduler.trace, engine.requests)
@@ -261,11 +261,10 @@ def test_starvation_case_blocks_then_forces():
     assert all(x[3] == x[1] for x in forced)
     assert blocked[0][0] < forced[0][0]
 
-    # at a window depth of 16 the forced pick has matched the rev A pick in every
-    # sweep tried, so the request order is the same
+    # the forced pick changes the request order, so the bench sees the guard
     order_a = [(r.offset, r.lane, r.tag) for r in traces[False][1]]
     order_b = [(r.offset, r.lane, r.tag) for r in traces[True][1]]
-    assert order_a == order_b
+    assert order_a != order_b
 
 
 def random_sweep(rng):

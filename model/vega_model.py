@@ -238,7 +238,7 @@ class Scheduler:
     start again at sweep cycle 0.
     """
 
-    def __init__(self, window_depth=16, credit_delay=2, starvation_guard=False):
+    def __init__(self, window_depth=18, credit_delay=2, starvation_guard=False):
         assert 12 <= window_depth <= 24
         assert credit_delay < BANK_READ_OFFSET - REQUEST_OFFSET
         self.window_depth = window_depth
@@ -261,6 +261,7 @@ class Scheduler:
         list_rr = 0
         waiting = None
         arriving = []
+        filling = []
         slots = [None] * depth
         head = self.head
         tail = self.tail
@@ -315,7 +316,7 @@ class Scheduler:
 
             # list read
             taken = []
-            if span + len(arriving) + 4 <= depth:
+            if span + len(arriving) + len(filling) + 4 <= depth:
                 for offset in range(CURSORS):
                     cursor_index = (list_rr + offset) % CURSORS
                     cursor = cursors[cursor_index]
@@ -403,18 +404,18 @@ class Scheduler:
             for slot in (pick_a, pick_b):
                 if slot is not None:
                     slots[slot] = None
-            for position, node, book in arriving:
-                if book_mask >> book & 1:
-                    slots[tail % depth] = (position, node, book)
-                    tail += 1
+            for position, node, book in filling:
+                slots[tail % depth] = (position, node, book)
+                tail += 1
             while head < tail and slots[head % depth] is None:
                 head += 1
             span = tail - head
+            filling = [entry for entry in arriving if book_mask >> entry[2] & 1]
             arriving = taken
             history = [tuple(picked_banks), history[0], history[1]]
             ptr = (ptr + 1) % depth
 
-            walker_idle = all(c.state == DONE for c in cursors) and not arriving and waiting is None
+            walker_idle = all(c.state == DONE for c in cursors) and not arriving and not filling and waiting is None
             if walker_idle and span == 0:
                 walker_done_cycle = cycle
                 break
@@ -476,7 +477,7 @@ class Engine:
     returns for a request.
     """
 
-    def __init__(self, pricer, window_depth=16, credit_delay=2, starvation_guard=False):
+    def __init__(self, pricer, window_depth=18, credit_delay=2, starvation_guard=False):
         self.pricer = pricer
         self.scheduler = Scheduler(window_depth, credit_delay, starvation_guard)
 

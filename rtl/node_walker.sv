@@ -137,7 +137,7 @@ module node_walker #(
   assign listing_first    = listing_unrolled & (~listing_unrolled + 16'd1);
   assign list_select      = listing_first[7:0] | listing_first[15:8];
 
-  assign window_room = 7'(window_span) + 7'(pending_count) + 7'd4 <= 7'(WINDOW_DEPTH);
+  assign window_room = 7'(window_span) + 7'(pending_count) + 7'(fill_count) + 7'd4 <= 7'(WINDOW_DEPTH);
   assign list_read   = window_room && |listing;
 
   always_comb begin
@@ -261,7 +261,7 @@ module node_walker #(
     if (reset) begin
       walker_idle <= 1'b1;
     end else begin
-      walker_idle <= all_done && !sweep_start;
+      walker_idle <= all_done && !sweep_start && pending_count == '0 && fill_count == '0;
     end
   end
 
@@ -269,9 +269,14 @@ module node_walker #(
   // Fill
   // --------------------------------------------------------------------------
 
-  logic [63:0]     fill_word;
-  logic [3:0]      fill_keep;
-  logic [3:0][2:0] fill_rank;
+  // The list word is filtered and packed in the cycle after its read and
+  // registered, because the macro output leaves no time for the window's
+  // slot decode in the same cycle. The window takes it one cycle later.
+  logic [63:0]       fill_word;
+  logic [3:0]        fill_keep;
+  logic [3:0][2:0]   fill_rank;
+  logic [2:0]        packed_count;
+  logic [3:0][20:0]  packed_entry;
 
   assign fill_word = list_data[pending_bank];
 
@@ -283,15 +288,27 @@ module node_walker #(
     fill_rank[1] = 3'(fill_keep[0]);
     fill_rank[2] = 3'(fill_keep[0]) + 3'(fill_keep[1]);
     fill_rank[3] = 3'(fill_keep[0]) + 3'(fill_keep[1]) + 3'(fill_keep[2]);
-    fill_count   = fill_rank[3] + 3'(fill_keep[3]);
-    fill_entry = '0;
+    packed_count = fill_rank[3] + 3'(fill_keep[3]);
+    packed_entry = '0;
     for (int slot = 0; slot < 4; slot++) begin
       for (int position = 0; position < 4; position++) begin
         if (fill_keep[position] && fill_rank[position] == 3'(slot)) begin
-          fill_entry[slot] = {fill_word[16*position +: 10], pending_node, fill_word[16*position+10 +: 3]};
+          packed_entry[slot] = {fill_word[16*position +: 10], pending_node, fill_word[16*position+10 +: 3]};
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || sweep_start) begin
+      fill_count <= '0;
+    end else begin
+      fill_count <= packed_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_entry <= packed_entry;
   end
 
   // --------------------------------------------------------------------------

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module vega_engine #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 18
 ) (
   // clocks, resets and test
   input  logic         core_clk,
