@@ -24,6 +24,18 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Scan ports in the functional mode
+# ------------------------------------------------------------------------------
+
+# The chains are static with scan_en at 0, so their ports get no budget
+# outside the tile in this mode.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.000, 0.010]
+output_ns = [0.000, 0.010]
+
+# ------------------------------------------------------------------------------
 # Macros with the project's simulation models
 # ------------------------------------------------------------------------------
 

@@ -1,0 +1,86 @@
+# ============================================================================
+# place.tcl    placement, scan stitching and repair of the tile
+# ============================================================================
+
+source flow/settings
+source flow/libraries.tcl
+source flow/scan.tcl
+
+read_db $build/2_2_pdn.odb
+read_constraints $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $place_dont_use
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+stitch_scan_chains
+check_constraints place
+
+# ----------------------------------------------------------------------------
+# Resize
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_passes 3 -skip_last_gasp
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set cells 0
+set area  0.0
+set dbu   [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+    }
+    incr cells
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+set report [open $reports/place.txt w]
+puts $report [format "placed cells    %8d" $cells]
+puts $report [format "cell area       %10.1f um2" $area]
+puts $report [format "setup WNS slow  %10.1f ps" [sta::worst_slack -max -corner slow]]
+puts $report [format "setup TNS slow  %10.1f ps" [sta::total_negative_slack -max -corner slow]]
+puts $report [format "hold WNS fast   %10.1f ps" [sta::worst_slack -min -corner fast]]
+puts $report [format "hold TNS fast   %10.1f ps" [sta::total_negative_slack -min -corner fast]]
+close $report
+puts [exec cat $reports/place.txt]
+
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $reports/place_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 5 > $reports/place_hold.txt
+report_design_area
+
+write_db $build/3_place.odb
+save_image -resolution 0.2 [file normalize $build/3_place.png]
