@@ -61,8 +61,6 @@ module node_walker #(
   logic [7:0]  need;
   logic [7:0]  need_select;
   logic [2:0]  need_cursor;
-  logic [5:0]  need_group;
-  logic [31:0] need_column;
   logic [31:0] group_candidates;
   logic        group_found;
   logic [4:0]  found_group;
@@ -76,30 +74,34 @@ module node_walker #(
 
   assign need_select = need & (~need + 8'd1);
 
+  // Each cursor searches its own column of the node mask, so that the
+  // lowest cursor in NEED only selects a finished result.
+  logic [7:0][31:0] cursor_candidates;
+  logic [7:0][4:0]  cursor_found;
+
   always_comb begin
-    need_cursor = '0;
-    need_group  = '0;
-    need_column = '0;
     for (int cursor = 0; cursor < 8; cursor++) begin
-      if (need_select[cursor]) begin
-        need_cursor = need_cursor | 3'(cursor);
-        need_group  = need_group | next_group[cursor];
-        for (int group = 0; group < 32; group++) begin
-          need_column[group] = need_column[group] | node_mask[8 * group + cursor];
+      for (int group = 0; group < 32; group++) begin
+        cursor_candidates[cursor][group] = node_mask[8 * group + cursor] && 6'(group) >= next_group[cursor];
+      end
+      cursor_found[cursor] = '0;
+      for (int group = 31; group >= 0; group--) begin
+        if (cursor_candidates[cursor][group]) begin
+          cursor_found[cursor] = 5'(group);
         end
       end
     end
   end
 
-  // selected nodes of the cursor at or after its next group
   always_comb begin
-    for (int group = 0; group < 32; group++) begin
-      group_candidates[group] = need_column[group] && 6'(group) >= need_group;
-    end
-    found_group = '0;
-    for (int group = 31; group >= 0; group--) begin
-      if (group_candidates[group]) begin
-        found_group = 5'(group);
+    need_cursor      = '0;
+    group_candidates = '0;
+    found_group      = '0;
+    for (int cursor = 0; cursor < 8; cursor++) begin
+      if (need_select[cursor]) begin
+        need_cursor      = need_cursor | 3'(cursor);
+        group_candidates = group_candidates | cursor_candidates[cursor];
+        found_group      = found_group | cursor_found[cursor];
       end
     end
   end
@@ -120,7 +122,6 @@ module node_walker #(
   logic        list_read;
   logic [2:0]  list_cursor;
   logic [11:0] list_index;
-  logic [12:0] list_remaining;
   logic [5:0]  list_group;
   logic [2:0]  list_count;
   logic [3:0]  list_take;
@@ -140,31 +141,45 @@ module node_walker #(
   assign window_room = 7'(window_span) + 7'(pending_count) + 7'(fill_count) + 7'd4 <= 7'(WINDOW_DEPTH);
   assign list_read   = window_room && |listing;
 
+  // Each cursor computes its own step, so that the selected cursor's update
+  // does not wait for the selection.
+  logic [7:0][2:0]  cursor_count;
+  logic [7:0][3:0]  cursor_take;
+  logic [7:0][11:0] cursor_next_index;
+  logic [7:0][12:0] cursor_next_remaining;
+  logic [7:0]       cursor_last;
+
   always_comb begin
-    list_cursor    = '0;
-    list_index     = '0;
-    list_remaining = '0;
-    list_group     = '0;
     for (int cursor = 0; cursor < 8; cursor++) begin
-      if (list_select[cursor]) begin
-        list_cursor    = list_cursor | 3'(cursor);
-        list_index     = list_index | entry_index[cursor];
-        list_remaining = list_remaining | remaining[cursor];
-        list_group     = list_group | next_group[cursor];
+      if (remaining[cursor] < 13'(3'd4 - 3'(entry_index[cursor][1:0]))) begin
+        cursor_count[cursor] = 3'(remaining[cursor]);
+      end else begin
+        cursor_count[cursor] = 3'd4 - 3'(entry_index[cursor][1:0]);
       end
+      for (int position = 0; position < 4; position++) begin
+        cursor_take[cursor][position] = 3'(position) >= 3'(entry_index[cursor][1:0])
+                                     && 3'(position) < 3'(entry_index[cursor][1:0]) + cursor_count[cursor];
+      end
+      cursor_next_index[cursor]     = entry_index[cursor] + 12'(cursor_count[cursor]);
+      cursor_next_remaining[cursor] = remaining[cursor] - 13'(cursor_count[cursor]);
+      cursor_last[cursor]           = remaining[cursor] == 13'(cursor_count[cursor]);
     end
   end
 
-  // entries taken from the word, from the cursor's offset upward
   always_comb begin
-    if (list_remaining < 13'(3'd4 - 3'(list_index[1:0]))) begin
-      list_count = 3'(list_remaining);
-    end else begin
-      list_count = 3'd4 - 3'(list_index[1:0]);
-    end
-    for (int position = 0; position < 4; position++) begin
-      list_take[position] = 3'(position) >= 3'(list_index[1:0])
-                         && 3'(position) < 3'(list_index[1:0]) + list_count;
+    list_cursor = '0;
+    list_index  = '0;
+    list_group  = '0;
+    list_count  = '0;
+    list_take   = '0;
+    for (int cursor = 0; cursor < 8; cursor++) begin
+      if (list_select[cursor]) begin
+        list_cursor = list_cursor | 3'(cursor);
+        list_index  = list_index | entry_index[cursor];
+        list_group  = list_group | next_group[cursor];
+        list_count  = list_count | cursor_count[cursor];
+        list_take   = list_take | cursor_take[cursor];
+      end
     end
   end
 
@@ -210,9 +225,9 @@ module node_walker #(
           end
           LIST: begin
             if (list_read && list_select[cursor]) begin
-              entry_index[cursor] <= list_index + 12'(list_count);
-              remaining[cursor]   <= list_remaining - 13'(list_count);
-              if (list_remaining == 13'(list_count)) begin
+              entry_index[cursor] <= cursor_next_index[cursor];
+              remaining[cursor]   <= cursor_next_remaining[cursor];
+              if (cursor_last[cursor]) begin
                 state[cursor] <= NEED;
               end
             end
