@@ -100,27 +100,29 @@ module scheduler #(
   // Loop state
   // --------------------------------------------------------------------------
 
-  logic [DEPTH-1:0][9:0] slot_position;
-  logic [DEPTH-1:0][7:0] slot_node;
-  logic [DEPTH-1:0][2:0] slot_book;
-  logic [DEPTH-1:0][7:0] slot_grid_bank;
-  slot_mask_t            slot_valid;
-  slot_mask_t            slot_eligible;
+  logic [DEPTH-1:0][20:0] slot_entry;
+  logic [DEPTH-1:0][7:0]  slot_grid_bank;
+  logic [DEPTH-1:0][3:0]  slot_table_bank;
+  slot_mask_t             slot_valid;
+  slot_mask_t             slot_eligible;
 
-  slot_mask_t            pointer_mask;
-  slot_mask_t            head_select;
-  slot_mask_t            above_head;
-  slot_mask_t            tail_select;
-  slot_index_t           tail_index;
-  logic [4:0]            span;
+  slot_mask_t             pointer_mask;
+  slot_mask_t             head_select;
+  slot_mask_t             above_head;
+  slot_mask_t             tail_select;
+  slot_index_t            tail_index;
+  logic [4:0]             span;
+  logic                   head_picked;
 
-  logic [7:0]            banks_last;
-  logic [7:0]            banks_before;
+  slot_mask_t             granted_a;
+  slot_mask_t             granted_b;
+  logic [7:0]             banks_last;
+  logic [7:0]             banks_before;
 
-  logic [1:0][4:0]       credits;
-  logic [1:0][6:0]       in_flight;
-  logic [1:0][5:0]       context_slot;
-  logic [1:0]            lane_ready;
+  logic [1:0][4:0]        credits;
+  logic [1:0][6:0]        in_flight;
+  logic [1:0][5:0]        context_slot;
+  logic [1:0]             lane_ready;
 
   // --------------------------------------------------------------------------
   // Pick A
@@ -144,16 +146,14 @@ module scheduler #(
     if (STARVATION_GUARD != 0) begin : guard
       logic [3:0] starvation_count;
       logic       force_oldest;
-      logic       oldest_picked;
 
       assign force_oldest  = (starvation_count == 4'd15) & oldest_eligible;
       assign pick_a        = force_oldest ? head_select : rotation_a;
-      assign oldest_picked = |(head_select & (pick_a | pick_b));
 
       always_ff @(posedge clk) begin
         if (reset) begin
           starvation_count <= '0;
-        end else if (oldest_picked || !oldest_valid) begin
+        end else if (head_picked || !oldest_valid) begin
           starvation_count <= '0;
         end else if (oldest_eligible && starvation_count != 4'd15) begin
           starvation_count <= starvation_count + 4'd1;
@@ -179,15 +179,6 @@ module scheduler #(
   slot_mask_t                  lone_pick;
   logic                        picked_b;
 
-  always_comb begin
-    for (int first = 0; first < DEPTH; first++) begin
-      for (int second = 0; second < DEPTH; second++) begin
-        pair_conflict[first][second] = |(slot_grid_bank[first] & slot_grid_bank[second])
-                                     || slot_position[first][1:0] == slot_position[second][1:0];
-      end
-    end
-  end
-
   assign lone_request = eligible;
   assign lone_pick    = first_downward(lone_request, pointer_mask);
 
@@ -199,12 +190,17 @@ module scheduler #(
     assign follow_any[first]  = |follow_request;
   end
 
+  // Selects are written as reductions over a transposed array, because a
+  // loop that accumulates into one variable synthesizes as a chain.
+  logic [DEPTH-1:0][DEPTH-1:0] follow_by_slot;
+
   always_comb begin
-    pick_b = lone_pick & {DEPTH{!picked_a}};
-    for (int first = 0; first < DEPTH; first++) begin
-      pick_b = pick_b | (follow_pick[first] & {DEPTH{pick_a[first]}});
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      for (int first = 0; first < DEPTH; first++) begin
+        follow_by_slot[slot][first] = follow_pick[first][slot];
+      end
+      pick_b[slot] = lane_ready[1] && (|(pick_a & follow_by_slot[slot]) || (!picked_a && lone_pick[slot]));
     end
-    pick_b = pick_b & {DEPTH{lane_ready[1]}};
   end
 
   assign picked_b = lane_ready[1] && (|(pick_a & follow_any) || (!picked_a && |lone_request));
@@ -221,6 +217,7 @@ module scheduler #(
   logic                       second_valid;
   logic                       third_valid;
   logic [DEPTH-1:0][4:0]      distance_to_tail;
+  logic [4:0][DEPTH-1:0]      distance_bit;
   logic [4:0]                 second_distance;
   logic [4:0]                 third_distance;
   slot_mask_t                 picks;
@@ -239,11 +236,12 @@ module scheduler #(
         distance_to_tail[slot] = 5'(int'(tail_index) - slot + DEPTH);
       end
     end
-    second_distance = '0;
-    third_distance  = '0;
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      second_distance = second_distance | (distance_to_tail[slot] & {5{second_select[slot]}});
-      third_distance  = third_distance | (distance_to_tail[slot] & {5{third_select[slot]}});
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        distance_bit[bit_index][slot] = distance_to_tail[slot][bit_index];
+      end
+      second_distance[bit_index] = |(distance_bit[bit_index] & second_select);
+      third_distance[bit_index]  = |(distance_bit[bit_index] & third_select);
     end
   end
 
@@ -251,7 +249,6 @@ module scheduler #(
   // candidate of pick A.
   slot_mask_t follow_takes_head;
   slot_mask_t follow_takes_second;
-  logic       head_picked;
   logic       second_picked;
 
   always_comb begin
@@ -274,7 +271,9 @@ module scheduler #(
   logic [3:0]             fill_take;
   logic [3:0]             fill_blocked;
   logic [3:0][7:0]        fill_grid_bank;
-  logic [DEPTH-1:0][7:0]  fill_bank_data;
+  logic [3:0][3:0]        fill_table_bank;
+  logic [3:0][11:0]       fill_bank;
+  logic [DEPTH-1:0][11:0] fill_bank_data;
   slot_mask_t             fill_write;
   logic [DEPTH-1:0][3:0]  fill_source;
   logic [DEPTH-1:0][20:0] fill_data;
@@ -285,16 +284,20 @@ module scheduler #(
       for (int bank = 0; bank < 8; bank++) begin
         fill_grid_bank[entry][bank] = (fill_entry[entry][2:0] ^ fill_entry[entry][5:3]) == 3'(bank);
       end
+      for (int bank = 0; bank < 4; bank++) begin
+        fill_table_bank[entry][bank] = fill_entry[entry][12:11] == 2'(bank);
+      end
       fill_blocked[entry] = |(banks_before & fill_grid_bank[entry]);
+      fill_bank[entry]    = {fill_table_bank[entry], fill_grid_bank[entry]};
     end
     for (int slot = 0; slot < DEPTH; slot++) begin
-      fill_data[slot]      = '0;
-      fill_bank_data[slot] = '0;
       for (int entry = 0; entry < 4; entry++) begin
         fill_source[slot][entry] = tail_select[(slot - entry + DEPTH) % DEPTH] & fill_take[entry];
-        fill_data[slot]      = fill_data[slot] | (fill_entry[entry] & {21{fill_source[slot][entry]}});
-        fill_bank_data[slot] = fill_bank_data[slot] | (fill_grid_bank[entry] & {8{fill_source[slot][entry]}});
       end
+      fill_data[slot] = ((fill_entry[0] & {21{fill_source[slot][0]}}) | (fill_entry[1] & {21{fill_source[slot][1]}}))
+                      | ((fill_entry[2] & {21{fill_source[slot][2]}}) | (fill_entry[3] & {21{fill_source[slot][3]}}));
+      fill_bank_data[slot] = ((fill_bank[0] & {12{fill_source[slot][0]}}) | (fill_bank[1] & {12{fill_source[slot][1]}}))
+                           | ((fill_bank[2] & {12{fill_source[slot][2]}}) | (fill_bank[3] & {12{fill_source[slot][3]}}));
       fill_write[slot] = |fill_source[slot];
     end
   end
@@ -315,19 +318,17 @@ module scheduler #(
     );
 
     logic [20:0] stored_entry;
-    logic [7:0]  stored_bank;
+    logic [11:0] stored_bank;
 
     always_ff @(posedge slot_clk) begin
       stored_entry <= fill_data[slot];
       stored_bank  <= fill_bank_data[slot];
     end
 
-    // grid bank decoded on fill and kept one-hot for the pair conflicts
-    assign slot_grid_bank[slot] = stored_bank;
-
-    assign slot_position[slot] = stored_entry[20:11];
-    assign slot_node[slot]     = stored_entry[10:3];
-    assign slot_book[slot]     = stored_entry[2:0];
+    // both banks decoded on fill and kept one-hot for the pair conflicts
+    assign slot_entry[slot]      = stored_entry;
+    assign slot_grid_bank[slot]  = stored_bank[7:0];
+    assign slot_table_bank[slot] = stored_bank[11:8];
   end
 
   // Eligibility is registered. A slot is blocked in the next cycle when its
@@ -347,6 +348,60 @@ module scheduler #(
           slot_eligible[slot] <= !(|(fill_blocked & fill_source[slot]));
         end else begin
           slot_eligible[slot] <= valid_next[slot] && !(|(banks_before & slot_grid_bank[slot]));
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pair conflicts
+  // --------------------------------------------------------------------------
+
+  // Two slots conflict when they share a grid bank or a position-table bank.
+  // The conflicts are registered whenever a fill changes a slot, so no bank
+  // compare is left in the pick loop. Each pair is held once.
+  localparam int PAIRS = DEPTH * (DEPTH - 1) / 2;
+
+  function automatic int pair_index(int low, int high);
+    return high * (high - 1) / 2 + low;
+  endfunction
+
+  logic [DEPTH-1:0][11:0] bank_next;
+  logic [PAIRS-1:0]       conflict_next;
+  logic [PAIRS-1:0]       conflict_stored;
+  logic                   conflict_clk;
+
+  always_comb begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      bank_next[slot] = fill_write[slot] ? fill_bank_data[slot] : {slot_table_bank[slot], slot_grid_bank[slot]};
+    end
+    for (int high = 1; high < DEPTH; high++) begin
+      for (int low = 0; low < high; low++) begin
+        conflict_next[pair_index(low, high)] = |(bank_next[low] & bank_next[high]);
+      end
+    end
+  end
+
+  clock_gate conflict_gate (
+    .clk       (clk),
+    .enable    (fill_count != 3'd0),
+    .scan_en   (scan_en),
+    .gated_clk (conflict_clk)
+  );
+
+  always_ff @(posedge conflict_clk) begin
+    conflict_stored <= conflict_next;
+  end
+
+  always_comb begin
+    for (int first = 0; first < DEPTH; first++) begin
+      for (int second = 0; second < DEPTH; second++) begin
+        if (first == second) begin
+          pair_conflict[first][second] = 1'b1;
+        end else if (first < second) begin
+          pair_conflict[first][second] = conflict_stored[pair_index(first, second)];
+        end else begin
+          pair_conflict[first][second] = conflict_stored[pair_index(second, first)];
         end
       end
     end
@@ -378,9 +433,10 @@ module scheduler #(
     endcase
   end
 
-  // The head, its thermometer and the span follow from two late flags, whether the picks took
-  // the head and whether they took the second valid slot. An empty window
-  // has span 0 and head equal to tail, so it needs no case of its own.
+  // The head, its thermometer and the span follow from two late flags,
+  // whether the picks took the head and whether they took the second valid
+  // slot. An empty window has span 0 and head equal to tail, so it needs no
+  // case of its own.
   slot_mask_t later_select;
   slot_mask_t last_select;
   slot_mask_t above_later;
@@ -443,21 +499,23 @@ module scheduler #(
   // Bank history
   // --------------------------------------------------------------------------
 
-  logic [7:0] banks_picked;
+  // The banks of the last cycle's picks are read from the granted slots,
+  // which no fill can overwrite in the cycle of their pick.
+  logic [7:0][DEPTH-1:0] slots_in_bank;
 
   always_comb begin
-    banks_picked = '0;
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      banks_picked = banks_picked | (slot_grid_bank[slot] & {8{picks[slot]}});
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        slots_in_bank[bank][slot] = slot_grid_bank[slot][bank];
+      end
+      banks_last[bank] = |(slots_in_bank[bank] & (granted_a | granted_b));
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      banks_last   <= '0;
       banks_before <= '0;
     end else begin
-      banks_last   <= banks_picked;
       banks_before <= banks_last;
     end
   end
@@ -466,17 +524,26 @@ module scheduler #(
   // Credits and contexts
   // --------------------------------------------------------------------------
 
-  logic [1:0] lane_picked;
-  logic [1:0] credit_left;
-  logic [1:0] room_left;
-  logic [1:0] lane_idle_next;
+  logic [1:0]      lane_picked;
+  logic [1:0]      credit_left;
+  logic [1:0]      room_left;
+  logic [1:0]      lane_idle_next;
+  logic [1:0][4:0] credits_kept;
+  logic [1:0][4:0] credits_taken;
+  logic [1:0][6:0] in_flight_kept;
+  logic [1:0][6:0] in_flight_taken;
 
   assign lane_picked = {picked_b, picked_a};
 
   // The ready flags are written in closed form so that a pick reaches them
-  // through one gate rather than through the counters.
+  // through one gate rather than through the counters. Both counter values
+  // are formed ahead of the pick, which then selects one.
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
+      credits_kept[lane]    = credits[lane] + 5'(credit_return[lane]);
+      credits_taken[lane]   = credits[lane] - 5'(!credit_return[lane]);
+      in_flight_kept[lane]  = in_flight[lane] - 7'(context_release[lane]);
+      in_flight_taken[lane] = in_flight[lane] + 7'(!context_release[lane]);
       credit_left[lane] = credit_return[lane] || credits[lane] > 5'd1 || (credits[lane] == 5'd1 && !lane_picked[lane]);
       room_left[lane]   = context_release[lane] || in_flight[lane] < 7'd63 || (in_flight[lane] == 7'd63 && !lane_picked[lane]);
       if (lane_picked[lane]) begin
@@ -495,8 +562,13 @@ module scheduler #(
       contexts_idle <= 1'b1;
     end else begin
       for (int lane = 0; lane < 2; lane++) begin
-        credits[lane]   <= credits[lane] - 5'(lane_picked[lane]) + 5'(credit_return[lane]);
-        in_flight[lane] <= in_flight[lane] + 7'(lane_picked[lane]) - 7'(context_release[lane]);
+        if (lane_picked[lane]) begin
+          credits[lane]   <= credits_taken[lane];
+          in_flight[lane] <= in_flight_taken[lane];
+        end else begin
+          credits[lane]   <= credits_kept[lane];
+          in_flight[lane] <= in_flight_kept[lane];
+        end
       end
       lane_ready    <= credit_left & room_left;
       contexts_idle <= &lane_idle_next;
@@ -519,27 +591,36 @@ module scheduler #(
   // Pick registers
   // --------------------------------------------------------------------------
 
-  logic [1:0][20:0] picked_entry;
-
-  always_comb begin
-    picked_entry = '0;
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      picked_entry[0] = picked_entry[0] | ({slot_position[slot], slot_node[slot], slot_book[slot]} & {21{pick_a[slot]}});
-      picked_entry[1] = picked_entry[1] | ({slot_position[slot], slot_node[slot], slot_book[slot]} & {21{pick_b[slot]}});
-    end
-  end
-
+  // The grants are registered one-hot and the entries are selected from the
+  // slots in the next cycle, which keeps the entry select off the pick loop.
+  // A granted slot holds its entry through that cycle, because a fill only
+  // writes slots outside the span.
   always_ff @(posedge clk) begin
     if (reset) begin
       pick_valid <= '0;
+      granted_a  <= '0;
+      granted_b  <= '0;
     end else begin
       pick_valid <= lane_picked;
+      granted_a  <= pick_a;
+      granted_b  <= pick_b;
     end
   end
 
   always_ff @(posedge clk) begin
-    pick_entry <= picked_entry;
-    pick_slot  <= context_slot;
+    pick_slot <= context_slot;
+  end
+
+  logic [20:0][DEPTH-1:0] entry_bit;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 21; bit_index++) begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        entry_bit[bit_index][slot] = slot_entry[slot][bit_index];
+      end
+      pick_entry[0][bit_index] = |(entry_bit[bit_index] & granted_a);
+      pick_entry[1][bit_index] = |(entry_bit[bit_index] & granted_b);
+    end
   end
 
 endmodule
