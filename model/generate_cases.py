@@ -135,6 +135,7 @@ class Case:
         self.prices = {}
         self.default_price = None
         self.starvation_guard = False
+        self.lane_checks = []
 
     def add(self, beats):
         self.beats.extend(beats)
@@ -391,7 +392,7 @@ def masks():
 
 
 def same_address():
-    case = Case("same_address", "bursts on one grid entry, grid bank, table bank")
+    case = Case("same_address", "bursts on one entry and bank, dense bank conflicts")
     case.default_price = plain_price
     rng = random.Random(0x5A3E)
     bump_value = 0.01
@@ -412,10 +413,30 @@ def same_address():
     lists[40] = [list_entry(rng.randrange(8), 4 * rng.randrange(16) + 1) for _ in range(16)]
     # one position and one grid entry repeated back to back
     lists[41] = [list_entry(2, 9)] * 8
+    burst_nodes = list(lists)
 
-    case.add(config(bump, node_mask=mask_of(lists)))
+    # Lists that crowd a few table banks and grid banks, so that pick B
+    # searches far past conflicting slots, in full and in sparse windows.
+    dense = random.Random(0x5A40)
+    dense_nodes = list(range(64, 192))
+    for node in dense_nodes:
+        table_bank = dense.randrange(4)
+        grid_bank = dense.randrange(8)
+        share = dense.choice([0.5, 0.7, 0.9])
+        items = []
+        for _ in range(dense.choice([1, 1, 2, 3, 4, 6, 9, 14, 20, 24])):
+            entry_table = table_bank if dense.random() < share else dense.randrange(4)
+            entry_grid = grid_bank if dense.random() < share else dense.randrange(8)
+            items.append(list_entry(entry_grid ^ (node & 7), 4 * dense.randrange(16) + entry_table))
+        lists[node] = items
+
+    case.add(config(bump, node_mask=mask_of(burst_nodes)))
     tables(case, book, lists, positions)
     case.add(sweep())
+    for _ in range(24):
+        selected = dense.sample(dense_nodes, dense.randint(2, 40))
+        case.add(config(bump, node_mask=mask_of(selected)))
+        case.add(sweep())
     case.add(readout())
     return case
 
@@ -442,7 +463,7 @@ def credit_stall():
 
 
 def fp_corners():
-    case = Case("fp_corners", "NaN, infinity, saturation, denormals, ties")
+    case = Case("fp_corners", "NaN, infinity on both lanes, saturation, denormals, ties")
     bump_value = 0.01
     bump = fp32(bump_value)
     book = Book(0xF9C0)
@@ -569,14 +590,116 @@ def fp_corners():
     item_node["nan"].append(node)
     position += 2
 
+    group_nodes = list(lists)
+
+    # finite positions of base 100 and scale 1, one in each table bank
+    plain = []
+    for _ in range(4):
+        book.positions[position] = (bits(100.0), one)
+        plain.append(position)
+        position += 1
+    node = position
+
+    # Infinite prices, bases and scales, each swept alone beside a finite
+    # entry of another table bank and grid bank. The two list orders put it
+    # on lane 0 in one sweep and on lane 1 in the other.
+    maximum = 0x7F7FFFFF
+    negative_maximum = 0xFF7FFFFF
+    quiet_nan = 0x7FC00000
+    large = bits(3.0e38)
+    negative_large = bits(-3.0e38)
+    infinite_items = [
+        # infinite price
+        (positive_infinity, one, bits(2.0)),
+        (negative_infinity, one, bits(2.0)),
+        (positive_infinity, bits(-7.5), bits(-0.5)),
+        (positive_infinity, large, bits(1.0e-30)),
+        (negative_infinity, negative_large, bits(1.0e-30)),
+        (positive_infinity, maximum, one),
+        (negative_infinity, negative_maximum, bits(-3.0)),
+        (negative_infinity, maximum, bits(0.25)),
+        (positive_infinity, 0, bits(2.0)),
+        (negative_infinity, negative_denormal, bits(2.0)),
+        (positive_infinity, negative_infinity, one),
+        (negative_infinity, positive_infinity, bits(-1.0)),
+        (positive_infinity, one, positive_infinity),
+        (negative_infinity, one, positive_infinity),
+        (positive_infinity, large, negative_infinity),
+        (positive_infinity, one, 0),
+        (negative_infinity, large, 0x80000000),
+        (positive_infinity, large, denormal),
+        (positive_infinity, maximum, quiet_nan),
+        (positive_infinity, positive_infinity, one),
+        (negative_infinity, negative_infinity, bits(1.0e-30)),
+        (positive_infinity, quiet_nan, one),
+        # infinite base
+        (one, positive_infinity, bits(2.0)),
+        (one, negative_infinity, bits(2.0)),
+        (large, positive_infinity, bits(1.0e-30)),
+        (negative_large, negative_infinity, bits(1.0e-30)),
+        (maximum, positive_infinity, bits(-4.0)),
+        (0, negative_infinity, bits(0.5)),
+        (one, positive_infinity, positive_infinity),
+        (one, negative_infinity, negative_infinity),
+        (large, positive_infinity, 0),
+        (negative_large, negative_infinity, denormal),
+        (quiet_nan, positive_infinity, one),
+        (bits(2.0), negative_infinity, quiet_nan),
+        # infinite scale
+        (bits(1.5), one, positive_infinity),
+        (bits(1.5), one, negative_infinity),
+        (bits(0.5), one, positive_infinity),
+        (bits(1.0 + 2.0 ** -20), one, negative_infinity),
+        (large, negative_large, positive_infinity),
+        (bits(3.0), bits(3.0), positive_infinity),
+        (0x00C00000, smallest_normal, negative_infinity),
+        (denormal, negative_denormal, positive_infinity),
+        (quiet_nan, one, positive_infinity),
+    ]
+    alone_nodes = []
+    for index, (price, base, scale) in enumerate(infinite_items):
+        book.positions[position] = (base, scale)
+        companion = plain[(position + 2) % 4]
+        test_book = index % 8
+        companion_book = (test_book + 3) % 8
+        instances = []
+        for order in range(2):
+            items = [list_entry(companion_book, companion), list_entry(test_book, position)]
+            lists[node] = items[::-1] if order else items
+            case.prices[(position, node)] = price
+            case.prices[(companion, node)] = bits(100.5)
+            instances.append(node)
+            node += 1
+        case.lane_checks.append((position, instances))
+        alone_nodes += instances
+        position += 1
+
+    # every combination of the three result flags in one sweep, over both lanes
+    flag_prices = {"nan": quiet_nan, "infinity": negative_infinity, "saturated": bits(1.0e30)}
+    combination_nodes = []
+    for combination in range(8):
+        items = [list_entry(0, plain[0])]
+        case.prices[(plain[0], node)] = bits(99.25)
+        for bit, name in enumerate(("nan", "infinity", "saturated")):
+            if combination >> bit & 1:
+                items.append(list_entry(bit + 1, plain[bit + 1]))
+                case.prices[(plain[bit + 1], node)] = flag_prices[name]
+        lists[node] = items
+        combination_nodes.append(node)
+        node += 1
+    assert node <= model.NODES
+
     positions = range(0, position)
     case.add(config(bump))
     tables(case, book, lists, positions)
     for name in ("nan", "infinity", "saturated", "clean"):
         case.add(config(bump, node_mask=mask_of(item_node[name])))
         case.add(sweep())
-    case.add(config(bump, node_mask=mask_of(lists)))
+    case.add(config(bump, node_mask=mask_of(group_nodes)))
     case.add(sweep())
+    for alone in alone_nodes + combination_nodes:
+        case.add(config(bump, node_mask=mask_of([alone])))
+        case.add(sweep())
     case.add(readout())
     return case
 
@@ -775,6 +898,15 @@ CASES = [workload, loads_backpressure, masks, same_address, credit_stall, fp_cor
 # Output
 # ----------------------------------------------------------------------------
 
+def check_lanes(case, engine):
+    """Each listed position must reach both lanes over its nodes."""
+    for position, nodes in case.lane_checks:
+        lanes = {request.lane for request in engine.requests
+                 if request.position == position and request.node in nodes}
+        if lanes != {0, 1}:
+            raise RuntimeError(f"{case.name}: position {position} reaches lanes {sorted(lanes)} only")
+
+
 def write_memory(path, width_bits, words):
     digits = (width_bits + 3) // 4
     with open(path, "w") as stream:
@@ -916,6 +1048,7 @@ def main():
         if arguments.only and case.name not in arguments.only:
             continue
         engine = case.simulate(arguments.window_depth, arguments.starvation_guard)
+        check_lanes(case, engine)
         requests = len(engine.requests)
         figures = " ".join(f"sweep{s.index}={s.last_cycle + 1}" for s in engine.sweeps)
         line = f"{case.name:20s} beats {len(case.beats):5d} readout {len(engine.readout):5d} " \

@@ -239,6 +239,7 @@ module vega_engine_tb;
   int           lane_count [2] = '{0, 0};
   int           lane_next [2]  = '{0, 0};
   logic         request_check_enable = 1'b0;
+  int           bench_requests       = 0;
 
   // accepted sweeps
   int           sweep_count = 0;
@@ -435,6 +436,7 @@ module vega_engine_tb;
     longint      offset;
 
     if (!request_check_enable) begin
+      bench_requests++;
       if (request_position[lane] != 10'(request_node[lane] % 8) || request_tag[lane][16:9] != request_node[lane]
           || request_tag[lane][8:6] != 3'(request_node[lane] % 8) || request_bump[lane] != current_bump) begin
         fail($sformatf("lane %0d request position %0d node %0d tag %05h bump %08h does not match the bench tables",
@@ -925,8 +927,23 @@ module vega_engine_tb;
 
     power_on_reset();
     load_bench_tables();
+
+    // sweep that runs on through a host reset, and answers after it
+    bench_requests = 0;
     bench_sweep();
-    wait_readout_done();
+    while (bench_requests < 64) @(negedge core_clk);
+    #0.41;
+    host_rst_n = 1'b0;
+    if (bench_requests >= 256) begin
+      fail("host reset asserted after the last request of the sweep");
+    end
+    $display("host reset after %0d of 256 sweep requests", bench_requests);
+    #(RESET_MINIMUM_NS + 2.0);
+    host_rst_n = 1'b1;
+    wait_reply(4000, "the SWEEP that ran through a host reset");
+    if (bench_requests != 256) begin
+      fail($sformatf("sweep through a host reset sent %0d of 256 requests", bench_requests));
+    end
 
     // readout cut by a host reset after about 100 beats
     backpressure_seed = 32'h1234_5678;
@@ -1014,6 +1031,7 @@ module vega_engine_tb;
 
   task automatic test_core_reset();
     int base;
+    int last_beat;
 
     power_on_reset();
     load_bench_tables();
@@ -1060,6 +1078,43 @@ module vega_engine_tb;
     core_rst_n = 1'b1;
     wait_ingress_sent();
     wait_reply(2000, "the SWEEP after the discarded rest of a list load cut by a core reset");
+
+    // Load cut by a core reset while its tlast beat is offered. The beat
+    // stays offered through the reset and the grid clear, and must then be
+    // taken and dropped, because tready was low whenever tvalid was high.
+    push_beat(command(OPCODE_LISTS) | (128'd7 << 32), 1'b0);
+    for (int k = 0; k < 8; k++) begin
+      push_beat({4{32'h0500_05E0 | 32'(k << 8)}}, k == 7);
+    end
+    last_beat = ingress_total - 1;
+    push_beat(command(OPCODE_SWEEP), 1'b1);
+    expect_beat(status_beat(OPCODE_SWEEP, STATUS_STALE, 1'b1, 1'b0, 0));
+    while (!(ingress_offer && offer_last && ingress_next == last_beat)) @(negedge host_clk);
+    #0.21;
+    core_rst_n = 1'b0;
+    #(RESET_MINIMUM_NS + 4.0);
+    core_rst_n = 1'b1;
+    wait_ingress_ready();
+    if (ingress_next != last_beat) begin
+      fail($sformatf("tlast beat %0d taken while the core was in reset or clearing, next beat %0d", last_beat,
+                     ingress_next));
+    end
+    wait_ingress_sent();
+    wait_reply(2000, "the SWEEP after a load cut by a core reset on its tlast beat");
+
+    // status beats held back by the host fill both FIFOs and keep their order
+    readout_hold = 1'b1;
+    for (int k = 0; k < 40; k++) begin
+      push_beat(command(OPCODE_UNKNOWN + 8'(k % 24)), 1'b1);
+      expect_beat(status_beat(OPCODE_UNKNOWN + 8'(k % 24), STATUS_BAD_OPCODE, 1'b1, 1'b0, 0));
+    end
+    wait_host(200);
+    if (ingress_next >= ingress_total) begin
+      fail("all packets taken while the host held the readout stream");
+    end
+    readout_hold = 1'b0;
+    wait_ingress_sent();
+    wait_readout_done();
 
     load_case("after_reset");
     finish_case("after_reset");
