@@ -15,14 +15,15 @@ not been run.
 ======== ============ =========== ========= ============ ========= ========= ===== ======== =====================================
 Run      RTL commit   Stage       WNS (ps)  TNS (ps)     Hold (ps) Overflow  DRC   Cells    Decision
 ======== ============ =========== ========= ============ ========= ========= ===== ======== =====================================
-place-1  before 7290a98 placement -1,146.5  -388,683     -4.9      .         .     52,356   synthesis recipe (record below)
+place-1  uncommitted  placement   -1,146.5  -388,683     -4.9      .         .     52,356   synthesis recipe (record below)
 place-2  9dab8f5      placement   -319.2    -182,248     -0.7      .         .     59,378   fill path to the window
 place-3  9dab8f5      placement   -160.0    -45,654      -0.4      .         .     59,370   LVT twins for repair
 place-4  7290a98      placement   -320.6    -62,894      -3.6      .         .     61,582   pick loop is now the worst path
+place-5  5391b6e      placement   -11.1     -39.3        0.0       .         .     63,681   loop and walker restructured
 ======== ============ =========== ========= ============ ========= ========= ===== ======== =====================================
 
-Cell area after placement was 7,493, 8,067, 8,042 and 8,282 um2 for the four
-runs. The die of ``place-4`` is 245.430 x 163.620 um.
+Cell area after placement was 7,493, 8,067, 8,042, 8,282 and 8,560 um2 for
+the five runs. The die of ``place-5`` is 247.050 x 164.700 um.
 
 Records:
 
@@ -30,3 +31,5 @@ Records:
   mapping.
 - ``fill_path.rst``: ``place-2`` to ``place-4``, the list fill path, the LVT
   twins and the window depth.
+- ``pick_loop.rst``: ``place-4`` to ``place-5``, the scheduler's pick loop
+  and the walker's cursor steps.

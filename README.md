@@ -11,9 +11,9 @@ The core runs at 850 MHz at SS (0.63 V, 100 C). The tile is implemented flat
 with 19 SRAM macros. Rev A is the main design; rev B, a starvation guard in
 the scheduler, is to follow as an ECO on the routed rev A database.
 
-![Placed tile, run place-4](runs/place_4.png)
+![Placed tile, run place-5](runs/place_5.png)
 
-The picture is the placed tile of run `place-4` (245.4 x 163.6 um): list
+The picture is the placed tile of run `place-5` (247.1 x 164.7 um): list
 and position-table macros in the west half of the north and south rows, grid
 macros in the east half, context register files at the east edge, the
 scheduler region in the center, and the M7 keep-out stripes.
@@ -26,19 +26,21 @@ in `runs/`.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| `sweep_cycles` on the workload | at most 2,600 | 2,538 | bench `test=workload`, 7290a98 |
-| Testbench runs | 12 pass | 12 pass | `signoff --only lock,design,bench`, 7290a98 |
-| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | pass, 4 survivors listed below | `signoff --only coverage,mutants`, 9dab8f5 |
-| Placed cells | about 50,000 | 61,582 | `place-4`, 7290a98 |
-| Setup WNS at SS, placed | at least -59 ps | -320.6 ps (open) | `place-4`, 7290a98 |
-| Setup TNS at SS, placed | | -62,894 ps | `place-4`, 7290a98 |
-| Pick-loop slack at SS | at least +120 ps | -320.6 ps (open) | `place-4`, 7290a98 |
-| Hold at FF, placed, before repair | | -3.6 ps | `place-4`, 7290a98 |
-| Outline | 3:2 at 52% | 245.430 x 163.620 um, 52.4% | `place-4`, 7290a98 |
-| Scan chains | 16, one domain each, within 10% | 16, 545 to 599 flops (9.9%) | `place-4`, 7290a98 |
-| M7 tracks kept free | one third | 33.4% of the width | `place-4`, 7290a98 |
-| Early sign-off on the placed database | PARTIAL with no failure | PARTIAL, 5 checks pass | `signoff --early`, 52c2a51 |
-| Routing, GDS, full sign-off | SIGNOFF PASS | not run yet | |
+| `sweep_cycles` on the workload | at most 2,600 | 2,538 | bench `test=workload`, 5391b6e |
+| Testbench runs | 12 pass | 12 pass | `signoff --only lock,design,bench`, 5391b6e |
+| Coverage of lines and branches | 90% each | 99.8% and 99.1% | `signoff --only coverage,mutants`, 3548b4c |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | same run |
+| Synthesized cells | | 61,199 | `place-5`, 5391b6e |
+| Placed cells | about 50,000 | 63,681 (before clock tree and hold buffers) | `place-5`, 5391b6e |
+| Setup WNS at SS, placed | at least -59 ps | -11.1 ps | `place-5`, 5391b6e |
+| Setup TNS at SS, placed | | -39.3 ps | `place-5`, 5391b6e |
+| Pick-loop slack at SS, placed | at least +120 ps | +8.1 ps (open) | `place-5`, 5391b6e |
+| Hold at FF, placed, before repair | | 0.0 ps | `place-5`, 5391b6e |
+| Outline | 3:2 at 52% | die 247.050 x 164.700 um, 52.4% | `place-5`, 5391b6e |
+| Scan chains | 16, one domain each, within 10% | 16, 561 to 599 flops (6.8%) | `place-5`, 5391b6e |
+| M7 tracks kept free | one third | 33.7% of the width | `place-5`, 5391b6e |
+| Early sign-off on the placed database | PARTIAL with no failure | PARTIAL, 4 checks pass | `signoff --early`, 52c2a51 |
+| Clock trees, routing, GDS, full sign-off | SIGNOFF PASS | not run yet | |
 
 ## Status
 
@@ -48,17 +50,23 @@ testbench with 12 passing runs, coverage and mutants, the constraints of both
 modes, and the flow from synthesis through placement with scan.
 
 Open:
-- Placed setup timing. The worst paths are in the scheduler's pick loop
-  (window slot entry to the registered pick entry, -320.6 ps in `place-4`),
-  and the loop's 120 ps margin for rev B is not reached. RTL work on the loop
-  is in progress.
+- The pick loop's margin for rev B. Placed with ideal clocks, the loop's
+  registers have +8.1 ps (registered eligibility) and +24.8 ps (span)
+  against the 120 ps that review R8 asks for. Five fill paths into the
+  scheduler's pair-conflict registers miss by up to 11.1 ps.
+- `WINDOW_DEPTH` is 18, the smallest depth that meets the 2,600-cycle bound
+  with the registered list fill. The placed count is 63,681 before the clock
+  tree and the hold buffers of the macro inputs, well above the estimate of
+  about 50,000.
 - Clock trees, routing, GDS, power and IR drop, the full sign-off run of both
-  modes, and `make signoff`.
+  modes, and `make signoff`. The hand-off views are not built yet.
 - RTL freeze has not been declared.
-- Mutant survivors, each to get a better test: `ingress_guard.accept` with
-  tready stuck at 1, `lane0.normal_infinity` stuck at 0, the grid bank write
-  enable stuck at 1 during access (which rewrites zero on a read-first macro
-  and may change no output), and one bit of the scheduler's pick-B prefix.
+- One mutant survivor in the draw: the grid bank's macro write enable held at
+  1 during an access. The macro returns the old word on a write, reads at L+1
+  and L+2 take the forwarded sum, L+3 writes the correct word, and every
+  readout read is followed by a clear, so no port can see it. This rests on
+  reasoning, not on a proof.
+- Channel density of the grid and list channels (review R6) is not measured.
 - Rev B (starvation guard ECO) is not built.
 
 The tile is not signed off.
