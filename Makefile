@@ -94,7 +94,7 @@ check-floorplan: place
 # Each damage must make the floorplan check fail.
 check-floorplan-damage: place
 	@mkdir -p $(CHECK_BUILD)
-	@for item in utilization orientation pin_side keepout chains; do \
+	@for item in utilization orientation pin_side keepout channel chains; do \
 		if CHECK_DAMAGE=$$item $(OPENROAD) scripts/check_floorplan.tcl > $(CHECK_BUILD)/damage_$$item.log 2>&1; then \
 			echo "check_floorplan passed with damage $$item"; \
 			exit 1; \

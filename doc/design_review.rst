@@ -48,9 +48,9 @@ R5   The rev B forced pick ignored bank      serious  The forced pick keeps ever
      history and credits.                             eligibility rule and waits    count held at 15 on a
                                                       at 15 until the oldest entry  blocked bank (rev B, not
                                                       is eligible.                  built yet)
-R6   A 10 um grid channel could not hold two serious  Grid channels are 20 um, list placement run, channel
-     bank units and their hold buffers.               and position-table channels   density from the placed
-                                                      14 um.                        database
+R6   A 10 um grid channel could not hold two serious  Grid channels are 20 um, list floorplan check
+     bank units and their hold buffers.               and position-table channels   ``channel_density`` on each
+                                                      14 um.                        placed database
 R7   The context register files drew about   serious  Both clocks of each context   power run on the workload
      3.7 mW against a 3 mW budget.                    macro are gated by their      (not run yet)
                                                       enables. The remaining figure

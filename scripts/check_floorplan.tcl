@@ -131,6 +131,65 @@ result macro_orientation [expr {[llength $wrong] == 0 && $count == 17}] \
     [expr {[llength $wrong] ? [join $wrong "; "] : "$count row macros with their pins toward their channel"}]
 
 # ----------------------------------------------------------------------------
+# Channel density between facing macros
+# ----------------------------------------------------------------------------
+
+# Each facing pair's channel holds its bank or table logic and the hold
+# buffers of its macro inputs, so it must keep room for them.
+set channel_limit 0.90
+set channels {}
+foreach row [list $north_west_macros $south_west_macros $north_east_macros $south_east_macros] {
+    foreach {first first_side second second_side} $row {
+        if {$second eq ""} {
+            continue
+        }
+        set left  [$block findInst [string map {[ \\[ ] \\]} $first]]
+        set right [$block findInst [string map {[ \\[ ] \\]} $second]]
+        if {$left eq "NULL" || $right eq "NULL"} {
+            continue
+        }
+        set a [$left getBBox]
+        set b [$right getBBox]
+        lappend channels [list $first [$a xMax] [expr {max([$a yMin], [$b yMin])}] [$b xMin] [expr {min([$a yMax], [$b yMax])}]]
+    }
+}
+foreach channel $channels {
+    set used([lindex $channel 0]) 0.0
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach channel $channels {
+        lassign $channel name x0 y0 x1 y1
+        set dx [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+        set dy [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+        if {$dx > 0 && $dy > 0} {
+            set used($name) [expr {$used($name) + double($dx) * $dy}]
+        }
+    }
+}
+set densest 0.0
+set densest_name ""
+set text {}
+foreach channel $channels {
+    lassign $channel name x0 y0 x1 y1
+    set density [expr {$used($name) / (double($x1 - $x0) * ($y1 - $y0))}]
+    lappend text [format "%s %.0f%%" [lindex [split $name .] 0] [expr {100 * $density}]]
+    if {$density > $densest} {
+        set densest $density
+        set densest_name $name
+    }
+}
+if {$damage eq "channel"} {
+    set densest 1.0
+}
+result channel_density [expr {[llength $channels] == 8 && $densest <= $channel_limit}] \
+    [format "%d channels, densest %.0f%% beside %s (limit %.0f%%): %s" [llength $channels] [expr {100 * $densest}] $densest_name [expr {100 * $channel_limit}] [join $text ", "]]
+
+# ----------------------------------------------------------------------------
 # Pin sides
 # ----------------------------------------------------------------------------
 
