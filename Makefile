@@ -14,7 +14,7 @@ export QT_QPA_PLATFORM = offscreen
 YOSYS    ?= yosys
 OPENROAD ?= openroad -no_init -exit
 
-.PHONY: synth floorplan pdn place clean-flow ci model-check bench mutants early check-floorplan check-floorplan-damage
+.PHONY: synth floorplan pdn place cts clean-flow ci model-check bench mutants early check-floorplan check-floorplan-damage
 
 # ----------------------------------------------------------------------------
 # Stage runner
@@ -58,6 +58,9 @@ pdn: floorplan
 
 place: pdn
 	$(call run_stage,place,flow/place.tcl flow/libraries.tcl flow/scan.tcl flow/settings constraints/func.sdc $(FLOW_BUILD)/pdn.hash,3_place.odb,$(OPENROAD) flow/place.tcl)
+
+cts: place
+	$(call run_stage,cts,flow/cts.tcl flow/libraries.tcl flow/settings constraints/func.sdc $(FLOW_BUILD)/place.hash,4_cts.odb,$(OPENROAD) flow/cts.tcl)
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

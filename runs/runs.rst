@@ -8,8 +8,9 @@ Vega engine tile: runs
 =========================
 
 Every run of the flow that decided something is listed below, failed ones
-too. Timing is at SS with 5% OCV and ideal clocks after placement, hold at FF
-before hold repair. Overflow and DRC counts come only from routing, which has
+too. Timing is at SS with 5% OCV, with ideal clocks after placement and
+propagated clocks after the tree, and hold at FF (before hold repair in the
+placement runs). Overflow and DRC counts come only from routing, which has
 not been run.
 
 ======== ============ =========== ========= ============ ========= ========= ===== ======== =====================================
@@ -20,6 +21,7 @@ place-2  9dab8f5      placement   -319.2    -182,248     -0.7      .         .  
 place-3  9dab8f5      placement   -160.0    -45,654      -0.4      .         .     59,370   LVT twins for repair
 place-4  7290a98      placement   -320.6    -62,894      -3.6      .         .     61,582   pick loop is now the worst path
 place-5  5391b6e      placement   -11.1     -39.3        0.0       .         .     63,681   loop and walker restructured
+cts-1    5391b6e      clock tree  -39.1     -408.5       +14.3     .         .     75,498   9,543 hold buffers, wide skew
 ======== ============ =========== ========= ============ ========= ========= ===== ======== =====================================
 
 Cell area after placement was 7,493, 8,067, 8,042, 8,282 and 8,560 um2 for
@@ -33,3 +35,4 @@ Records:
   twins and the window depth.
 - ``pick_loop.rst``: ``place-4`` to ``place-5``, the scheduler's pick loop
   and the walker's cursor steps.
+- ``cts_first.rst``: ``cts-1``, the first clock tree and hold repair.

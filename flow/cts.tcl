@@ -1,0 +1,143 @@
+# ============================================================================
+# cts.tcl    clock trees, port budgets and timing repair
+# ============================================================================
+
+source flow/settings
+source flow/libraries.tcl
+
+read_db $build/3_place.odb
+read_constraints $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $place_dont_use
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Clock wires and buffers
+# ----------------------------------------------------------------------------
+
+# The platform estimates clock wires at M3 resistance; the trunks run on M5.
+set_wire_rc -clock -layer $cts_wire_layer
+
+# ----------------------------------------------------------------------------
+# Macro clock pins on the register tree
+# ----------------------------------------------------------------------------
+
+# The tree builder puts macros on a separate macro tree that arrives well
+# before the flops. The macro clock pins on the clock port's own net are taken
+# off during the build and put back as sinks of the nearest register-tree
+# leaf afterwards. The context register files are clocked through their
+# clock gates and stay as they are.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isClocked] || [[$iterm getMTerm] getName] in {clk wclk rclk}} {
+            set net [$iterm getNet]
+            # gated macro clocks keep their clock gate
+            if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+                lappend macro_clocks [list $iterm $net]
+                $iterm disconnect
+            }
+        }
+    }
+}
+puts "cts: [llength $macro_clocks] macro clock pins held off the tree"
+
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable
+
+# leaf buffers of the register tree, by place
+proc register_leaves {} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match "clkbuf*" [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach sink [$net getITerms] {
+            if {[[$sink getMTerm] getName] eq "CLK" && [regexp {^S?DFF|^SDF} [[[$sink getInst] getMaster] getName]]} {
+                lappend leaves [list $net {*}[[$inst getBBox] xMin] {*}[[$inst getBBox] yMin]]
+                break
+            }
+        }
+    }
+    return $leaves
+}
+
+set leaves [register_leaves]
+foreach pair $macro_clocks {
+    lassign $pair iterm net
+    lassign [$iterm getAvgXY] found x y
+    set best $net
+    set best_distance 1e18
+    foreach leaf $leaves {
+        lassign $leaf leaf_net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $leaf_net
+        }
+    }
+    $iterm connect $best
+}
+puts "cts: [llength $macro_clocks] macro clock pins on [llength $leaves] register leaves"
+
+# ----------------------------------------------------------------------------
+# Port budgets follow the tree
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_constraints $func_sdc
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_passes 5 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set cells 0
+set hold_buffers 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+    }
+    incr cells
+    if {[string match "hold*" [$inst getName]]} {
+        incr hold_buffers
+    }
+}
+
+set report [open $reports/cts.txt w]
+puts $report [format "placed cells    %8d" $cells]
+puts $report [format "hold buffers    %8d" $hold_buffers]
+puts $report [format "setup WNS slow  %10.1f ps" [sta::worst_slack -max -corner slow]]
+puts $report [format "setup TNS slow  %10.1f ps" [sta::total_negative_slack -max -corner slow]]
+puts $report [format "hold WNS fast   %10.1f ps" [sta::worst_slack -min -corner fast]]
+puts $report [format "hold TNS fast   %10.1f ps" [sta::total_negative_slack -min -corner fast]]
+close $report
+puts [exec cat $reports/cts.txt]
+
+report_clock_skew > $reports/cts_skew.txt
+report_checks -path_delay max -corner slow -group_path_count 5 > $reports/cts_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 5 > $reports/cts_hold.txt
+
+write_db $build/4_cts.odb
