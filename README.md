@@ -40,7 +40,9 @@ in `runs/`.
 | Scan chains | 16, one domain each, within 10% | 16, 561 to 599 flops (6.8%) | `place-5`, 5391b6e |
 | M7 tracks kept free | one third | 33.7% of the width | `place-5`, 5391b6e |
 | Early sign-off on the placed database | PARTIAL with no failure | PARTIAL, 4 checks pass | `signoff --early`, 52c2a51 |
-| Clock trees, routing, GDS, full sign-off | SIGNOFF PASS | not run yet | |
+| Cells after clock tree and hold repair | | 75,498, of which 9,543 hold buffers | `cts-1`, 5391b6e |
+| Setup WNS and hold WNS after the tree | | -39.1 ps at SS, +14.3 ps at FF | `cts-1`, 5391b6e |
+| Routing, GDS, full sign-off | SIGNOFF PASS | not run yet | |
 
 ## Status
 
@@ -58,8 +60,10 @@ Open:
   with the registered list fill. The placed count is 63,681 before the clock
   tree and the hold buffers of the macro inputs, well above the estimate of
   about 50,000.
-- Clock trees, routing, GDS, power and IR drop, the full sign-off run of both
-  modes, and `make signoff`. The hand-off views are not built yet.
+- The clock tree stage has had one run (`cts-1`): 308.8 ps of setup skew on
+  `core_clk` and 9,543 hold buffers, both to be brought down.
+- Routing, GDS, power and IR drop, the full sign-off run of both modes, and
+  `make signoff`. The hand-off views are not built yet.
 - RTL freeze has not been declared.
 - One mutant survivor in the draw: the grid bank's macro write enable held at
   1 during an access. The macro returns the old word on a write, reads at L+1
@@ -80,7 +84,8 @@ lock,design,bench`, then coverage and mutants, then the flow through
 placement, `signoff run --early` on the placed database, and the floorplan
 check with its damaged inputs. It takes about 20 minutes on 4 threads.
 
-Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`.
+Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
+`make cts`.
 Each stage is redone only when the content of its inputs changes.
 
 Required tools: `signoff` (the sign-off command, version 1.6), Yosys with
