@@ -14,7 +14,7 @@ export QT_QPA_PLATFORM = offscreen
 YOSYS    ?= yosys
 OPENROAD ?= openroad -no_init -exit
 
-.PHONY: synth floorplan pdn place cts clean-flow ci model-check bench mutants early check-floorplan check-floorplan-damage
+.PHONY: synth floorplan pdn place cts global_route clean-flow ci model-check bench mutants early check-floorplan check-floorplan-damage
 
 # ----------------------------------------------------------------------------
 # Stage runner
@@ -61,6 +61,9 @@ place: pdn
 
 cts: place
 	$(call run_stage,cts,flow/cts.tcl flow/libraries.tcl flow/settings constraints/func.sdc $(FLOW_BUILD)/place.hash,4_cts.odb,$(OPENROAD) flow/cts.tcl)
+
+global_route: cts
+	$(call run_stage,global_route,flow/global_route.tcl flow/libraries.tcl flow/settings constraints/func.sdc $(FLOW_BUILD)/cts.hash,5_1_global_route.odb,$(OPENROAD) flow/global_route.tcl)
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -39,3 +39,20 @@ synchronizers' bound of one core period. The hold buffers (9,543) exceed the
 review's estimate of about 7,000 (R9), and the tree's latency spread is wide.
 Both point at the tree and at the hold margin, which are the next changes.
 The stage is not yet part of CI, and routing has not been run.
+
+Global route (``grt-1``)
+========================
+
+``grt-1`` routed the ``cts-1`` database globally on M1 to M7 with the M7
+keep-outs, clock nets on M4 to M7, and capacity held back by layer (M1 and
+M2 0.5, M3 0.4, M4 0.3, M5 to M7 0.2). It ended with no overflow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              489193        203078           41.51%             0 /  0 /  0
+   M7              479677         15564            3.24%             0 /  0 /  0
+   Total          4077354        980230           24.04%             0 /  0 /  0
+
+With global-route parasitics, setup WNS at SS fell to -195.4 ps (TNS
+-72,012 ps) and hold WNS at FF to -9.9 ps, so timing is not near enough to
+start detailed routing. The platform reports no antenna diode cell
+(GRT-0246), so antenna repair has no cell to insert yet.

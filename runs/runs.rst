@@ -10,8 +10,8 @@ Vega engine tile: runs
 Every run of the flow that decided something is listed below, failed ones
 too. Timing is at SS with 5% OCV, with ideal clocks after placement and
 propagated clocks after the tree, and hold at FF (before hold repair in the
-placement runs). Overflow and DRC counts come only from routing, which has
-not been run.
+placement runs). Overflow comes from global routing; DRC counts come from detailed routing,
+which has not been run.
 
 ======== ============ =========== ========= ============ ========= ========= ===== ======== =====================================
 Run      RTL commit   Stage       WNS (ps)  TNS (ps)     Hold (ps) Overflow  DRC   Cells    Decision
@@ -22,6 +22,7 @@ place-3  9dab8f5      placement   -160.0    -45,654      -0.4      .         .  
 place-4  7290a98      placement   -320.6    -62,894      -3.6      .         .     61,582   pick loop is now the worst path
 place-5  5391b6e      placement   -11.1     -39.3        0.0       .         .     63,681   loop and walker restructured
 cts-1    5391b6e      clock tree  -39.1     -408.5       +14.3     .         .     75,498   9,543 hold buffers, wide skew
+grt-1    5391b6e      global rt.  -195.4    -72,012      -9.9      0         .     75,498   no overflow; timing not near met
 ======== ============ =========== ========= ============ ========= ========= ===== ======== =====================================
 
 Cell area after placement was 7,493, 8,067, 8,042, 8,282 and 8,560 um2 for
