@@ -31,6 +31,9 @@ module scheduler #(
   localparam int DEPTH       = WINDOW_DEPTH;
   localparam int INDEX_WIDTH = $clog2(WINDOW_DEPTH);
 
+  localparam int FOLLOW_GROUP   = 6;
+  localparam int POINTER_COPIES = 1 + (DEPTH + FOLLOW_GROUP - 1) / FOLLOW_GROUP;
+
   typedef logic [DEPTH-1:0]       slot_mask_t;
   typedef logic [INDEX_WIDTH-1:0] slot_index_t;
 
@@ -106,7 +109,7 @@ module scheduler #(
   slot_mask_t             slot_valid;
   slot_mask_t             slot_eligible;
 
-  slot_mask_t             pointer_mask;
+  logic [POINTER_COPIES-1:0][DEPTH-1:0] pointer_mask;
   slot_mask_t             head_select;
   slot_mask_t             above_head;
   slot_mask_t             tail_select;
@@ -135,7 +138,7 @@ module scheduler #(
   logic       picked_a;
 
   assign eligible   = slot_eligible;
-  assign rotation_a = first_upward(eligible, pointer_mask) & {DEPTH{lane_ready[0]}};
+  assign rotation_a = first_upward(eligible, pointer_mask[0]) & {DEPTH{lane_ready[0]}};
   assign picked_a   = lane_ready[0] && |eligible;
 
   assign oldest_valid    = !window_empty;
@@ -180,13 +183,13 @@ module scheduler #(
   logic                        picked_b;
 
   assign lone_request = eligible;
-  assign lone_pick    = first_downward(lone_request, pointer_mask);
+  assign lone_pick    = first_downward(lone_request, pointer_mask[0]);
 
   for (genvar first = 0; first < DEPTH; first++) begin : follow
     slot_mask_t follow_request;
 
     assign follow_request     = lone_request & ~pair_conflict[first];
-    assign follow_pick[first] = first_downward(follow_request, pointer_mask);
+    assign follow_pick[first] = first_downward(follow_request, pointer_mask[1 + first / FOLLOW_GROUP]);
     assign follow_any[first]  = |follow_request;
   end
 
@@ -210,13 +213,15 @@ module scheduler #(
   // --------------------------------------------------------------------------
 
   // The new head is the old head, the second or third valid slot, or the old
-  // tail. Their distances to the tail come from state.
+  // tail. The distance of every slot to the new tail is formed from state
+  // and the fill count, so that the selected slot gives the span directly.
   slot_mask_t                 after_head;
   slot_mask_t                 second_select;
   slot_mask_t                 third_select;
   logic                       second_valid;
   logic                       third_valid;
   logic [DEPTH-1:0][4:0]      distance_to_tail;
+  logic [DEPTH-1:0][4:0]      distance_after_fill;
   logic [4:0][DEPTH-1:0]      distance_bit;
   logic [4:0]                 second_distance;
   logic [4:0]                 third_distance;
@@ -235,10 +240,11 @@ module scheduler #(
       end else begin
         distance_to_tail[slot] = 5'(int'(tail_index) - slot + DEPTH);
       end
+      distance_after_fill[slot] = distance_to_tail[slot] + 5'(fill_count);
     end
     for (int bit_index = 0; bit_index < 5; bit_index++) begin
       for (int slot = 0; slot < DEPTH; slot++) begin
-        distance_bit[bit_index][slot] = distance_to_tail[slot][bit_index];
+        distance_bit[bit_index][slot] = distance_after_fill[slot][bit_index];
       end
       second_distance[bit_index] = |(distance_bit[bit_index] & second_select);
       third_distance[bit_index]  = |(distance_bit[bit_index] & third_select);
@@ -360,24 +366,70 @@ module scheduler #(
   // Two slots conflict when they share a grid bank or a position-table bank.
   // The conflicts are registered whenever a fill changes a slot, so no bank
   // compare is left in the pick loop. Each pair is held once.
+  //
+  // A fill rewrites the pairs of all four slots from the tail, whatever its
+  // count, so that the fill count stays off this path. The slots past the
+  // count are outside the window, because the walker reads a list word only
+  // when four more slots are free, and their pairs are written again when
+  // they are filled.
   localparam int PAIRS = DEPTH * (DEPTH - 1) / 2;
 
   function automatic int pair_index(int low, int high);
     return high * (high - 1) / 2 + low;
   endfunction
 
-  logic [DEPTH-1:0][11:0] bank_next;
+  logic [DEPTH-1:0][3:0]  tail_offset;
+  slot_mask_t             near_tail;
+  logic [3:0][DEPTH-1:0]  entry_slot_conflict;
+  logic [3:0][3:0]        entry_pair_conflict;
   logic [PAIRS-1:0]       conflict_next;
   logic [PAIRS-1:0]       conflict_stored;
   logic                   conflict_clk;
 
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
-      bank_next[slot] = fill_write[slot] ? fill_bank_data[slot] : {slot_table_bank[slot], slot_grid_bank[slot]};
+      for (int entry = 0; entry < 4; entry++) begin
+        tail_offset[slot][entry] = tail_select[(slot - entry + DEPTH) % DEPTH];
+      end
+      near_tail[slot] = |tail_offset[slot];
     end
+    for (int entry = 0; entry < 4; entry++) begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        entry_slot_conflict[entry][slot] = |(fill_bank[entry] & {slot_table_bank[slot], slot_grid_bank[slot]});
+      end
+      for (int other = 0; other < 4; other++) begin
+        entry_pair_conflict[entry][other] = |(fill_bank[entry] & fill_bank[other]);
+      end
+    end
+  end
+
+  always_comb begin
     for (int high = 1; high < DEPTH; high++) begin
       for (int low = 0; low < high; low++) begin
-        conflict_next[pair_index(low, high)] = |(bank_next[low] & bank_next[high]);
+        logic both_new;
+        logic low_new;
+        logic high_new;
+        both_new = 1'b0;
+        low_new  = 1'b0;
+        high_new = 1'b0;
+        for (int low_entry = 0; low_entry < 4; low_entry++) begin
+          for (int high_entry = 0; high_entry < 4; high_entry++) begin
+            if ((high_entry - low_entry + DEPTH) % DEPTH == high - low) begin
+              both_new = both_new | (tail_offset[low][low_entry] & entry_pair_conflict[low_entry][high_entry]);
+            end
+          end
+          low_new  = low_new | (tail_offset[low][low_entry] & entry_slot_conflict[low_entry][high]);
+          high_new = high_new | (tail_offset[high][low_entry] & entry_slot_conflict[low_entry][low]);
+        end
+        if (near_tail[low] && near_tail[high]) begin
+          conflict_next[pair_index(low, high)] = both_new;
+        end else if (near_tail[low]) begin
+          conflict_next[pair_index(low, high)] = low_new;
+        end else if (near_tail[high]) begin
+          conflict_next[pair_index(low, high)] = high_new;
+        end else begin
+          conflict_next[pair_index(low, high)] = conflict_stored[pair_index(low, high)];
+        end
       end
     end
   end
@@ -417,8 +469,8 @@ module scheduler #(
   logic [4:0] span_none;
 
   assign span_head   = span + 5'(fill_count);
-  assign span_second = second_distance + 5'(fill_count);
-  assign span_third  = third_distance + 5'(fill_count);
+  assign span_second = second_distance;
+  assign span_third  = third_distance;
   assign span_none   = 5'(fill_count);
 
   slot_mask_t tail_moved;
@@ -485,13 +537,18 @@ module scheduler #(
 
   assign window_span = span;
 
+  // The pointer is held in equal copies, one for pick A and one for each
+  // group of pick B searches, because a single copy drives every search and
+  // its buffer tree starts the longest path of the loop.
   always_ff @(posedge clk) begin
-    if (reset || sweep_start) begin
-      pointer_mask <= '1;
-    end else if (pointer_mask[DEPTH-2]) begin
-      pointer_mask <= pointer_mask << 1;
-    end else begin
-      pointer_mask <= '1;
+    for (int copy = 0; copy < POINTER_COPIES; copy++) begin
+      if (reset || sweep_start) begin
+        pointer_mask[copy] <= '1;
+      end else if (pointer_mask[copy][DEPTH-2]) begin
+        pointer_mask[copy] <= pointer_mask[copy] << 1;
+      end else begin
+        pointer_mask[copy] <= '1;
+      end
     end
   end
 
