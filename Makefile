@@ -14,7 +14,7 @@ export QT_QPA_PLATFORM = offscreen
 YOSYS    ?= yosys
 OPENROAD ?= openroad -no_init -exit
 
-.PHONY: synth floorplan pdn place cts global_route clean-flow ci model-check bench mutants early check-floorplan check-floorplan-damage
+.PHONY: synth floorplan pdn place cts global_route clean-flow ci model-check bench mutants early check-floorplan check-floorplan-damage loop-slack
 
 # ----------------------------------------------------------------------------
 # Stage runner
@@ -107,5 +107,9 @@ check-floorplan-damage: place
 		fi; \
 		echo "check_floorplan fails on damage $$item, as it must"; \
 	done
+
+# Fails while the pick loop has less than the rev B margin (open item).
+loop-slack: place
+	$(OPENROAD) scripts/report_loop_slack.tcl
 
 ci: model-check bench mutants early check-floorplan check-floorplan-damage

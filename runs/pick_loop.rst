@@ -67,3 +67,35 @@ Registers                       Slack (ps)
 =============================== ===========
 
 Not checked: clock trees, hold repair, routing and extracted parasitics.
+
+Third restructuring (place-6)
+=============================
+
+``place-6`` (commit ce03af6, the CI run of that commit) changed only the
+scheduler. The pair conflicts of the four slots from the tail are computed
+from the new entries and the stored bank one-hots and steered by the
+registered tail, so ``walker.fill_count`` no longer reaches them; each slot's
+span to the new tail is formed before the selection; and the pointer mask is
+held in four equal copies, because 221 ps of the eligibility path in
+``place-5`` was the pointer register's fan-out.
+
+========================== =========== ===========
+Registers                  place-5     place-6
+========================== =========== ===========
+``slot_eligible``          8.1         3.2
+``head_select``            60.8        26.7
+``above_head``             55.8        32.1
+``span``                   24.8        34.0
+``slot_valid``             60.3        46.3
+``credits``                87.3        61.9
+``conflict_stored``        -11.1       146.2
+========================== =========== ===========
+
+The fill paths are fixed, and the tile's WNS is -21.9 ps (TNS -39.7 ps) on a
+walker directory path (``walker.next_group`` to the directory macro's
+address). The loop itself did not gain: placement spread the larger
+scheduler, and the loop's worst register is at +3.2 ps. This was the third
+restructuring of the loop (the first RTL, the registered conflicts and grant
+select, and this one), and the 120 ps margin of review R8 is still missed.
+It stands as an open item with its best figure (+8.1 ps in ``place-5``),
+checked by ``make loop-slack``, which fails below 120 ps.

@@ -21,12 +21,14 @@ place-2  9dab8f5      placement   -319.2    -182,248     -0.7      .         .  
 place-3  9dab8f5      placement   -160.0    -45,654      -0.4      .         .     59,370   LVT twins for repair
 place-4  7290a98      placement   -320.6    -62,894      -3.6      .         .     61,582   pick loop is now the worst path
 place-5  5391b6e      placement   -11.1     -39.3        0.0       .         .     63,681   loop and walker restructured
+place-6  ce03af6      placement   -21.9     -39.7        +1.5      .         .     64,763   fill conflicts fixed; loop +3.2 ps
 cts-1    5391b6e      clock tree  -39.1     -408.5       +14.3     .         .     75,498   9,543 hold buffers, wide skew
 grt-1    5391b6e      global rt.  -195.4    -72,012      -9.9      0         .     75,498   no overflow; timing not near met
 ======== ============ =========== ========= ============ ========= ========= ===== ======== =====================================
 
-Cell area after placement was 7,493, 8,067, 8,042, 8,282 and 8,560 um2 for
-the five runs. The die of ``place-5`` is 247.050 x 164.700 um.
+Cell area after placement was 7,493, 8,067, 8,042, 8,282, 8,560 and 8,670
+um2 for the six placement runs. The die of ``place-6`` is 248.292 x 165.510
+um.
 
 Records:
 

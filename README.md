@@ -11,9 +11,9 @@ The core runs at 850 MHz at SS (0.63 V, 100 C). The tile is implemented flat
 with 19 SRAM macros. Rev A is the main design; rev B, a starvation guard in
 the scheduler, is to follow as an ECO on the routed rev A database.
 
-![Placed tile, run place-5](runs/place_5.png)
+![Placed tile, run place-6](runs/place_6.png)
 
-The picture is the placed tile of run `place-5` (247.1 x 164.7 um): list
+The picture is the placed tile of run `place-6` (248.3 x 165.5 um): list
 and position-table macros in the west half of the north and south rows, grid
 macros in the east half, context register files at the east edge, the
 scheduler region in the center, and the M7 keep-out stripes.
@@ -26,23 +26,25 @@ in `runs/`.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| `sweep_cycles` on the workload | at most 2,600 | 2,538 | bench `test=workload`, 5391b6e |
-| Testbench runs | 12 pass | 12 pass | `signoff --only lock,design,bench`, 5391b6e |
-| Coverage of lines and branches | 90% each | 99.8% and 99.1% | `signoff --only coverage,mutants`, 3548b4c |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | same run |
-| Synthesized cells | | 61,199 | `place-5`, 5391b6e |
-| Placed cells | about 50,000 | 63,681 (before clock tree and hold buffers) | `place-5`, 5391b6e |
-| Setup WNS at SS, placed | at least -59 ps | -11.1 ps | `place-5`, 5391b6e |
-| Setup TNS at SS, placed | | -39.3 ps | `place-5`, 5391b6e |
-| Pick-loop slack at SS, placed | at least +120 ps | +8.1 ps (open) | `place-5`, 5391b6e |
-| Hold at FF, placed, before repair | | 0.0 ps | `place-5`, 5391b6e |
-| Outline | 3:2 at 52% | die 247.050 x 164.700 um, 52.4% | `place-5`, 5391b6e |
-| Scan chains | 16, one domain each, within 10% | 16, 561 to 599 flops (6.8%) | `place-5`, 5391b6e |
-| M7 tracks kept free | one third | 33.7% of the width | `place-5`, 5391b6e |
-| Early sign-off on the placed database | PARTIAL with no failure | PARTIAL, 4 checks pass | `signoff --early`, 52c2a51 |
+| `sweep_cycles` on the workload | at most 2,600 | 2,538 | bench `test=workload`, ce03af6 |
+| Testbench runs | 12 pass | 12 pass | `make ci` (signoff `--only lock,design,bench`), ce03af6 |
+| Coverage of lines and branches | 90% each | pass (99.8% and 99.1% at 3548b4c) | `make ci`, ce03af6 |
+| Mutants | 26 of 30, 14 of 20 in control | pass, one survivor (below) | `make ci`, ce03af6 |
+| Synthesized cells | | 62,463 | `place-6`, ce03af6 |
+| Placed cells | about 50,000 | 64,763 (before clock tree and hold buffers) | `place-6`, ce03af6 |
+| Setup WNS at SS, placed | at least -59 ps | -21.9 ps | `place-6`, ce03af6 |
+| Setup TNS at SS, placed | | -39.7 ps | `place-6`, ce03af6 |
+| Pick-loop slack at SS, placed | at least +120 ps | +3.2 ps (open; best +8.1 ps in `place-5`) | `make loop-slack`, ce03af6 |
+| Hold at FF, placed, before repair | | +1.5 ps | `place-6`, ce03af6 |
+| Outline | 3:2 at 52% | die 248.292 x 165.510 um, 52.2% | `place-6`, ce03af6 |
+| Scan chains | 16, one domain each, within 10% | 16, 564 to 599 flops (6.2%) | `place-6`, ce03af6 |
+| M7 tracks kept free | one third | 34.0% of the width | `place-6`, ce03af6 |
+| Channel density beside macros | room for bank logic and hold buffers | at most 42% (limit 90%) | `place-6`, ce03af6 |
+| Early sign-off on the placed database | PARTIAL with no failure | PARTIAL, 4 checks pass | `make ci`, ce03af6 |
 | Cells after clock tree and hold repair | | 75,498, of which 9,543 hold buffers | `cts-1`, 5391b6e |
 | Setup WNS and hold WNS after the tree | | -39.1 ps at SS, +14.3 ps at FF | `cts-1`, 5391b6e |
-| Routing, GDS, full sign-off | SIGNOFF PASS | not run yet | |
+| Global route overflow | none | 0, at 24% usage (setup WNS -195.4 ps with its parasitics) | `grt-1`, 5391b6e |
+| Detailed routing, GDS, full sign-off | SIGNOFF PASS | not run yet | |
 
 ## Status
 
@@ -52,25 +54,26 @@ testbench with 12 passing runs, coverage and mutants, the constraints of both
 modes, and the flow from synthesis through placement with scan.
 
 Open:
-- The pick loop's margin for rev B. Placed with ideal clocks, the loop's
-  registers have +8.1 ps (registered eligibility) and +24.8 ps (span)
-  against the 120 ps that review R8 asks for. Five fill paths into the
-  scheduler's pair-conflict registers miss by up to 11.1 ps.
+- The pick loop's margin for rev B (review R8). After three restructurings
+  the loop's worst register has +3.2 ps in `place-6` (best +8.1 ps in
+  `place-5`) against 120 ps; `make loop-slack` fails on it and
+  `signoff/pending` lists it. The tile's WNS of -21.9 ps is on a walker
+  directory path.
 - `WINDOW_DEPTH` is 18, the smallest depth that meets the 2,600-cycle bound
-  with the registered list fill. The placed count is 63,681 before the clock
+  with the registered list fill. The placed count is 64,763 before the clock
   tree and the hold buffers of the macro inputs, well above the estimate of
   about 50,000.
 - The clock tree stage has had one run (`cts-1`): 308.8 ps of setup skew on
   `core_clk` and 9,543 hold buffers, both to be brought down.
-- Routing, GDS, power and IR drop, the full sign-off run of both modes, and
-  `make signoff`. The hand-off views are not built yet.
+- Detailed routing, which waits for timing after global routing
+  (`grt-1`: -195.4 ps), GDS, power and IR drop, the full sign-off run of
+  both modes, and `make signoff`. The hand-off views are not built yet.
 - RTL freeze has not been declared.
 - One mutant survivor in the draw: the grid bank's macro write enable held at
   1 during an access. The macro returns the old word on a write, reads at L+1
   and L+2 take the forwarded sum, L+3 writes the correct word, and every
   readout read is followed by a clear, so no port can see it. This rests on
   reasoning, not on a proof.
-- Channel density of the grid and list channels (review R6) is not measured.
 - Rev B (starvation guard ECO) is not built.
 
 The tile is not signed off.
