@@ -27,7 +27,8 @@ R1   A host reset during a table load left   serious  The synchronized host rese
      next sweep header was written into the           the decoder to its header
      table. A readout went on into the reset          state and stops a readout at
      FIFO.                                            a beat boundary. The next
-                                                      status beat reports the abort.
+                                                      status beat reports the
+                                                      abort.
 R2   A core reset during a table load made   serious  The host side of the ingress  ``test=core_reset``
      the decoder take a payload beat as a             FIFO keeps a packet-open flag
      header. An open readout packet never             and discards through the next
@@ -39,8 +40,9 @@ R3   Two products of 1.5e9 summed past the   serious  Products round to 48 bits 
      infinite price saturated with no flag.           saturate at 2^31 with the
                                                       ``saturated`` flag. An add
                                                       that overflows sets
-                                                      ``sum_overflow``. Infinity and
-                                                      NaN set their own flags.
+                                                      ``sum_overflow``. Infinity
+                                                      and NaN set their own
+                                                      flags.
 R4   A bump change after a table load made   serious  A bump change sets stale, and ``case=bump_change``
      every bucket wrong by the bump ratio.            a sweep on a stale table is
                                                       refused with ``STALE``.
@@ -56,10 +58,11 @@ R7   The context register files drew about   serious  Both clocks of each contex
                                                       enables. The remaining figure
                                                       is an estimate from typical
                                                       Liberty.
-R8   60 ps of rev A slack on the pick loop   serious  The loop closes with at least placement run, loop
-     left too little for the rev B select.            120 ps of slack at SS.        paths at SS
-R9   The cell estimate left out the hold     minor    The estimate counts them.     placement run, cell count
-     buffers at 1,510 macro inputs.                                                 by kind
+R8   60 ps of rev A slack on the pick loop   serious  The loop closes with at least ``make loop-slack`` on
+     left too little for the rev B select.            120 ps of slack at SS.        each placed database
+                                                                                    (open, +3.2 ps)
+R9   The cell estimate left out the hold     minor    The estimate counts them.     clock tree run ``cts-1``:
+     buffers at 1,510 macro inputs.                                                 9,543 hold buffers
 R10  With 8 credits and a long round trip    minor    16 credits a lane and a       ``case=workload`` (delay 2),
      the sweep took 2,725 cycles.                     credit return within 2 cycles ``case=credit_stall``
                                                       as an interface assumption.   (delay 20)
@@ -68,9 +71,9 @@ R11  The port budgets inside the tile were   minor    575 ps for the pricer port
                                                       ports.
 R12  The rev B guard's four flops are new    minor    The rev B ``[frozen]`` table  rev B sign-off run (not
      clock sinks on a frozen tree.                    lists them under ``except``.  built yet)
-R13  With ``scan_en`` held at 1 in the flow,  minor    The flow's constraints leave  sign-off hold in mode
-     shift hold on gated registers was not            ``scan_en`` and ``test_mode`` ``shift``
-     repaired.                                        free.
+R13  With ``scan_en`` held at 1 in the       minor    The flow's constraints leave  sign-off hold in mode
+     flow, shift hold on gated registers              ``scan_en`` and ``test_mode`` ``shift``
+     was not repaired.                                free.
 ==== ======================================= ======== ============================= =========================
 
 2 Findings of the second reading
@@ -103,3 +106,4 @@ S4   A core reset withdrew an offered        serious  The offered beat is held i
                                                       then an abort beat closes the
                                                       packet.
 ==== ======================================= ======== ============================= =========================
+

@@ -107,7 +107,7 @@ The table below gives the effect of each reset.
 ================================ =============================================
 Event                            Effect
 ================================ =============================================
-``core_rst_n`` and ``host_rst_n`` every register of the tile returns to its
+both resets together             every register of the tile returns to its
                                  reset value. After release the tile clears the
                                  grid (256 ``core_clk`` cycles) and then opens
                                  ``ingress_tready``.
@@ -187,19 +187,19 @@ The data beats of each command are laid out as below. Indices wrap within
 their table (positions modulo 1,024, list words modulo 1,024, nodes modulo
 256).
 
-=================== ======= ==================================================
-Command             Bits    Content of beat k (k from 0)
-=================== ======= ==================================================
-``CONFIG`` beat 1   [127:0] node mask bits 127 to 0, bit n selects node n
-``CONFIG`` beat 2   [127:0] node mask bits 255 to 128
-``LOAD_POSITIONS``  [63:0]  position p = first + 2k: scale [63:32], base
-                            price [31:0]
-``LOAD_POSITIONS``  [127:64] position p + 1, same layout
-``LOAD_LISTS``      [63:0]  list word w = first + 2k
-``LOAD_LISTS``      [127:64] list word w + 1
+=================== ============ =============================================
+Command             Bits         Content of beat k (k from 0)
+=================== ============ =============================================
+``CONFIG`` beat 1   [127:0]      node mask bits 127 to 0, bit n selects node n
+``CONFIG`` beat 2   [127:0]      node mask bits 255 to 128
+``LOAD_POSITIONS``  [63:0]       position p = first + 2k: scale [63:32], base
+                                 price [31:0]
+``LOAD_POSITIONS``  [127:64]     position p + 1, same layout
+``LOAD_LISTS``      [63:0]       list word w = first + 2k
+``LOAD_LISTS``      [127:64]     list word w + 1
 ``LOAD_DIRECTORY``  [32j+31:32j] directory entry of node first + 4k + j,
-                            j = 0 to 3
-=================== ======= ==================================================
+                                 j = 0 to 3
+=================== ============ =============================================
 
 A list word holds four list entries, entry 4w + i in bits [16i+15:16i]. A list
 entry is {reserved [15:13], book [12:10], position [9:0]}. A directory entry
