@@ -37,8 +37,12 @@ set pricer_outputs [get_ports {pricer_request*_valid pricer_request*_position* p
 set host_inputs    [get_ports {ingress_tdata* ingress_tvalid ingress_tlast readout_tready}]
 set host_outputs   [get_ports {ingress_tready readout_tdata* readout_tvalid readout_tlast readout_tuser}]
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $pricer_inputs
+# The integration views are written without the drivers, since the top
+# adds its own to every arc.
+if {![info exists ::flow_view_without_drivers]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $pricer_inputs
+}
 
 set_load 10 [all_outputs]
 set_load 4  $pricer_outputs
@@ -77,10 +81,10 @@ set host_scan_out [get_ports {scan_out[14] scan_out[15]}]
 set test_controls [get_ports {scan_en test_mode}]
 
 # The functional mode holds scan enable and test mode at 0. The
-# implementation flow sets flow_scan_free to leave both free, so that shift
-# paths through the scan muxes and the clock gates also get hold repair.
-# The chain ports are static in this mode and have their budget in the
-# shift mode.
+# implementation flow sets flow_scan_free to leave scan enable free, so that
+# shift paths through the scan muxes and the clock gates also get hold
+# repair. The chain ports are static in this mode and have their budget in
+# the shift mode.
 set_input_delay  {*}$core_outside -max 10 $core_scan_in
 set_input_delay  {*}$core_outside -min 0  $core_scan_in
 set_input_delay  {*}$host_outside -max 10 $host_scan_in
@@ -94,15 +98,11 @@ if {![info exists ::flow_scan_free]} {
     # functional mode: scan shift and test mode off
     set_case_analysis 0 $test_controls
 } else {
-    set_input_delay  {*}$core_outside 0 $test_controls
-    set_input_delay  {*}$host_outside 0 $test_controls -add_delay
-
-    # Test mode is static in the flow. Its paths, and those that it opens
-    # from the reset pins through the reset bypass to the host ports, are
-    # not timed here, because the functional mode has test mode at 0 and
-    # the shift mode holds the resets.
-    set_false_path -from [get_ports test_mode]
-    set_false_path -from [get_ports {core_rst_n host_rst_n}] -to [all_outputs]
+    # Test mode only bypasses the reset synchronizers, and the shift mode
+    # holds the resets, so the flow keeps it at 0 as well.
+    set_case_analysis 0 [get_ports test_mode]
+    set_input_delay {*}$core_outside 0 [get_ports scan_en]
+    set_input_delay {*}$host_outside 0 [get_ports scan_en] -add_delay
 
     # Scan enable changes only between shift and capture, with idle shift
     # cycles around it, so its tree to every scan flop gets two core periods

@@ -50,6 +50,20 @@ sources at those crossings. The tile's share of the drop is 3% of the supply on
 each rail. The drop of the top's own grid adds to it and must be budgeted
 there.
 
+The top's horizontal M8 straps assumed for the tile's drop are given below,
+with y counted from the tile's south edge. The top must place a stack of
+M7 to M8 vias at every crossing with a tile strap of the same net.
+
+====== ============== =========== ==============================
+Net    First strap    Pitch       Feed points (M7 x M8)
+====== ============== =========== ==============================
+VDD    y = 5.0 um     20.0 um     160 (20 straps x 8 rows)
+VSS    y = 15.0 um    20.0 um     160 (20 straps x 8 rows)
+====== ============== =========== ==============================
+
+The sign-off run reads these points from its power source list, which is
+written from the tile's power grid by ``make power-sources``.
+
 4 Clocks and resets
 ===================
 

@@ -9,6 +9,7 @@ read_db $build/3_place.odb
 read_constraints $func_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $place_dont_use
+unset_dont_use $hold_cells
 
 set block [ord::get_db_block]
 
@@ -113,28 +114,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 
-set cells 0
-set hold_buffers 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
-        continue
-    }
-    incr cells
-    if {[string match "hold*" [$inst getName]]} {
-        incr hold_buffers
-    }
-}
-
-set report [open $reports/cts.txt w]
-puts $report [format "placed cells    %8d" $cells]
-puts $report [format "hold buffers    %8d" $hold_buffers]
-puts $report [format "setup WNS slow  %10.1f ps" [sta::worst_slack -max -corner slow]]
-puts $report [format "setup TNS slow  %10.1f ps" [sta::total_negative_slack -max -corner slow]]
-puts $report [format "hold WNS fast   %10.1f ps" [sta::worst_slack -min -corner fast]]
-puts $report [format "hold TNS fast   %10.1f ps" [sta::total_negative_slack -min -corner fast]]
-close $report
-puts [exec cat $reports/cts.txt]
+write_stage_summary cts
 
 report_clock_skew > $reports/cts_skew.txt
 report_checks -path_delay max -corner slow -group_path_count 5 > $reports/cts_setup.txt

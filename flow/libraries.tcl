@@ -67,3 +67,39 @@ proc check_constraints {name} {
         error "timing setup not clean at $name, see $reports/${name}_check_setup.txt"
     }
 }
+
+# ----------------------------------------------------------------------------
+# Stage summary
+# ----------------------------------------------------------------------------
+
+# Cells exclude macros, taps and fill. Hold buffers are counted by the
+# name that the resizer gives them.
+proc write_stage_summary {name} {
+    global reports
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set cells 0
+    set hold_buffers 0
+    set area  0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+            continue
+        }
+        incr cells
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        if {[string match "hold*" [$inst getName]]} {
+            incr hold_buffers
+        }
+    }
+    set report [open $reports/$name.txt w]
+    puts $report [format "placed cells    %8d" $cells]
+    puts $report [format "hold buffers    %8d" $hold_buffers]
+    puts $report [format "cell area       %10.1f um2" $area]
+    puts $report [format "setup WNS slow  %10.1f ps" [sta::worst_slack -max -corner slow]]
+    puts $report [format "setup TNS slow  %10.1f ps" [sta::total_negative_slack -max -corner slow]]
+    puts $report [format "hold WNS fast   %10.1f ps" [sta::worst_slack -min -corner fast]]
+    puts $report [format "hold TNS fast   %10.1f ps" [sta::total_negative_slack -min -corner fast]]
+    close $report
+    puts [exec cat $reports/$name.txt]
+}

@@ -11,8 +11,6 @@ read_constraints $func_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $place_dont_use
 
-set block [ord::get_db_block]
-
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
@@ -56,27 +54,7 @@ check_power_grid -net VSS
 
 estimate_parasitics -placement
 
-set cells 0
-set area  0.0
-set dbu   [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
-        continue
-    }
-    incr cells
-    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-}
-
-set report [open $reports/place.txt w]
-puts $report [format "placed cells    %8d" $cells]
-puts $report [format "cell area       %10.1f um2" $area]
-puts $report [format "setup WNS slow  %10.1f ps" [sta::worst_slack -max -corner slow]]
-puts $report [format "setup TNS slow  %10.1f ps" [sta::total_negative_slack -max -corner slow]]
-puts $report [format "hold WNS fast   %10.1f ps" [sta::worst_slack -min -corner fast]]
-puts $report [format "hold TNS fast   %10.1f ps" [sta::total_negative_slack -min -corner fast]]
-close $report
-puts [exec cat $reports/place.txt]
+write_stage_summary place
 
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $reports/place_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 5 > $reports/place_hold.txt

@@ -261,8 +261,14 @@ result m7_keepouts [expr {$share >= 0.33 && $short == 0}] \
 # Routing layers
 # ----------------------------------------------------------------------------
 
-result routing_layers [expr {$max_routing_layer eq "M7" && $min_routing_layer eq "M1"}] \
-    "signal routing $min_routing_layer to $max_routing_layer (target M1 to M7)"
+if {$damage eq "layers"} {
+    set max_routing_layer M8
+}
+
+# M1 carries the cell pins and rails, so the router may start on M1 or M2.
+# Nothing may go above M7.
+result routing_layers [expr {$max_routing_layer eq "M7" && $min_routing_layer in {M1 M2} && $cts_route_layers eq "M4-M7"}] \
+    "signal routing $min_routing_layer to $max_routing_layer, clocks $cts_route_layers (target within M1 to M7)"
 
 # ----------------------------------------------------------------------------
 # Scan chains: traced from each scan_in port through the scan data pins

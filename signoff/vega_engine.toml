@@ -2,14 +2,18 @@
 # vega_engine.toml    sign-off configuration of the vega engine tile
 # ------------------------------------------------------------------------------
 
-include = "signoff/vega_engine.limits.toml"
+include = ["signoff/vega_engine.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 4
 
+# Another build of the flow is judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb   = "$flow/6_final.odb"
+gds   = "$flow/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
