@@ -4,6 +4,7 @@
 
 source flow/settings
 source flow/libraries.tcl
+source flow/scan.tcl
 
 read_db $build/3_place.odb
 read_constraints $func_sdc
@@ -70,14 +71,20 @@ proc register_leaves {} {
     return $leaves
 }
 
+# A macro takes the nearest leaf of its own clock. The nearest leaf of any
+# clock put the list macros beside the host FIFOs on host_clk.
 set leaves [register_leaves]
 foreach pair $macro_clocks {
     lassign $pair iterm net
+    set root [[lindex [$net getBTerms] 0] getName]
     lassign [$iterm getAvgXY] found x y
     set best $net
     set best_distance 1e18
     foreach leaf $leaves {
         lassign $leaf leaf_net leaf_x leaf_y
+        if {[clock_root $leaf_net] ne $root} {
+            continue
+        }
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $best_distance} {
             set best_distance $distance
@@ -85,6 +92,9 @@ foreach pair $macro_clocks {
         }
     }
     $iterm connect $best
+    if {[clock_root $best] ne $root} {
+        error "cts: [[$iterm getInst] getName] left its clock $root"
+    }
 }
 puts "cts: [llength $macro_clocks] macro clock pins on [llength $leaves] register leaves"
 

@@ -40,6 +40,37 @@ input_ns  = [0.000, 0.010]
 output_ns = [0.000, 0.010]
 
 # ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ingress_fifo.read_gray", "ingress_fifo.write_gray", "readout_fifo.read_gray", "readout_fifo.write_gray", "readout.core_ready"]
+reason = "Gray pointers of both stream FIFOs and the grid readout's ready level, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["host_rst_n"]
+to     = ["host_in_core_sync.stage", "host_reset_sync.stage"]
+reason = "host reset, asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["core_in_host_sync.stage", "core_reset_sync.stage"]
+reason = "core reset, asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ingress_fifo.entry[*].word"]
+reason = "ingress FIFO storage, read by the core only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["readout_fifo.entry[*].word"]
+reason = "readout FIFO storage, read by the host only below the synchronized write pointer"
+
+# ------------------------------------------------------------------------------
 # Macros with the project's simulation models
 # ------------------------------------------------------------------------------
 
