@@ -66,7 +66,7 @@ place: pdn
 	$(call run_stage,place,flow/place.tcl flow/libraries.tcl flow/scan.tcl $(FLOW_BUILD)/settings.place constraints/func.sdc $(FLOW_BUILD)/pdn.hash,3_place.odb,$(OPENROAD) flow/place.tcl,Clock trees)
 
 cts: place
-	$(call run_stage,cts,flow/cts.tcl flow/libraries.tcl flow/scan.tcl $(FLOW_BUILD)/settings.cts constraints/func.sdc $(FLOW_BUILD)/place.hash,4_cts.odb,$(OPENROAD) flow/cts.tcl,Routing)
+	$(call run_stage,cts,flow/cts.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.cts constraints/func.sdc $(FLOW_BUILD)/place.hash,4_cts.odb,$(OPENROAD) flow/cts.tcl,Routing)
 
 global_route: cts
 	$(call run_stage,global_route,flow/global_route.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.global_route constraints/func.sdc $(FLOW_BUILD)/cts.hash,5_1_global_route.odb,$(OPENROAD) flow/global_route.tcl,Finishing)

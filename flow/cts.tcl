@@ -4,7 +4,6 @@
 
 source flow/settings
 source flow/libraries.tcl
-source flow/scan.tcl
 
 read_db $build/3_place.odb
 read_constraints $func_sdc
@@ -71,8 +70,32 @@ proc register_leaves {} {
     return $leaves
 }
 
-# A macro takes the nearest leaf of its own clock. The nearest leaf of any
-# clock put the list macros beside the host FIFOs on host_clk.
+# The clock port above a tree net, through clock buffers only. A net
+# behind a clock gate has no such root.
+proc ungated_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# A macro takes the nearest ungated leaf of its own clock. The nearest leaf
+# of any clock put a list macro on a gated host FIFO leaf.
 set leaves [register_leaves]
 foreach pair $macro_clocks {
     lassign $pair iterm net
@@ -82,7 +105,7 @@ foreach pair $macro_clocks {
     set best_distance 1e18
     foreach leaf $leaves {
         lassign $leaf leaf_net leaf_x leaf_y
-        if {[clock_root $leaf_net] ne $root} {
+        if {[ungated_root $leaf_net] ne $root} {
             continue
         }
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
@@ -92,8 +115,8 @@ foreach pair $macro_clocks {
         }
     }
     $iterm connect $best
-    if {[clock_root $best] ne $root} {
-        error "cts: [[$iterm getInst] getName] left its clock $root"
+    if {[ungated_root $best] ne $root} {
+        error "cts: [[$iterm getInst] getName] is not on an ungated leaf of $root"
     }
 }
 puts "cts: [llength $macro_clocks] macro clock pins on [llength $leaves] register leaves"
