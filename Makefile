@@ -15,7 +15,7 @@ export QT_QPA_PLATFORM = offscreen
 YOSYS    ?= yosys
 OPENROAD ?= openroad -no_init -exit
 
-.PHONY: synth floorplan pdn place cts global_route route finish gds views clean-flow ci power-sources signoff model-check bench mutants early check-floorplan check-floorplan-damage loop-slack
+.PHONY: synth floorplan pdn place cts global_route route finish gds views clean-flow ci power-sources signoff targets targets-damage scan-shift scan-shift-damage reset-x reset-x-damage model-check bench mutants early check-floorplan check-floorplan-damage loop-slack
 
 # ----------------------------------------------------------------------------
 # Stage runner
@@ -146,7 +146,92 @@ check-floorplan-damage: place
 loop-slack: place
 	$(OPENROAD) scripts/report_loop_slack.tcl
 
-ci: model-check bench mutants early check-floorplan check-floorplan-damage
+ci: model-check bench mutants early check-floorplan check-floorplan-damage reset-x reset-x-damage
+
+# ----------------------------------------------------------------------------
+# Scan and reset simulations
+# ----------------------------------------------------------------------------
+
+FINAL_NETLIST ?= $(FLOW_BUILD)/6_final.v
+SCAN_REPORT   ?= $(FLOW_BUILD)/reports/scan_chains.txt
+SYNTH_NETLIST ?= $(FLOW_BUILD)/1_synth.v
+
+scan-shift: finish
+	NETLIST=$(FINAL_NETLIST) CHAIN_REPORT=$(SCAN_REPORT) SCAN_BUILD=$(CHECK_BUILD)/scan_shift scripts/scan_shift.sh
+
+# Chain 5 is fed from scan_in[6], and the report gives chain 9 one flop
+# more than it has. Exactly these two chains must fail.
+scan-shift-damage: finish
+	@mkdir -p $(CHECK_BUILD)/scan_shift_damage
+	@sed 's/(scan_in\[5\])/(scan_in[6])/' $(FINAL_NETLIST) > $(CHECK_BUILD)/scan_shift_damage/netlist.v
+	@if cmp -s $(FINAL_NETLIST) $(CHECK_BUILD)/scan_shift_damage/netlist.v; then \
+		echo "scan_in[5] not found in $(FINAL_NETLIST)"; \
+		exit 1; \
+	fi
+	@awk '$$1 == "chain" && $$2 == 9 { $$4 = $$4 + 1 } { print }' $(SCAN_REPORT) > $(CHECK_BUILD)/scan_shift_damage/scan_chains.txt
+	@if NETLIST=$(CHECK_BUILD)/scan_shift_damage/netlist.v \
+		CHAIN_REPORT=$(CHECK_BUILD)/scan_shift_damage/scan_chains.txt \
+		SCAN_BUILD=$(CHECK_BUILD)/scan_shift_damage \
+		scripts/scan_shift.sh > $(CHECK_BUILD)/scan_shift_damage.log 2>&1; then \
+		echo "scan_shift passed with damaged chains 5 and 9"; \
+		exit 1; \
+	fi
+	@if [ "$$(grep -Ec '^ +(5|9) .*FAIL$$' $(CHECK_BUILD)/scan_shift_damage.log)" != 2 ] || \
+		[ "$$(grep -Ec 'FAIL$$' $(CHECK_BUILD)/scan_shift_damage.log)" != 2 ]; then \
+		echo "scan_shift did not fail on exactly chains 5 and 9, see $(CHECK_BUILD)/scan_shift_damage.log"; \
+		exit 1; \
+	fi
+	@echo "scan_shift fails on damaged chains 5 and 9, as it must"
+
+reset-x: synth
+	NETLIST=$(SYNTH_NETLIST) RESET_BUILD=$(CHECK_BUILD)/reset_x scripts/reset_x.sh
+
+# The readout output register loses its reset: its D pin is tied to its own
+# QN, so it keeps the unknown start value.
+reset-x-damage: synth
+	@mkdir -p $(CHECK_BUILD)/reset_x_damage
+	@perl -0pe 's{(readout_guard\.offer_valid\$$\S*\s*\(.*?\);)}{my $$cell = $$1; my ($$output) = $$cell =~ /\.QN\(([^)]*)\)/; $$cell =~ s/\.D\([^)]*\)/.D($$output)/; $$cell}se' \
+		$(SYNTH_NETLIST) > $(CHECK_BUILD)/reset_x_damage/netlist.v
+	@if cmp -s $(SYNTH_NETLIST) $(CHECK_BUILD)/reset_x_damage/netlist.v; then \
+		echo "readout_guard.offer_valid not found in $(SYNTH_NETLIST)"; \
+		exit 1; \
+	fi
+	@if NETLIST=$(CHECK_BUILD)/reset_x_damage/netlist.v RESET_BUILD=$(CHECK_BUILD)/reset_x_damage \
+		scripts/reset_x.sh > $(CHECK_BUILD)/reset_x_damage.log 2>&1; then \
+		echo "reset_x passed with the reset of readout_tvalid removed"; \
+		exit 1; \
+	fi
+	@if ! grep -Eq '^readout_tvalid .* [1-9][0-9]* +[0-9.]+$$' $(CHECK_BUILD)/reset_x_damage.log; then \
+		echo "reset_x failed, but not on readout_tvalid, see $(CHECK_BUILD)/reset_x_damage.log"; \
+		exit 1; \
+	fi
+	@echo "reset_x fails on readout_tvalid without its reset, as it must"
+
+# ----------------------------------------------------------------------------
+# Targets that the sign-off command does not measure
+# ----------------------------------------------------------------------------
+
+TARGETS_ODB       ?= $(FLOW_BUILD)/6_final.odb
+TARGETS_SPEF_SLOW ?= $(FLOW_BUILD)/6_final.spef
+POWER_TSV         ?= build/signoff/vega_engine/power/instances.tsv
+export TARGETS_ODB TARGETS_SPEF_SLOW POWER_TSV
+
+targets:
+	$(OPENROAD) scripts/report_targets.tcl
+
+# Each damage must turn its own report line into a miss.
+targets-damage:
+	@mkdir -p $(CHECK_BUILD)
+	@for entry in slvt:'^slvt_share ' clock:'^core_clk_registers_skew ' keepout:'^m7_keepout_tracks_taken ' power:'\.macro .* MISS$$'; do \
+		item=$${entry%%:*}; pattern=$${entry#*:}; \
+		log=$(CHECK_BUILD)/targets_damage_$$item.log; \
+		TARGETS_DAMAGE=$$item $(OPENROAD) scripts/report_targets.tcl > $$log 2>&1; \
+		if ! grep -E "$$pattern" $$log | grep -q ' MISS$$'; then \
+			echo "report_targets shows no miss for damage $$item, see $$log"; \
+			exit 1; \
+		fi; \
+		echo "report_targets misses on damage $$item, as it must"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -159,7 +244,7 @@ power-sources: pdn
 	diff signoff/power_sources.toml $(FLOW_BUILD)/power_sources.toml
 
 # The project's own checks beside the sign-off command
-OWN_CHECKS ?= check-floorplan loop-slack
+OWN_CHECKS ?= check-floorplan loop-slack targets scan-shift scan-shift-damage reset-x targets-damage
 
 # Every check runs, and the target fails if any of them failed.
 signoff: gds views power-sources

@@ -369,6 +369,14 @@ has one register next to the east edge. The host ports leave 2,000 - 1,100 -
 has ``set_max_delay -ignore_clock_latency`` of at most 1.176 ns and
 ``set_false_path -hold``.
 
+The clock trees are built from LVT buffers with M5 trunks. At SS the
+``core_clk`` registers see at most 450 ps of insertion delay and 120 ps of
+skew, and the ``host_clk`` registers at most 350 ps and 80 ps. With 5% OCV on
+each side, 450 ps of tree costs about 45 ps of a core period where launch and
+capture share little of it, which the 950 ps logic budget above allows for.
+The macro clock pins hang on ungated register leaves of their own clock, so
+that an SRAM is clocked with its registers.
+
 The scheduler loop (valid bits, head, pointer, bank history, credits, slot
 counters) stays within one cycle. Everything that leaves the loop is
 registered. The loop is to close with at least 120 ps of setup slack at SS,
