@@ -15,7 +15,7 @@ export QT_QPA_PLATFORM = offscreen
 YOSYS    ?= yosys
 OPENROAD ?= openroad -no_init -exit
 
-.PHONY: synth floorplan pdn place cts global_route route finish gds views clean-flow ci power-sources signoff targets targets-damage scan-shift scan-shift-damage reset-x reset-x-damage model-check bench mutants early check-floorplan check-floorplan-damage loop-slack
+.PHONY: synth floorplan pdn place cts global_route route extract repair finish gds views clean-flow ci power-sources signoff targets targets-damage scan-shift scan-shift-damage reset-x reset-x-damage model-check bench mutants early check-floorplan check-floorplan-damage loop-slack
 
 # ----------------------------------------------------------------------------
 # Stage runner
@@ -74,8 +74,14 @@ global_route: cts
 route: global_route
 	$(call run_stage,route,flow/route.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.route constraints/func.sdc $(FLOW_BUILD)/global_route.hash,5_2_route.odb,$(OPENROAD) flow/route.tcl,Finishing)
 
-finish: route
-	$(call run_stage,finish,flow/finish.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.finish constraints/func.sdc $(FLOW_BUILD)/route.hash,6_final.odb,$(OPENROAD) flow/finish.tcl,end of file)
+extract: route
+	$(call run_stage,extract,flow/extract.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.finish $(FLOW_BUILD)/route.hash,5_2_route.spef,$(OPENROAD) flow/extract.tcl,end of file)
+
+repair: extract
+	$(call run_stage,repair,flow/repair.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.route constraints/func.sdc $(FLOW_BUILD)/extract.hash,5_3_repair.odb,$(OPENROAD) flow/repair.tcl,Finishing)
+
+finish: repair
+	$(call run_stage,finish,flow/finish.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.finish constraints/func.sdc $(FLOW_BUILD)/repair.hash,6_final.odb,$(OPENROAD) flow/finish.tcl,end of file)
 
 # GDS from the final DEF and the kit's cell layouts. The fakeram macros
 # have no layout in the kit, so their cells stay empty in the stream.

@@ -1,0 +1,111 @@
+# ============================================================================
+# repair.tcl    timing repair on the routed tile
+# ============================================================================
+
+# The repair follows the validation-gated local repair of "PACT: Post-route
+# Agentic Checkpoint Tuning for FPGA Timing Closure" (sections "How one
+# trial works" and "Validate under the original constraints"): the routed
+# database is only read, the repair is routed in this session, and its
+# result is kept only when the router ends without a violation. Otherwise
+# the routed database goes on unchanged.
+
+source flow/settings
+source flow/libraries.tcl
+set_thread_count $route_threads
+
+read_db $build/5_2_route.odb
+set ::clock_tree_built 1
+read_constraints $func_sdc
+foreach corner $timing_corners {
+    read_spef -corner $corner $build/5_2_route.spef
+}
+set_dont_use $place_dont_use
+unset_dont_use $hold_cells
+
+set block [ord::get_db_block]
+
+set report [open $reports/repair.txt w]
+puts $report [format "before setup WNS slow  %10.1f ps" [sta::worst_slack -max -corner slow]]
+puts $report [format "before setup TNS slow  %10.1f ps" [sta::total_negative_slack -max -corner slow]]
+puts $report [format "before hold WNS fast   %10.1f ps" [sta::worst_slack -min -corner fast]]
+puts $report [format "before hold TNS fast   %10.1f ps" [sta::total_negative_slack -min -corner fast]]
+close $report
+report_checks -path_delay max -corner slow -group_path_count 5 > $reports/repair_setup_before.txt
+report_checks -path_delay min -corner fast -group_path_count 5 > $reports/repair_hold_before.txt
+
+if {[sta::worst_slack -max -corner slow] >= 0 && [sta::worst_slack -min -corner fast] >= 0} {
+    puts "repair: timing met with extracted parasitics, nothing to repair"
+    write_db $build/5_3_repair.odb
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Place and master of every cell before the repair
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $cts_route_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -max_passes 5 -skip_last_gasp
+# The buffer limit keeps the change local. Reaching it stops the command
+# with RSZ-0060, and the repair goes on with what it inserted.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5} message]} {
+    puts "repair: hold repair stopped: $message"
+}
+detailed_placement
+
+# Nets of every new, moved or resized cell lose their wires and are routed
+# again.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {![info exists before($name)] || $before($name) ne $now} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "repair: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+detailed_route \
+    -output_drc $reports/repair_drc.rpt \
+    -verbose 1
+
+# ----------------------------------------------------------------------------
+# Validation
+# ----------------------------------------------------------------------------
+
+set violations 0
+if {[file exists $reports/repair_drc.rpt]} {
+    set violations [llength [regexp -all -inline {violation type:} [exec cat $reports/repair_drc.rpt]]]
+}
+set report [open $reports/repair.txt a]
+puts $report [format "nets routed again      %8d" [dict size $touched]]
+puts $report [format "router violations      %8d" $violations]
+close $report
+
+if {$violations == 0} {
+    write_db $build/5_3_repair.odb
+} else {
+    puts "repair: $violations router violations, the routed database goes on unchanged"
+    file copy -force $build/5_2_route.odb $build/5_3_repair.odb
+}
+puts [exec cat $reports/repair.txt]
