@@ -7,7 +7,6 @@ RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
 
 export FLOW_BUILD
 export RTL_FILES
-export PLATFORM_DIR KLAYOUT GDS_LEFS GDS_CELLS
 
 # layout pictures are drawn without a display
 export QT_QPA_PLATFORM = offscreen
@@ -95,6 +94,7 @@ GDS_LEFS      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 GDS_CELLS     = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
                 $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+export PLATFORM_DIR KLAYOUT GDS_LEFS GDS_CELLS
 
 gds: finish
 	$(call run_stage,gds,flow/stream_gds.sh $(FLOW_BUILD)/finish.hash,6_final.gds,flow/stream_gds.sh,end of file)

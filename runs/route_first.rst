@@ -68,3 +68,32 @@ Before the repair, the worst path in both runs is the scan enable tree
 two-period bound). The repair resized it. After the repair in ``grt-3`` the
 worst path is in the pick loop (``scheduler.conflict_stored[139]`` to
 ``scheduler.span[2]``, -1.81 ps).
+
+Macro clocks on the wrong leaves (``grt-3``)
+============================================
+
+The crossings check of the sign-off command, run on the ``grt-3`` database
+(``--only crossings``), reported crossings that the design does not have::
+
+    fail unlisted/func: 3635 crossings with no [[crossing]] entry: ...
+    decoder.table_write_address[1] (core_clk) to
+    walker.list_bank[0].memory.macro.we_in (host_clk) ...
+
+The clock tree stage had hung each macro clock pin on the nearest register
+leaf of any clock. The list macros lie nearest to the host FIFOs, so a list
+macro was clocked from a gated ``host_clk`` leaf of an ingress FIFO entry,
+and equivalence found 11 macro clock pins on leaves other than the
+synthesized netlist's. From commit 24630f4 a macro takes only a leaf whose
+path to its own clock port passes through clock buffers alone, and the stage
+stops otherwise. ``cts-4`` is the first tree built so.
+
+Detailed routing (``route-1``)
+==============================
+
+``route-1`` routed the ``grt-2`` database on 8 threads. The first iterations
+took 16, 21 and 12 minutes and left 14,528, 2,854 and 2,637 violations, most
+of them M2 end-of-line keep-out markers (1,218 of 2,852 after the second
+iteration). The run was stopped at the fourth iteration, because its
+database had the macro clock fault above. M2 (41% used in global routing
+against at most 33% above) is held back 0.65 and M3 0.45 from commit
+072e7f8 on.

@@ -10,8 +10,9 @@ Vega engine tile: runs
 Every run of the flow that decided something is listed below, failed ones
 too. Timing is at SS with 5% OCV, with ideal clocks after placement and
 propagated clocks after the tree, and hold at FF (before hold repair in the
-placement runs). Overflow comes from global routing; DRC counts come from detailed routing,
-which has not been run.
+placement runs). Overflow comes from global routing and DRC counts from
+the detailed router's own markers. A commit with ``+`` had uncommitted flow
+changes that the next commit holds.
 
 ======== ============ =========== ========= ============ ========= ========= ===== ======== =====================================
 Run      RTL commit   Stage       WNS (ps)  TNS (ps)     Hold (ps) Overflow  DRC   Cells    Decision
@@ -24,6 +25,13 @@ place-5  5391b6e      placement   -11.1     -39.3        0.0       .         .  
 place-6  ce03af6      placement   -21.9     -39.7        +1.5      .         .     64,763   fill conflicts fixed; loop +3.2 ps
 cts-1    5391b6e      clock tree  -39.1     -408.5       +14.3     .         .     75,498   9,543 hold buffers, wide skew
 grt-1    5391b6e      global rt.  -195.4    -72,012      -9.9      0         .     75,498   no overflow; timing not near met
+cts-2    2615a0c+     clock tree  -15.9     -124.1       +13.9     .         .     71,384   LVT tree, HB delay cells for hold
+grt-2    2615a0c+     global rt.  -87.5     -6,326       +15.0     0         .     71,384   repair after routing; test_mode open
+route-1  2615a0c+     detail rt.  .         .            .         .         2,637 71,384   stopped at iteration 4, list macros on host_clk
+cts-3    cec0bbf      clock tree  -0.0      -0.0         +14.7     .         .     71,219   flow SDC holds test_mode at 0
+grt-3    cec0bbf      global rt.  -1.8      -4.3         +12.3     0         .     71,219   crossings check finds macro clocks
+cts-4    24630f4      clock tree  -0.0      -0.0         +14.7     .         .     72,284   macros on ungated leaves of own clock
+grt-4    24630f4      global rt.  -12.7     -26.0        -7.2      0         .     72,284   M2 0.65, M3 0.45 held back
 ======== ============ =========== ========= ============ ========= ========= ===== ======== =====================================
 
 Cell area after placement was 7,493, 8,067, 8,042, 8,282, 8,560 and 8,670
@@ -39,3 +47,5 @@ Records:
 - ``pick_loop.rst``: ``place-4`` to ``place-5``, the scheduler's pick loop
   and the walker's cursor steps.
 - ``cts_first.rst``: ``cts-1``, the first clock tree and hold repair.
+- ``route_first.rst``: ``cts-2`` to ``grt-4`` and the detailed routing
+  runs.
