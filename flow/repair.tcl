@@ -7,7 +7,8 @@
 # trial works" and "Validate under the original constraints"): the routed
 # database is only read, the repair is routed in this session, and its
 # result is kept only when the router ends without a violation. Otherwise
-# the routed database goes on unchanged.
+# the routed database goes on unchanged. The stage runs also when timing is
+# met, because slew and capacitance limits are repaired here as well.
 
 source flow/settings
 source flow/libraries.tcl
@@ -33,12 +34,6 @@ close $report
 report_checks -path_delay max -corner slow -group_path_count 5 > $reports/repair_setup_before.txt
 report_checks -path_delay min -corner fast -group_path_count 5 > $reports/repair_hold_before.txt
 
-if {[sta::worst_slack -max -corner slow] >= 0 && [sta::worst_slack -min -corner fast] >= 0} {
-    puts "repair: timing met with extracted parasitics, nothing to repair"
-    write_db $build/5_3_repair.odb
-    exit
-}
-
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -53,6 +48,10 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# The scan enable tree ends at every scan flop, and its last stages break
+# the slew limit once routed.
+repair_design
 repair_timing -setup -setup_margin $setup_margin -max_passes 5 -skip_last_gasp
 # The buffer limit keeps the change local. Reaching it stops the command
 # with RSZ-0060, and the repair goes on with what it inserted.
