@@ -20,6 +20,7 @@ read_constraints $func_sdc
 foreach corner $timing_corners {
     read_spef -corner $corner $build/5_2_route.spef
 }
+source $platform_dir/setRC.tcl
 set_dont_use $place_dont_use
 unset_dont_use $hold_cells
 
