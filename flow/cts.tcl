@@ -95,8 +95,13 @@ proc ungated_root {net} {
 }
 
 # A macro takes the nearest ungated leaf of its own clock. The nearest leaf
-# of any clock put a list macro on a gated host FIFO leaf.
+# of any clock put a list macro on a gated host FIFO leaf. Each macro is
+# driven by a buffer of its own beside the leaf driver, because the long
+# wire to a macro on the leaf net itself slowed the leaf's clock edges to
+# 90 ps at TT.
 set leaves [register_leaves]
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set index 0
 foreach pair $macro_clocks {
     lassign $pair iterm net
     set root [[lindex [$net getBTerms] 0] getName]
@@ -112,13 +117,25 @@ foreach pair $macro_clocks {
         if {$distance < $best_distance} {
             set best_distance $distance
             set best $leaf_net
+            set best_x $leaf_x
+            set best_y $leaf_y
         }
     }
-    $iterm connect $best
     if {[ungated_root $best] ne $root} {
         error "cts: [[$iterm getInst] getName] is not on an ungated leaf of $root"
     }
+
+    set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
+    set buffered [odb::dbNet_create $block "macro_clock_net_$index"]
+    $buffered setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $buffered
+    $iterm connect $buffered
+    $buffer setLocation $best_x $best_y
+    $buffer setPlacementStatus PLACED
+    incr index
 }
+global_connect
 puts "cts: [llength $macro_clocks] macro clock pins on [llength $leaves] register leaves"
 
 # ----------------------------------------------------------------------------
