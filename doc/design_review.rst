@@ -53,27 +53,30 @@ R5   The rev B forced pick ignored bank      serious  The forced pick keeps ever
 R6   A 10 um grid channel could not hold two serious  Grid channels are 20 um, list floorplan check
      bank units and their hold buffers.               and position-table channels   ``channel_density`` on each
                                                       14 um.                        placed database
-R7   The context register files drew about   serious  Both clocks of each context   power run on the workload
-     3.7 mW against a 3 mW budget.                    macro are gated by their      (not run yet)
+R7   The context register files drew about   serious  Both clocks of each context   ``make targets`` on the
+     3.7 mW against a 3 mW budget.                    macro are gated by their      sign-off power run
+                                                                                    ``signoff-1``: 1.57 and
+                                                                                    1.35 mW
                                                       enables. The remaining figure
                                                       is an estimate from typical
                                                       Liberty.
 R8   60 ps of rev A slack on the pick loop   serious  The loop closes with at least ``make loop-slack`` on
      left too little for the rev B select.            120 ps of slack at SS.        each placed database
                                                                                     (open, +3.2 ps)
-R9   The cell estimate left out the hold     minor    The estimate counts them.     clock tree run ``cts-1``:
-     buffers at 1,510 macro inputs.                                                 9,543 hold buffers
+R9   The cell estimate left out the hold     minor    The estimate counts them.     clock tree runs ``cts-1``
+     buffers at 1,510 macro inputs.                                                 (9,543 hold buffers) and
+                                                                                    ``cts-4`` (5,109)
 R10  With 8 credits and a long round trip    minor    16 credits a lane and a       ``case=workload`` (delay 2),
      the sweep took 2,725 cycles.                     credit return within 2 cycles ``case=credit_stall``
                                                       as an interface assumption.   (delay 20)
-R11  The port budgets inside the tile were   minor    575 ps for the pricer ports   sign-off port timing
-     overstated.                                      and 744 ps for the host
+R11  The port budgets inside the tile were   minor    575 ps for the pricer ports   sign-off ``slack`` and
+     overstated.                                      and 744 ps for the host       ``clocks`` in ``signoff-1``
                                                       ports.
 R12  The rev B guard's four flops are new    minor    The rev B ``[frozen]`` table  rev B sign-off run (not
      clock sinks on a frozen tree.                    lists them under ``except``.  built yet)
 R13  With ``scan_en`` held at 1 in the       minor    The flow's constraints leave  sign-off hold in mode
-     flow, shift hold on gated registers              ``scan_en`` and ``test_mode`` ``shift``
-     was not repaired.                                free.
+     flow, shift hold on gated registers              ``scan_en`` free and hold     ``shift`` in ``signoff-1``
+     was not repaired.                                ``test_mode`` at 0.
 ==== ======================================= ======== ============================= =========================
 
 2 Findings of the second reading

@@ -345,8 +345,8 @@ center, east       request stage, context macros, difference lanes, crossbar,
 
 The grid channels are 20 um wide, because each holds two ``grid_bank`` units
 and the hold buffers of 148 macro inputs. The list and position-table channels
-are 14 um wide. The exact die size is set from the first synthesis and frozen
-at RTL freeze.
+are 14 um wide. The outline is frozen with the RTL: the die is 248.292 x
+165.510 um (41,095 um2) and the core 243.972 x 161.190 um (39,326 um2).
 
 Routing uses M1 to M7. A third of the M7 tracks is kept free for the top's
 result broadcast, as vertical keep-out stripes over the whole tile height. The
