@@ -14,25 +14,30 @@ placement runs). Overflow comes from global routing and DRC counts from
 the detailed router's own markers. A commit with ``+`` had uncommitted flow
 changes that the next commit holds.
 
-======== ============ =========== ========= ============ ========= ========= ===== ======== =====================================
-Run      RTL commit   Stage       WNS (ps)  TNS (ps)     Hold (ps) Overflow  DRC   Cells    Decision
-======== ============ =========== ========= ============ ========= ========= ===== ======== =====================================
-place-1  uncommitted  placement   -1,146.5  -388,683     -4.9      .         .     52,356   synthesis recipe (record below)
-place-2  9dab8f5      placement   -319.2    -182,248     -0.7      .         .     59,378   fill path to the window
-place-3  9dab8f5      placement   -160.0    -45,654      -0.4      .         .     59,370   LVT twins for repair
-place-4  7290a98      placement   -320.6    -62,894      -3.6      .         .     61,582   pick loop is now the worst path
-place-5  5391b6e      placement   -11.1     -39.3        0.0       .         .     63,681   loop and walker restructured
-place-6  ce03af6      placement   -21.9     -39.7        +1.5      .         .     64,763   fill conflicts fixed; loop +3.2 ps
-cts-1    5391b6e      clock tree  -39.1     -408.5       +14.3     .         .     75,498   9,543 hold buffers, wide skew
-grt-1    5391b6e      global rt.  -195.4    -72,012      -9.9      0         .     75,498   no overflow; timing not near met
-cts-2    2615a0c+     clock tree  -15.9     -124.1       +13.9     .         .     71,384   LVT tree, HB delay cells for hold
-grt-2    2615a0c+     global rt.  -87.5     -6,326       +15.0     0         .     71,384   repair after routing; test_mode open
-route-1  2615a0c+     detail rt.  .         .            .         .         2,637 71,384   stopped at iteration 4, list macros on host_clk
-cts-3    cec0bbf      clock tree  -0.0      -0.0         +14.7     .         .     71,219   flow SDC holds test_mode at 0
-grt-3    cec0bbf      global rt.  -1.8      -4.3         +12.3     0         .     71,219   crossings check finds macro clocks
-cts-4    24630f4      clock tree  -0.0      -0.0         +14.7     .         .     72,284   macros on ungated leaves of own clock
-grt-4    24630f4      global rt.  -12.7     -26.0        -7.2      0         .     72,284   M2 0.65, M3 0.45 held back
-======== ============ =========== ========= ============ ========= ========= ===== ======== =====================================
+========= ============ =========== ========= ============ ========= ========= ===== ======== =====================================
+Run       Commit       Stage       WNS (ps)  TNS (ps)     Hold (ps) Overflow  DRC   Cells    Decision
+========= ============ =========== ========= ============ ========= ========= ===== ======== =====================================
+place-1   uncommitted  placement   -1,146.5  -388,683     -4.9      .         .     52,356   synthesis recipe (record below)
+place-2   9dab8f5      placement   -319.2    -182,248     -0.7      .         .     59,378   fill path to the window
+place-3   9dab8f5      placement   -160.0    -45,654      -0.4      .         .     59,370   LVT twins for repair
+place-4   7290a98      placement   -320.6    -62,894      -3.6      .         .     61,582   pick loop is now the worst path
+place-5   5391b6e      placement   -11.1     -39.3        0.0       .         .     63,681   loop and walker restructured
+place-6   ce03af6      placement   -21.9     -39.7        +1.5      .         .     64,763   fill conflicts fixed; loop +3.2 ps
+cts-1     5391b6e      clock tree  -39.1     -408.5       +14.3     .         .     75,498   9,543 hold buffers, wide skew
+grt-1     5391b6e      global rt.  -195.4    -72,012      -9.9      0         .     75,498   no overflow; timing not near met
+cts-2     2615a0c+     clock tree  -15.9     -124.1       +13.9     .         .     71,384   LVT tree, HB delay cells for hold
+grt-2     2615a0c+     global rt.  -87.5     -6,326       +15.0     0         .     71,384   repair after routing; test_mode open
+route-1   2615a0c+     detail rt.  .         .            .         .         2,637 71,384   stopped at iteration 4, list macros on host_clk
+cts-3     cec0bbf      clock tree  -0.0      -0.0         +14.7     .         .     71,219   flow SDC holds test_mode at 0
+grt-3     cec0bbf      global rt.  -1.8      -4.3         +12.3     0         .     71,219   crossings check finds macro clocks
+cts-4     24630f4      clock tree  -0.0      -0.0         +14.7     .         .     72,284   macros on ungated leaves of own clock
+grt-4     24630f4      global rt.  -12.7     -26.0        -7.2      0         .     72,284   M2 0.65, M3 0.45 held back
+route-2   24630f4      detail rt.  -27.3     -76.5        -6.7      0         0     72,853   clean in 6 iterations, 54 minutes
+signoff-1 24630f4      sign-off    -27.3     -76.5        -7.4      0         0     72,853   4 checks fail (signoff_first.rst)
+repair-1  0006350      repair      -0.7      -0.7         +15.0     .         4,261 .        stopped in its detailed routing
+cts-5     5845157      clock tree  -0.0      -0.0         +14.7     .         .     72,127   a buffer for each macro clock pin
+grt-5     5845157      global rt.  -38.6     -99.3        +2.4      0         .     72,127   pick loop paths at global route
+========= ============ =========== ========= ============ ========= ========= ===== ======== =====================================
 
 Cell area after placement was 7,493, 8,067, 8,042, 8,282, 8,560 and 8,670
 um2 for the six placement runs. The die of ``place-6`` is 248.292 x 165.510
@@ -49,3 +54,4 @@ Records:
 - ``cts_first.rst``: ``cts-1``, the first clock tree and hold repair.
 - ``route_first.rst``: ``cts-2`` to ``grt-4`` and the detailed routing
   runs.
+- ``signoff_first.rst``: ``signoff-1`` and ``repair-1``.
