@@ -11,88 +11,118 @@ The core runs at 850 MHz at SS (0.63 V, 100 C). The tile is implemented flat
 with 19 SRAM macros. Rev A is the main design; rev B, a starvation guard in
 the scheduler, is to follow as an ECO on the routed rev A database.
 
-![Placed tile, run place-6](runs/place_6.png)
+![Routed tile, run route-2](runs/route_2.png)
 
-The picture is the placed tile of run `place-6` (248.3 x 165.5 um): list
+The picture is the routed tile of run `route-2` (248.3 x 165.5 um): list
 and position-table macros in the west half of the north and south rows, grid
 macros in the east half, context register files at the east edge, the
-scheduler region in the center, and the M7 keep-out stripes.
+scheduler region in the center, and the M7 keep-out stripes free of wires.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measurement, with the run and the commit that gave it. The runs are recorded
-in `runs/`.
+The table gives each target against the latest measurement, with the run and
+the commit that gave it. `signoff-1` is `signoff run
+signoff/vega_engine.toml` (configuration of bf2c091) on the layout of
+`route-2`, built by `make gds` from a clean checkout of 24630f4 with the
+routing settings of 072e7f8. The flow at the current commit adds a repair
+stage on the routed database and a clock buffer for each macro, and its
+first full run (`route-3`) had not finished its sign-off when these figures
+were written. The runs are recorded in `runs/`.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| `sweep_cycles` on the workload | at most 2,600 | 2,538 | bench `test=workload`, ce03af6 |
-| Testbench runs | 12 pass | 12 pass | `make ci` (signoff `--only lock,design,bench`), ce03af6 |
-| Coverage of lines and branches | 90% each | pass (99.8% and 99.1% at 3548b4c) | `make ci`, ce03af6 |
-| Mutants | 26 of 30, 14 of 20 in control | pass, one survivor (below) | `make ci`, ce03af6 |
-| Synthesized cells | | 62,463 | `place-6`, ce03af6 |
-| Placed cells | about 50,000 | 64,763 (before clock tree and hold buffers) | `place-6`, ce03af6 |
-| Setup WNS at SS, placed | at least -59 ps | -21.9 ps | `place-6`, ce03af6 |
-| Setup TNS at SS, placed | | -39.7 ps | `place-6`, ce03af6 |
+| Sign-off verdict | SIGNOFF PASS | FAIL: 25 checks pass, 5 have nothing to judge, `slack`, `clocks`, `electrical` and `record` fail | `signoff-1`, 24630f4 |
+| `sweep_cycles` on the workload | at most 2,600 | 2,538 | `signoff-1` (bench), 24630f4 |
+| Testbench, coverage, mutants, gate-level runs | pass | pass: 16 bench items, lines and branches over 90%, 1 mutant survivor, 24 gate-level items | `signoff-1`, 24630f4 |
+| Equivalence with the synthesized netlist and the RTL | proved | pass (`equiv` 6 of 6, `rtl` 6 of 6) | `signoff-1`, 24630f4 |
+| Setup slack, func, SS | at least 0 | -27.3 ps, 6 endpoints in the pick loop (open) | `signoff-1`, 24630f4 |
+| Hold slack, func and shift, TT and FF | at least 0 | -7.4 ps at FF, 3 endpoints at the start of scan chain 1 (open) | `signoff-1`, 24630f4 |
+| Clock slew at TT | at most 60 ps | 90.5 ps on 27 of 9,111 pins (open) | `signoff-1`, 24630f4 |
+| Pin slew at every corner | Liberty's limit | 137 scan enable pins over 320 ps at SS (open) | `signoff-1`, 24630f4 |
+| Static IR drop | 3% per rail | 1.97% (13.8 mV), fed at 320 M7 x M8 points | `signoff-1`, 24630f4 |
+| DRC, LVS, routing | clean | pass, no router violation | `signoff-1`, 24630f4 |
+| Placed cells | about 50,000 | 72,853 (62,444 synthesized, 5,625 hold buffers) | `signoff-1`, 24630f4 |
+| Outline | 3:2 at 52% | die 248.292 x 165.510 um, 52.2% at the floorplan | `make ci`, 5845157 |
+| Scan chains | 16, one domain each, within 10% | 16, 564 to 599 flops (6.2%); all 16 shift in simulation of the global-route netlist of cec0bbf | `make ci`, 5845157; `make scan-shift` |
+| Four-state reset simulation | no unknown control output | pass (gate level, below) | `make ci`, 5845157 |
+| SLVT share | at most 28% | 0.0% (RVT 94.9%, LVT 5.1%) | `make targets` on `route-2` |
+| Clock insertion and skew, `core_clk` at SS | at most 450 ps and 120 ps | 503 ps and 152 ps (open) | `make targets` on `route-2` |
+| Clock insertion and skew, `host_clk` at SS | at most 350 ps and 80 ps | 193 ps and 9 ps | `make targets` on `route-2` |
+| M7 tracks left free | at least a third | 78.4%, none taken in a keep-out | `make targets` on `route-2` |
+| Macro power on the workload | 6 mW (256x64, 256x32), 3 mW (64x64) | 2.42 to 2.43 mW; context files 1.57 and 1.35 mW (typical views, estimate) | `make targets` on `signoff-1` |
 | Pick-loop slack at SS, placed | at least +120 ps | +3.2 ps (open; best +8.1 ps in `place-5`) | `make loop-slack`, ce03af6 |
-| Hold at FF, placed, before repair | | +1.5 ps | `place-6`, ce03af6 |
-| Outline | 3:2 at 52% | die 248.292 x 165.510 um, 52.2% | `place-6`, ce03af6 |
-| Scan chains | 16, one domain each, within 10% | 16, 564 to 599 flops (6.2%) | `place-6`, ce03af6 |
-| M7 tracks kept free | one third | 34.0% of the width | `place-6`, ce03af6 |
-| Channel density beside macros | room for bank logic and hold buffers | at most 42% (limit 90%) | `place-6`, ce03af6 |
-| Early sign-off on the placed database | PARTIAL with no failure | PARTIAL, 4 checks pass | `make ci`, ce03af6 |
-| Cells after clock tree and hold repair | | 75,498, of which 9,543 hold buffers | `cts-1`, 5391b6e |
-| Setup WNS and hold WNS after the tree | | -39.1 ps at SS, +14.3 ps at FF | `cts-1`, 5391b6e |
-| Global route overflow | none | 0, at 24% usage (setup WNS -195.4 ps with its parasitics) | `grt-1`, 5391b6e |
-| Detailed routing, GDS, full sign-off | SIGNOFF PASS | not run yet | |
 
 ## Status
 
-Closed: the specification, the interface datasheet, the review table, the
-reference model with its cases, the full RTL with all 19 macros, the
-testbench with 12 passing runs, coverage and mutants, the constraints of both
-modes, and the flow from synthesis through placement with scan.
+RTL freeze is declared with this README (commit after 65d795f). The RTL last changed in ce03af6,
+and every RTL change from here on needs a reason from a report, a review or
+a failing test. The outline is frozen with it: die 248.292 x 165.510 um
+(41,095 um2), core 243.972 x 161.190 um (39,326 um2).
 
-Open:
-- The pick loop's margin for rev B (review R8). After three restructurings
-  the loop's worst register has +3.2 ps in `place-6` (best +8.1 ps in
-  `place-5`) against 120 ps; `make loop-slack` fails on it and
-  `signoff/pending` lists it. The tile's WNS of -21.9 ps is on a walker
-  directory path.
-- `WINDOW_DEPTH` is 18, the smallest depth that meets the 2,600-cycle bound
-  with the registered list fill. The placed count is 64,763 before the clock
-  tree and the hold buffers of the macro inputs, well above the estimate of
-  about 50,000.
-- The clock tree stage has had one run (`cts-1`): 308.8 ps of setup skew on
-  `core_clk` and 9,543 hold buffers, both to be brought down.
-- Detailed routing, which waits for timing after global routing
-  (`grt-1`: -195.4 ps), GDS, power and IR drop, the full sign-off run of
-  both modes, and `make signoff`. The hand-off views are not built yet.
-- RTL freeze has not been declared.
-- One mutant survivor in the draw: the grid bank's macro write enable held at
-  1 during an access. The macro returns the old word on a write, reads at L+1
-  and L+2 take the forwarded sum, L+3 writes the correct word, and every
-  readout read is followed by a clear, so no port can see it. This rests on
-  reasoning, not on a proof.
+Closed: the specification, the interface datasheet, the review table, the
+reference model with its cases, the full RTL, the testbench, coverage and
+mutants in CI, the constraints of both modes, and the flow from synthesis to
+GDS with scan, clock trees, routing, a gated repair on the routed database,
+fill, extraction, integration views and `make signoff`.
+
+Open, each with its row in `signoff/pending`:
+- Setup and hold slack, clock pin slew and pin slew in `signoff-1`; the flow
+  changes that answer them (repair on the routed database, a clock buffer
+  for each macro) are committed but not yet signed off.
+- The pick loop's margin for rev B (review R8): +3.2 ps after placement
+  against 120 ps after three restructurings. At routing the loop is the
+  tile's worst path.
+- `core_clk` insertion and skew, 503 ps and 152 ps against 450 ps and
+  120 ps: the window slot registers behind their clock gates arrive last.
+- `runs/signoff.csv` for the `record` check, to be written by the first
+  complete run that is kept.
 - Rev B (starvation guard ECO) is not built.
 
-The tile is not signed off.
+Weaknesses:
+- Icarus 13 cannot elaborate the RTL (loop variables that index packed
+  arrays in the scheduler, the walker and the request stage), so the
+  four-state reset simulation runs on the synthesized netlist with the kit's
+  combinational models and the project's flop models (`tb/cells/`).
+- One mutant survivor: the grid bank's macro write enable held at 1 during
+  an access. The macro returns the old word on a write, reads at L+1 and L+2
+  take the forwarded sum, L+3 writes the correct word, and every readout read
+  is followed by a clear, so no port can see it. This rests on reasoning,
+  not on a proof.
+- The SRAM models have typical views only, so macro paths, macro power and
+  the IR drop that rests on it are estimates.
+- The M7 keep-out stripes start at the die edge, so they hold 32.8% of the
+  core's M7 tracks and 34.0% of the die width.
+
+The tile is not signed off. It is one flat level, so flat timing across a
+hierarchy does not apply.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-checks and compares the committed cases with a fresh run of their
 generator, then `signoff run signoff/vega_engine.toml --only
-lock,design,bench`, then coverage and mutants, then the flow through
-placement, `signoff run --early` on the placed database, and the floorplan
-check with its damaged inputs. It takes about 20 minutes on 4 threads.
+lock,design,bench`, coverage and mutants, the flow through placement,
+`signoff run --early` on the placed database, the floorplan check with its
+damaged inputs, and the four-state reset simulation with its damaged input.
+It takes about 14 minutes.
 
-Other targets: `make synth`, `make floorplan`, `make pdn`, `make place`,
-`make cts`.
-Each stage is redone only when the content of its inputs changes.
+`make signoff` builds every stage from a clean checkout to GDS and the
+integration views, checks the committed feed points against the power grid,
+runs `signoff run signoff/vega_engine.toml` (modes `func` and `shift` at SS,
+TT and FF) and then the project's own checks: the floorplan check, the
+pick-loop slack, the target report with its damaged inputs, and the scan
+shift simulation with its damaged netlist. It takes about two hours on 8
+threads, most of it in detailed routing.
 
-Required tools: `signoff` (the sign-off command, version 1.6), Yosys with
-`read_slang`, OpenROAD and OpenSTA, Verilator, Python 3.11, GNU make, and the
+Flow stages, each redone only when the content of its inputs changes:
+`synth`, `floorplan`, `pdn`, `place`, `cts`, `global_route`, `route`,
+`extract`, `repair`, `finish`, `gds`, `views`. The hand-off views are in
+`build/flow`: `6_final.gds`, `6_final.def`, `6_final.v`, `6_final.spef`,
+`6_final.sdc`, `vega_engine.lef` and `vega_engine_{slow,typical,fast}.lib`.
+
+Required tools: `signoff` (the sign-off command, version 1.6; only its
+SIGNOFF PASS signs the tile off), Yosys with `read_slang`, OpenROAD and
+OpenSTA, KLayout, Verilator, Icarus Verilog, Python 3.11, GNU make, and the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Layout of the repository
@@ -101,11 +131,11 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 |---|---|
 | `doc/` | specification, interface datasheet, review table, integration notes |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` the macro models |
-| `tb/` | self-checking top-level testbench and pricer model |
+| `tb/` | self-checking top-level testbench, pricer model, scan and reset benches, flop models |
 | `model/` | Python reference model and case generator |
 | `tests/cases/` | generated testbench cases |
 | `constraints/` | SDC of modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts by stage, with their settings |
-| `scripts/` | the floorplan and scan check |
-| `signoff/` | sign-off configuration, locked limits, open items |
-| `runs/` | run table, run records and the layout picture |
+| `scripts/` | floorplan check, loop slack, target report, feed points, simulations |
+| `signoff/` | sign-off configuration, locked limits, feed points, open items |
+| `runs/` | run table, run records, sign-off figures and the layout picture |
