@@ -77,7 +77,7 @@ extract: route
 	$(call run_stage,extract,flow/extract.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.finish $(FLOW_BUILD)/route.hash,5_2_route.spef,$(OPENROAD) flow/extract.tcl,end of file)
 
 repair: extract
-	$(call run_stage,repair,flow/repair.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.route constraints/func.sdc $(FLOW_BUILD)/extract.hash,5_3_repair.odb,$(OPENROAD) flow/repair.tcl,Finishing)
+	$(call run_stage,repair,flow/repair.sh flow/repair.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.route constraints/func.sdc $(FLOW_BUILD)/extract.hash,5_3_repair.odb,env OPENROAD='$(OPENROAD)' flow/repair.sh,Finishing)
 
 finish: repair
 	$(call run_stage,finish,flow/finish.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.finish constraints/func.sdc $(FLOW_BUILD)/repair.hash,6_final.odb,$(OPENROAD) flow/finish.tcl,end of file)
