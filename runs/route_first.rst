@@ -97,3 +97,22 @@ iteration). The run was stopped at the fourth iteration, because its
 database had the macro clock fault above. M2 (41% used in global routing
 against at most 33% above) is held back 0.65 and M3 0.45 from commit
 072e7f8 on.
+
+Routed repair (``route-3``, ``repair-2``)
+=========================================
+
+``route-3`` is the layout of commit 5845157, whose tree gives each macro
+clock pin a buffer of its own (``cts-5``). It routed clean in 56 minutes.
+With extracted parasitics the pick loop missed setup by 55.0 ps and the
+fast corner hold by 7.7 ps. The repair stage (``repair-2``) brought the
+estimate to -4.0 ps (one endpoint, ``scheduler.span[2]``) with 56 cells
+swapped to LVT, and hold to +15.0 ps with 119 hold buffers, and it rerouted
+968 nets. Its routing then stopped in the second iteration::
+
+    [ERROR DRT-1231] Pin readout_fifo.entry\[6\].word\[67\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin ingress_fifo.entry\[3\].word\[123\]$_DFF_P_/SE does not have access point
+
+Neither net had been touched. From commit e318b56 the stage keeps such pins
+and runs again from the routed database with their nets' wires removed as
+well, and passes the routed database on unchanged after three failed
+attempts.

@@ -37,6 +37,8 @@ signoff-1 24630f4      sign-off    -27.3     -76.5        -7.4      0         0 
 repair-1  0006350      repair      -0.7      -0.7         +15.0     .         4,261 .        stopped in its detailed routing
 cts-5     5845157      clock tree  -0.0      -0.0         +14.7     .         .     72,127   a buffer for each macro clock pin
 grt-5     5845157      global rt.  -38.6     -99.3        +2.4      0         .     72,127   pick loop paths at global route
+route-3   5845157      detail rt.  -55.0     -116.5       -7.7      0         0     .        clean in 7 iterations, 56 minutes
+repair-2  d22a516      repair      -4.0      -10.1        +15.0     .         .     .        stopped with DRT-1231 on 2 pins
 ========= ============ =========== ========= ============ ========= ========= ===== ======== =====================================
 
 Cell area after placement was 7,493, 8,067, 8,042, 8,282, 8,560 and 8,670
