@@ -76,19 +76,14 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# Nets whose pins the router found without access in an earlier attempt
-# (DRT-1231) lose their wires as well.
-set blocked_file $build/repair_blocked_pins.txt
-if {[file exists $blocked_file]} {
-    foreach pin [split [string trim [exec cat $blocked_file]] "\n"] {
-        set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            dict set touched [[$iterm getNet] getName] [$iterm getNet]
+
+# After an attempt that stopped on a pin without access (DRT-1231), every
+# signal net loses its wire and is routed again from its guide, so that no
+# old wire blocks a pin.
+if {[info exists ::env(REPAIR_ATTEMPT)] && $::env(REPAIR_ATTEMPT) > 1} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            dict set touched [$net getName] $net
         }
     }
 }
@@ -102,17 +97,8 @@ puts "repair: [dict size $touched] nets routed again"
 global_route -end_incremental
 
 # The router can stop with DRT-1231 on a pin of an untouched net, whose
-# old wire blocks the pin. The pins are kept for the next attempt, which
-# flow/repair.sh starts.
-utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $reports/repair_drc.rpt -verbose 1} message]
-set text [utl::teeStringEnd]
-if {$failed} {
-    set blocked [open $blocked_file a]
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-        puts $blocked $pin
-    }
-    close $blocked
+# old wire blocks the pin. flow/repair.sh then starts the next attempt.
+if {[catch {detailed_route -output_drc $reports/repair_drc.rpt -verbose 1} message]} {
     error "repair: detailed routing stopped: $message"
 }
 
