@@ -116,3 +116,9 @@ Neither net had been touched. From commit e318b56 the stage keeps such pins
 and runs again from the routed database with their nets' wires removed as
 well, and passes the routed database on unchanged after three failed
 attempts.
+
+The retry (``repair-3``, same repair, 970 nets rerouted with the two
+blocked nets) reached 778 violations after its second iteration and then
+stopped with DRT-1231 on a third pin,
+``ingress_fifo.entry[2].word[43]$_DFF_P_/SI``. From commit 57fad2d the
+second attempt routes every signal net again from its guides.

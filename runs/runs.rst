@@ -39,6 +39,7 @@ cts-5     5845157      clock tree  -0.0      -0.0         +14.7     .         . 
 grt-5     5845157      global rt.  -38.6     -99.3        +2.4      0         .     72,127   pick loop paths at global route
 route-3   5845157      detail rt.  -55.0     -116.5       -7.7      0         0     .        clean in 7 iterations, 56 minutes
 repair-2  d22a516      repair      -4.0      -10.1        +15.0     .         .     .        stopped with DRT-1231 on 2 pins
+repair-3  e318b56      repair      -4.0      -10.1        +15.0     .         778   .        retry stopped with DRT-1231 on a third pin
 ========= ============ =========== ========= ============ ========= ========= ===== ======== =====================================
 
 Cell area after placement was 7,493, 8,067, 8,042, 8,282, 8,560 and 8,670
