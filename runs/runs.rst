@@ -40,6 +40,8 @@ grt-5     5845157      global rt.  -38.6     -99.3        +2.4      0         . 
 route-3   5845157      detail rt.  -55.0     -116.5       -7.7      0         0     .        clean in 7 iterations, 56 minutes
 repair-2  d22a516      repair      -4.0      -10.1        +15.0     .         .     .        stopped with DRT-1231 on 2 pins
 repair-3  e318b56      repair      -4.0      -10.1        +15.0     .         778   .        retry stopped with DRT-1231 on a third pin
+repair-4  57fad2d      repair      -13.3     -18.0        +13.9     .         0     72,674   every signal net routed again, clean
+signoff-2 57fad2d      sign-off    -13.3     -18.0        +13.9     0         0     72,674   slack, electrical, record open
 ========= ============ =========== ========= ============ ========= ========= ===== ======== =====================================
 
 Cell area after placement was 7,493, 8,067, 8,042, 8,282, 8,560 and 8,670

@@ -63,3 +63,37 @@ detailed routing, so that the next layout could be routed. It had repaired
 setup to -0.7 ps (one endpoint) and hold to +15.0 ps with 130 hold buffers
 and 60 resized cells, and rerouted 1,216 nets, with 4,261 router violations
 after its first iteration.
+
+Second sign-off (``signoff-2``)
+===============================
+
+``signoff-2`` is the same command on ``route-3`` after ``repair-4``, the
+repair's second attempt (commit 57fad2d), which removed every signal wire
+and routed the tile again from its guides, clean, in about 70 minutes with the repair. Fill,
+final views and GDS were run stage by stage with the committed scripts. The
+run took 16 minutes: 25 checks pass, 5 have nothing to judge, and::
+
+    fail setup/func/SS: -0.013255 ns (at least 0), scheduler.conflict_stored[139]$_SDFFE_PP0P_/QN
+         to scheduler.span[2]$_SDFF_PP0_/D; 2 of 19680 endpoints miss, by 0.01796 ns in all
+    fail slew/func/SS: 18 pins over; worst place8113/A 0.5451 ns (at most 0.32)
+    fail capacitance/func/SS: 1 pins over; worst load_slew17281/Y 23.34 fF (at most 23.04)
+    fail pending/*: nothing fails under the pending row vega_engine:clocks: remove the row
+
+Hold (+13.9 ps), clock pin slew (48.8 ps at TT, from 90.5 ps) and port skew
+(49.2 ps) now pass, so the clock row was removed from the pending list. The
+IR drop is 1.98%. The scan shift simulation passes on all 16 chains of the
+final netlist. The target report gives SLVT 0.0%, ``core_clk`` register
+insertion 500 ps and skew 145 ps (missed), ``host_clk`` 193 ps and 9 ps,
+78.7% of the M7 tracks free and none taken in a keep-out, and every macro
+under its budget.
+
+============================= ============ ============
+Figure                        signoff-1    signoff-2
+============================= ============ ============
+Setup WNS at SS               -27.3 ps     -13.3 ps
+Hold WNS                      -7.4 ps      +13.9 ps
+Clock pin slew at TT          90.5 ps      48.8 ps
+Pins over the slew limit, SS  137          18
+Placed cells                  72,853       72,674
+Static IR drop                1.97%        1.98%
+============================= ============ ============

@@ -11,9 +11,9 @@ The core runs at 850 MHz at SS (0.63 V, 100 C). The tile is implemented flat
 with 19 SRAM macros. Rev A is the main design; rev B, a starvation guard in
 the scheduler, is to follow as an ECO on the routed rev A database.
 
-![Routed tile, run route-2](runs/route_2.png)
+![Routed tile, run route-3](runs/route_3.png)
 
-The picture is the routed tile of run `route-2` (248.3 x 165.5 um): list
+The picture is the routed tile of run `route-3` (248.3 x 165.5 um): list
 and position-table macros in the west half of the north and south rows, grid
 macros in the east half, context register files at the east edge, the
 scheduler region in the center, and the M7 keep-out stripes free of wires.
@@ -21,35 +21,34 @@ scheduler region in the center, and the M7 keep-out stripes free of wires.
 ## Targets and results
 
 The table gives each target against the latest measurement, with the run and
-the commit that gave it. `signoff-1` is `signoff run
-signoff/vega_engine.toml` (configuration of bf2c091) on the layout of
-`route-2`, built by `make gds` from a clean checkout of 24630f4 with the
-routing settings of 072e7f8. The flow at the current commit adds a repair
-stage on the routed database and a clock buffer for each macro, and its
-first full run (`route-3`) had not finished its sign-off when these figures
-were written. The runs are recorded in `runs/`.
+the commit that gave it. `signoff-2` is `signoff run
+signoff/vega_engine.toml` (configuration of bc42e3f) on the layout of
+`route-3` after its routed repair: stages synthesis to routing by `make gds`
+from a clean checkout of 5845157, then the repair of 57fad2d (second
+attempt, every signal net routed again), fill and GDS run stage by stage.
+The runs are recorded in `runs/`.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | FAIL: 25 checks pass, 5 have nothing to judge, `slack`, `clocks`, `electrical` and `record` fail | `signoff-1`, 24630f4 |
-| `sweep_cycles` on the workload | at most 2,600 | 2,538 | `signoff-1` (bench), 24630f4 |
-| Testbench, coverage, mutants, gate-level runs | pass | pass: 16 bench items, lines and branches over 90%, 1 mutant survivor, 24 gate-level items | `signoff-1`, 24630f4 |
-| Equivalence with the synthesized netlist and the RTL | proved | pass (`equiv` 6 of 6, `rtl` 6 of 6) | `signoff-1`, 24630f4 |
-| Setup slack, func, SS | at least 0 | -27.3 ps, 6 endpoints in the pick loop (open) | `signoff-1`, 24630f4 |
-| Hold slack, func and shift, TT and FF | at least 0 | -7.4 ps at FF, 3 endpoints at the start of scan chain 1 (open) | `signoff-1`, 24630f4 |
-| Clock slew at TT | at most 60 ps | 90.5 ps on 27 of 9,111 pins (open) | `signoff-1`, 24630f4 |
-| Pin slew at every corner | Liberty's limit | 137 scan enable pins over 320 ps at SS (open) | `signoff-1`, 24630f4 |
-| Static IR drop | 3% per rail | 1.97% (13.8 mV), fed at 320 M7 x M8 points | `signoff-1`, 24630f4 |
-| DRC, LVS, routing | clean | pass, no router violation | `signoff-1`, 24630f4 |
-| Placed cells | about 50,000 | 72,853 (62,444 synthesized, 5,625 hold buffers) | `signoff-1`, 24630f4 |
+| Sign-off verdict | SIGNOFF PASS | FAIL: 25 checks pass, 5 have nothing to judge; `slack`, `electrical` and `record` open; `clocks` passes and fails only on its stale pending row, removed since | `signoff-2` |
+| `sweep_cycles` on the workload | at most 2,600 | 2,538 | `signoff-2` (bench) |
+| Testbench, coverage, mutants, gate-level runs | pass | pass: 16 bench items, lines and branches over 90%, 1 mutant survivor, 24 gate-level items | `signoff-2` |
+| Equivalence with the synthesized netlist and the RTL | proved | pass (`equiv` 6 of 6, `rtl` 6 of 6) | `signoff-2` |
+| Setup slack, func, SS | at least 0 | -13.3 ps, 2 endpoints in the pick loop (open; -27.3 ps in `signoff-1`) | `signoff-2` |
+| Hold slack, func and shift, TT and FF | at least 0 | +13.9 ps | `signoff-2` |
+| Clock slew at TT | at most 60 ps | 48.8 ps (90.5 ps in `signoff-1`) | `signoff-2` |
+| Pin slew and capacitance | Liberty's limits | 18 pins over 320 ps at SS, worst 545 ps, and one driver 0.3 fF over (open; 137 pins in `signoff-1`) | `signoff-2` |
+| Static IR drop | 3% per rail | 1.98% (13.8 mV), fed at 320 M7 x M8 points | `signoff-2` |
+| DRC, LVS, routing | clean | pass, no router violation | `signoff-2` |
+| Placed cells | about 50,000 | 72,674 (62,444 synthesized, 5,391 hold buffers) | `signoff-2` |
 | Outline | 3:2 at 52% | die 248.292 x 165.510 um, 52.2% at the floorplan | `make ci`, 5845157 |
-| Scan chains | 16, one domain each, within 10% | 16, 564 to 599 flops (6.2%); all 16 shift in simulation of the global-route netlist of cec0bbf | `make ci`, 5845157; `make scan-shift` |
+| Scan chains | 16, one domain each, within 10% | 16, 564 to 599 flops (6.2%); all 16 shift in simulation of the final netlist | `make ci`, 5845157; `scan_shift.sh` on `route-3` |
 | Four-state reset simulation | no unknown control output | pass (gate level, below) | `make ci`, 5845157 |
-| SLVT share | at most 28% | 0.0% (RVT 94.9%, LVT 5.1%) | `make targets` on `route-2` |
-| Clock insertion and skew, `core_clk` at SS | at most 450 ps and 120 ps | 503 ps and 152 ps (open) | `make targets` on `route-2` |
-| Clock insertion and skew, `host_clk` at SS | at most 350 ps and 80 ps | 193 ps and 9 ps | `make targets` on `route-2` |
-| M7 tracks left free | at least a third | 78.4%, none taken in a keep-out | `make targets` on `route-2` |
-| Macro power on the workload | 6 mW (256x64, 256x32), 3 mW (64x64) | 2.42 to 2.43 mW; context files 1.57 and 1.35 mW (typical views, estimate) | `make targets` on `signoff-1` |
+| SLVT share | at most 28% | 0.0% | `make targets` on `route-3` |
+| Clock insertion and skew, `core_clk` at SS | at most 450 ps and 120 ps | 500 ps and 145 ps (open) | `make targets` on `route-3` |
+| Clock insertion and skew, `host_clk` at SS | at most 350 ps and 80 ps | 193 ps and 9 ps | `make targets` on `route-3` |
+| M7 tracks left free | at least a third | 78.7%, none taken in a keep-out | `make targets` on `route-3` |
+| Macro power on the workload | 6 mW (256x64, 256x32), 3 mW (64x64) | 1.35 to 2.43 mW, all under budget (typical views, estimate) | `make targets` on `signoff-2` |
 | Pick-loop slack at SS, placed | at least +120 ps | +3.2 ps (open; best +8.1 ps in `place-5`) | `make loop-slack`, ce03af6 |
 
 ## Status
@@ -66,17 +65,21 @@ GDS with scan, clock trees, routing, a gated repair on the routed database,
 fill, extraction, integration views and `make signoff`.
 
 Open, each with its row in `signoff/pending`:
-- Setup and hold slack, clock pin slew and pin slew in `signoff-1`; the flow
-  changes that answer them (repair on the routed database, a clock buffer
-  for each macro) are committed but not yet signed off.
+- Setup slack: -13.3 ps on 2 pick-loop endpoints in `signoff-2`, after the
+  repair on the routed database.
+- Pin slew and capacitance: 18 pins over the slew limit and one driver over
+  its capacitance limit in `signoff-2`.
 - The pick loop's margin for rev B (review R8): +3.2 ps after placement
   against 120 ps after three restructurings. At routing the loop is the
   tile's worst path.
-- `core_clk` insertion and skew, 503 ps and 152 ps against 450 ps and
+- `core_clk` insertion and skew, 500 ps and 145 ps against 450 ps and
   120 ps: the window slot registers behind their clock gates arrive last.
 - `runs/signoff.csv` for the `record` check, to be written by the first
   complete run that is kept.
 - Rev B (starvation guard ECO) is not built.
+- `signoff-2` ran its last stages by hand after the repair's retries;
+  `make signoff` has not yet run end to end from a clean checkout of the
+  current commit.
 
 Weaknesses:
 - Icarus 13 cannot elaborate the RTL (loop variables that index packed
