@@ -114,8 +114,8 @@ integration views, checks the committed feed points against the power grid,
 runs `signoff run signoff/vega_engine.toml` (modes `func` and `shift` at SS,
 TT and FF) and then the project's own checks: the floorplan check, the
 pick-loop slack, the target report with its damaged inputs, and the scan
-shift simulation with its damaged netlist. It takes about two hours on 8
-threads, most of it in detailed routing.
+shift simulation with its damaged netlist. It takes about three hours on 8
+threads, most of it in detailed routing and in the routed repair.
 
 Flow stages, each redone only when the content of its inputs changes:
 `synth`, `floorplan`, `pdn`, `place`, `cts`, `global_route`, `route`,
