@@ -187,7 +187,7 @@ check-floorplan-damage: place
 loop-slack: place
 	$(OPENROAD) scripts/report_loop_slack.tcl
 
-ci: model-check bench mutants early check-floorplan check-floorplan-damage reset-x reset-x-damage
+ci: model-check bench mutants early check-floorplan check-floorplan-damage reset-x reset-x-damage starvation-reva starvation-reva-damage
 
 # ----------------------------------------------------------------------------
 # Scan and reset simulations
@@ -308,6 +308,21 @@ revb-stages:
 scan-shift-revb: revb-gds
 	NETLIST=$(REVB_BUILD)/7_revb.v CHAIN_REPORT=$(REVB_BUILD)/reports/scan_chains.txt SCAN_BUILD=$(CHECK_BUILD)/scan_shift_revb scripts/scan_shift.sh
 
+# The rev B bench's starvation run must fail on the rev A RTL, and the
+# check must fail when it is given the rev B RTL, on which the run passes.
+starvation-reva: revb-sources
+	scripts/starvation_reva.sh
+
+starvation-reva-damage: revb-sources
+	@if RTL_DIR=$(REVB_BUILD)/src/rtl RUN_BUILD=$(CHECK_BUILD)/starvation_reva_damage \
+		scripts/starvation_reva.sh > $(CHECK_BUILD)/starvation_reva_damage.log 2>&1; then \
+		echo "starvation_reva passed on the rev B RTL, see $(CHECK_BUILD)/starvation_reva_damage.log"; \
+		exit 1; \
+	fi
+	@grep -Eq "starvation_reva: FAIL, the starvation run .* passes on" $(CHECK_BUILD)/starvation_reva_damage.log || { \
+		echo "starvation_reva failed on the rev B RTL for another reason, see $(CHECK_BUILD)/starvation_reva_damage.log"; exit 1; }
+	@echo "starvation_reva fails on the rev B RTL, as it must"
+
 # The ECO's own targets against rev A. Macros and the clock tree are held
 # by the [frozen] table of the rev B configuration.
 REVA_ODB ?= $(REVA_BUILD)/6_final.odb
@@ -347,7 +362,7 @@ power-sources: pdn
 	diff signoff/power_sources.toml $(FLOW_BUILD)/power_sources.toml
 
 # The project's own checks beside the sign-off command
-OWN_CHECKS ?= check-floorplan loop-slack targets scan-shift scan-shift-damage reset-x targets-damage scan-shift-revb revb-targets revb-targets-damage
+OWN_CHECKS ?= check-floorplan loop-slack targets scan-shift scan-shift-damage reset-x targets-damage scan-shift-revb revb-targets revb-targets-damage starvation-reva starvation-reva-damage
 
 # Rev A is judged before rev B is built. Every check runs, and the target
 # fails if any of them failed. SIGNOFF_FLAGS=--record renews the figures
