@@ -422,5 +422,5 @@ File                         Content                                Size (bytes)
 The SDC files are the constraints that sign-off reads for each mode, written
 out again after they were read on the routed database. Times are in ps and
 loads in fF, and each port budget refers to the register nearest the mean
-clock arrival, so the files need no helper script at the top. The fakeram
+clock arrival, so the top needs no extra script to use them. The fakeram
 macros have no layout in the kit, so their cells are empty in the GDS.

@@ -144,10 +144,11 @@ endpoint for hold is the SI pin of ``starvation_count[3]`` at +20.4 ps (FF).
 What was not run
 ================
 
-The detailed routing of the fixed ECO was not run in this work, so a
-clean route with 0 router violations is still to be shown, as are the
-extraction, the routed swap and sign-off of rev B. The placed figures rest
-on global route estimates for 206 nets. On rev A those estimates read setup
-67 ps better than extraction, so the routed swap stage remains in the rev B
-stages. The cut wires are also in the rev A flow, whose repair stage
-avoids them by routing every signal net again.
+The detailed routing of the fixed ECO was not run on this layout. The
+placed figures rest on global route estimates for 206 nets, which on rev A
+read setup 67 ps better than extraction, so the routed swap stage stays in
+the rev B stages. The routed ECO, its extraction, swap and sign-off on the
+next clean layout are in the run record "signoff-4, one clean make
+signoff", section "Rev B on the signoff-4 layout". The cut wires are also
+in the rev A flow, where the routed repair now routes the nets cut on their
+own pins again (``flow/pin_cuts.tcl``).

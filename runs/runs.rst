@@ -14,78 +14,77 @@ placement runs). Overflow comes from global routing and DRC counts from
 the detailed router's own markers. A commit with ``+`` had uncommitted flow
 changes that the next commit holds.
 
-========= ============ =========== ========= ============ ========= ========= ===== ======== =====================================
-Run       Commit       Stage       WNS (ps)  TNS (ps)     Hold (ps) Overflow  DRC   Cells    Decision
-========= ============ =========== ========= ============ ========= ========= ===== ======== =====================================
-place-1   uncommitted  placement   -1,146.5  -388,683     -4.9      .         .     52,356   synthesis recipe (record below)
-place-2   9dab8f5      placement   -319.2    -182,248     -0.7      .         .     59,378   fill path to the window
-place-3   9dab8f5      placement   -160.0    -45,654      -0.4      .         .     59,370   LVT twins for repair
-place-4   7290a98      placement   -320.6    -62,894      -3.6      .         .     61,582   pick loop is now the worst path
-place-5   5391b6e      placement   -11.1     -39.3        0.0       .         .     63,681   loop and walker restructured
-place-6   ce03af6      placement   -21.9     -39.7        +1.5      .         .     64,763   fill conflicts fixed; loop +3.2 ps
-cts-1     5391b6e      clock tree  -39.1     -408.5       +14.3     .         .     75,498   9,543 hold buffers, wide skew
-grt-1     5391b6e      global rt.  -195.4    -72,012      -9.9      0         .     75,498   no overflow; timing not near met
-cts-2     2615a0c+     clock tree  -15.9     -124.1       +13.9     .         .     71,384   LVT tree, HB delay cells for hold
-grt-2     2615a0c+     global rt.  -87.5     -6,326       +15.0     0         .     71,384   repair after routing; test_mode open
-route-1   2615a0c+     detail rt.  .         .            .         .         2,637 71,384   stopped at iteration 4, list macros on host_clk
-cts-3     cec0bbf      clock tree  -0.0      -0.0         +14.7     .         .     71,219   flow SDC holds test_mode at 0
-grt-3     cec0bbf      global rt.  -1.8      -4.3         +12.3     0         .     71,219   crossings check finds macro clocks
-cts-4     24630f4      clock tree  -0.0      -0.0         +14.7     .         .     72,284   macros on ungated leaves of own clock
-grt-4     24630f4      global rt.  -12.7     -26.0        -7.2      0         .     72,284   M2 0.65, M3 0.45 held back
-route-2   24630f4      detail rt.  -27.3     -76.5        -6.7      0         0     72,853   clean in 6 iterations, 54 minutes
-signoff-1 24630f4      sign-off    -27.3     -76.5        -7.4      0         0     72,853   4 checks fail (signoff_first.rst)
-repair-1  0006350      repair      -0.7      -0.7         +15.0     .         4,261 .        stopped in its detailed routing
-cts-5     5845157      clock tree  -0.0      -0.0         +14.7     .         .     72,127   a buffer for each macro clock pin
-grt-5     5845157      global rt.  -38.6     -99.3        +2.4      0         .     72,127   pick loop paths at global route
-route-3   5845157      detail rt.  -55.0     -116.5       -7.7      0         0     .        clean in 7 iterations, 56 minutes
-repair-2  d22a516      repair      -4.0      -10.1        +15.0     .         .     .        stopped with DRT-1231 on 2 pins
-repair-3  e318b56      repair      -4.0      -10.1        +15.0     .         778   .        retry stopped with DRT-1231 on a third pin
-repair-4  57fad2d      repair      -13.3     -18.0        +13.9     .         0     72,674   every signal net routed again, clean
-signoff-2 57fad2d      sign-off    -13.3     -18.0        +13.9     0         0     72,674   slack, electrical, record open
-swap-1    ffb4da0      swap        +24.3     0.0          +9.6      .         0     72,674   route-3 with 1,351 SLVT cells; slack met
-revb-1    3455820      rev B ECO   +2.0      0.0          -44.5     .         .     +114     on route-3, placed; equiv, frozen pass
-place-7   ebd9fdd      placement   -8.3      -8.3         -0.5      .         .     64,741   5,543 loop cells SLVT; loop +152.9 ps
-cts-6     ebd9fdd      clock tree  -0.0      -0.0         +14.7     .         .     72,239   context gates buffered
-grt-6     ebd9fdd      global rt.  -2.2      -6.9         +5.3      0         .     72,239   slew margin 20%, cap margin 10%
-route-4   ebd9fdd      detail rt.  -6.6      -6.6         +5.1      0         0     .        clean in 50 minutes; 13 slew misses
-repair-5  ffb4da0      repair      .         .            .         .         .     .        killed (out of memory)
-repair-6  3455820      repair      +18.3     0.0          +12.5     .         0     .        run alone, clean
-swap-2    3455820      swap        +21.0     0.0          +12.5     .         0     73,123   23 cells SLVT
-signoff-3 3455820      sign-off    +21.0     0.0          +9.0      0         0     73,123   slack met; electrical, clocks open
-revb-2    81b58ea+     rev B ECO   +21.0     0.0          +12.5     .         .     +188     on signoff-3; rev A SPEF kept, 74 SLVT
-place-8   2e8326c+     placement   .         .            .         .         .     .        stripes of 66 tracks; tree trials
-place-9   cf0b48d      placement   +5.8      0.0          -0.7      .         .     64,561   clock pin at the south centre
-cts-7     cf0b48d      clock tree  0.0       0.0          +14.4     .         .     71,275   balanced by timing, 3,960 hold buffers
-grt-7     cf0b48d      global rt.  -2.0      -2.0         +11.8     0         .     71,275   as grt-6
-route-5   cf0b48d      detail rt.  +11.6     0.0          +11.2     0         0     .        clean in 65 minutes
-repair-7  cf0b48d      repair      +18.4     0.0          +11.1     .         0     .        1,257 nets routed again, 59 minutes
-swap-3    cf0b48d      swap        +22.6     0.0          +9.9      .         0     71,995   25 cells SLVT; 7 slew pins left
-signoff-4 cf0b48d      sign-off    +22.6     0.0          +9.9      0         0     71,995   clocks met; electrical open
-swap-4    7c675da      swap        +22.6     0.0          +9.9      .         0     71,995   repair-7 again, 3 drivers SLVT; slew met
-revb-3    cf0b48d      rev B ECO   +22.6     0.0          +9.9      .         .     +206     on signoff-4, 92 SLVT
-revb-4    cf0b48d      rev B s/o   +22.1     0.0          +10.0     0         0     72,109   27 pass; electrical as rev A
-========= ============ =========== ========= ============ ========= ========= ===== ======== =====================================
+========= ============ =========== ========= ============ ========= ========= ===== ======== ======= =====================================
+Run       Commit       Stage       WNS (ps)  TNS (ps)     Hold (ps) Overflow  DRC   Cells    Area    Decision
+========= ============ =========== ========= ============ ========= ========= ===== ======== ======= =====================================
+place-1   uncommitted  placement   -1,146.5  -388,683     -4.9      .         .     52,356   7,493   synthesis recipe (record below)
+place-2   9dab8f5      placement   -319.2    -182,248     -0.7      .         .     59,378   8,067   fill path to the window
+place-3   9dab8f5      placement   -160.0    -45,654      -0.4      .         .     59,370   8,042   LVT twins for repair
+place-4   7290a98      placement   -320.6    -62,894      -3.6      .         .     61,582   8,282   pick loop is now the worst path
+place-5   5391b6e      placement   -11.1     -39.3        0.0       .         .     63,681   8,560   loop and walker restructured
+place-6   ce03af6      placement   -21.9     -39.7        +1.5      .         .     64,763   8,670   fill conflicts fixed; loop +3.2 ps
+cts-1     5391b6e      clock tree  -39.1     -408.5       +14.3     .         .     75,498   .       9,543 hold buffers, wide skew
+grt-1     5391b6e      global rt.  -195.4    -72,012      -9.9      0         .     75,498   .       no overflow; timing not near met
+cts-2     2615a0c+     clock tree  -15.9     -124.1       +13.9     .         .     71,384   .       LVT tree, HB delay cells for hold
+grt-2     2615a0c+     global rt.  -87.5     -6,326       +15.0     0         .     71,384   .       repair after routing; test_mode open
+route-1   2615a0c+     detail rt.  .         .            .         .         2,637 71,384   .       stopped at iteration 4, list macros on host_clk
+cts-3     cec0bbf      clock tree  -0.0      -0.0         +14.7     .         .     71,219   .       flow SDC holds test_mode at 0
+grt-3     cec0bbf      global rt.  -1.8      -4.3         +12.3     0         .     71,219   .       crossings check finds macro clocks
+cts-4     24630f4      clock tree  -0.0      -0.0         +14.7     .         .     72,284   .       macros on ungated leaves of own clock
+grt-4     24630f4      global rt.  -12.7     -26.0        -7.2      0         .     72,284   .       M2 0.65, M3 0.45 held back
+route-2   24630f4      detail rt.  -27.3     -76.5        -6.7      0         0     72,853   .       clean in 6 iterations, 54 minutes
+signoff-1 24630f4      sign-off    -27.3     -76.5        -7.4      0         0     72,853   .       4 checks fail
+repair-1  0006350      repair      -0.7      -0.7         +15.0     .         4,261 .        .       stopped in its detailed routing
+cts-5     5845157      clock tree  -0.0      -0.0         +14.7     .         .     72,127   .       a buffer for each macro clock pin
+grt-5     5845157      global rt.  -38.6     -99.3        +2.4      0         .     72,127   .       pick loop paths at global route
+route-3   5845157      detail rt.  -55.0     -116.5       -7.7      0         0     .        .       clean in 7 iterations, 56 minutes
+repair-2  d22a516      repair      -4.0      -10.1        +15.0     .         .     .        .       stopped with DRT-1231 on 2 pins
+repair-3  e318b56      repair      -4.0      -10.1        +15.0     .         778   .        .       retry stopped with DRT-1231 on a third pin
+repair-4  57fad2d      repair      -13.3     -18.0        +13.9     .         0     72,674   .       every signal net routed again, clean
+signoff-2 57fad2d      sign-off    -13.3     -18.0        +13.9     0         0     72,674   .       slack, electrical, record open
+swap-1    ffb4da0      swap        +24.3     0.0          +9.6      .         0     72,674   .       route-3 with 1,351 SLVT cells; slack met
+revb-1    3455820      rev B ECO   +2.0      0.0          -44.5     .         .     +114     .       on route-3, placed; equiv, frozen pass
+place-7   ebd9fdd      placement   -8.3      -8.3         -0.5      .         .     64,741   .       5,543 loop cells SLVT; loop +152.9 ps
+cts-6     ebd9fdd      clock tree  -0.0      -0.0         +14.7     .         .     72,239   .       context gates buffered
+grt-6     ebd9fdd      global rt.  -2.2      -6.9         +5.3      0         .     72,239   .       slew margin 20%, cap margin 10%
+route-4   ebd9fdd      detail rt.  -6.6      -6.6         +5.1      0         0     .        .       clean in 50 minutes; 13 slew misses
+repair-5  ffb4da0      repair      .         .            .         .         .     .        .       killed (out of memory)
+repair-6  3455820      repair      +18.3     0.0          +12.5     .         0     .        .       run alone, clean
+swap-2    3455820      swap        +21.0     0.0          +12.5     .         0     73,123   .       23 cells SLVT
+signoff-3 3455820      sign-off    +21.0     0.0          +9.0      0         0     73,123   .       slack met; electrical, clocks open
+revb-2    81b58ea+     rev B ECO   +21.0     0.0          +12.5     .         .     +188     .       on signoff-3; rev A SPEF kept, 74 SLVT
+place-8   2e8326c+     placement   .         .            .         .         .     .        .       stripes of 66 tracks; tree trials
+place-9   cf0b48d      placement   +5.8      0.0          -0.7      .         .     64,561   .       clock pin at the south centre
+cts-7     cf0b48d      clock tree  0.0       0.0          +14.4     .         .     71,275   .       balanced by timing, 3,960 hold buffers
+grt-7     cf0b48d      global rt.  -2.0      -2.0         +11.8     0         .     71,275   .       as grt-6
+route-5   cf0b48d      detail rt.  +11.6     0.0          +11.2     0         0     .        .       clean in 65 minutes
+repair-7  cf0b48d      repair      +18.4     0.0          +11.1     .         0     .        .       1,257 nets routed again, 59 minutes
+swap-3    cf0b48d      swap        +22.6     0.0          +9.9      .         0     71,995   .       25 cells SLVT; 7 slew pins left
+signoff-4 cf0b48d      sign-off    +22.6     0.0          +9.9      0         0     71,995   9,560   clocks met; electrical open
+swap-4    7c675da      swap        +22.6     0.0          +9.9      .         0     71,995   .       repair-7 again, 3 drivers SLVT; slew met
+revb-3    cf0b48d      rev B ECO   +22.6     0.0          +9.9      .         .     +114     .       on signoff-4, 92 SLVT
+revb-4    cf0b48d      rev B s/o   +22.1     0.0          +10.0     0         0     72,109   .       27 pass; electrical as rev A
+========= ============ =========== ========= ============ ========= ========= ===== ======== ======= =====================================
 
-Cell area after placement was 7,493, 8,067, 8,042, 8,282, 8,560 and 8,670
-um2 for the six placement runs. The die of ``place-6`` is 248.292 x 165.510
-um.
+Area is the standard-cell area in um2, after placement for the placement
+runs and of the final database for the sign-off runs, with a dot where the
+run's record holds no figure. The die is 248.292 x 165.510 um from
+``place-6`` on.
 
-Records:
+The records are listed below by title, with the runs that each covers.
 
-- ``trial_synthesis_recipe.rst``: ``place-1`` and ``place-2``, the adder
-  mapping.
-- ``fill_path.rst``: ``place-2`` to ``place-4``, the list fill path, the LVT
-  twins and the window depth.
-- ``pick_loop.rst``: ``place-4`` to ``place-5``, the scheduler's pick loop
-  and the walker's cursor steps.
-- ``cts_first.rst``: ``cts-1``, the first clock tree and hold repair.
-- ``route_first.rst``: ``cts-2`` to ``grt-4`` and the detailed routing
-  runs.
-- ``signoff_first.rst``: ``signoff-1`` and ``repair-1``.
-- ``slvt_swap.rst``: ``swap-1``, ``place-7`` and the slew misses of
-  ``signoff-2``.
-- ``signoff_third.rst``: ``route-4`` to ``signoff-3``, and rev B.
-- ``revb_route.rst``: ``revb-2``, the DRT-1231 stops and the rev B hold.
-- ``clock_tree.rst``: ``place-8`` to ``cts-7``, the clock tree.
-- ``signoff_fourth.rst``: ``signoff-4`` from a clean checkout, ``swap-4``
-  and rev B on its layout.
+============================================================== =================================
+Record                                                          Runs
+============================================================== =================================
+Run record: synthesis recipe for adders                         ``place-1``, ``place-2``
+Run record: list fill path and window depth                     ``place-2`` to ``place-4``
+Run record: pick loop and walker cursors                        ``place-4``, ``place-5``
+Run record: first clock tree (cts-1)                            ``cts-1``
+Run record: clock tree, global and detailed route               ``cts-2`` to ``grt-4``, ``route-1``, ``route-2``
+Run record: first sign-off (signoff-1)                          ``signoff-1``, ``repair-1``
+Run record: SLVT swaps and slew misses (swap-1)                 ``swap-1``, ``place-7``, ``signoff-2``
+Run record: clean run of the SLVT flow (route-4 and later)      ``route-4`` to ``signoff-3``, ``revb-1``
+Run record: rev B detailed routing stop and hold of the placed ECO  ``revb-2``
+Run record: the clock tree of cts-7 and signoff-4               ``place-8`` to ``cts-7``
+Run record: signoff-4, one clean make signoff                   ``signoff-4``, ``swap-4``, ``revb-3``, ``revb-4``
+============================================================== =================================

@@ -99,15 +99,16 @@ needs a clean run.
 Rev B on the signoff-4 layout
 =============================
 
-Inside the same ``make signoff``, the ECO (``revb-3``, signed off as ``revb-4``) added 114 cells,
-found 14 nets cut on their own pins and routed them again with the 206
-touched nets, and read -65.0 ps of setup on the guard's path with rev A's
-parasitics kept for the untouched nets. 92 cells on late paths took their
-SLVT twins (+22.6 ps). The incremental detailed routing ended with 0
-violations and no DRT-1231 stop. ``make revb-targets`` counted 202 cells
-added or changed against 300, the power grid unchanged, the four count
-flops on an ungated ``core_clk`` leaf and in chain 5, and chains within
-6.2%. Every damage of ``make revb-targets-damage`` missed as it must.
+Inside the same ``make signoff``, the ECO (``revb-3``, judged by the
+sign-off command as ``revb-4``) added 114 cells, found 14 nets cut on their
+own pins and routed them again with the 206 touched nets, and read -65.0 ps
+of setup on the guard's path with rev A's parasitics kept for the untouched
+nets. 92 cells on late paths took their SLVT twins (+22.6 ps). The
+incremental detailed routing ended with 0 violations and no DRT-1231 stop.
+``make revb-targets`` counted 202 cells added or changed against 300, the
+power grid unchanged, the four count flops on an ungated ``core_clk`` leaf
+and in chain 5, and chains within 6.2%. Every damage of ``make
+revb-targets-damage`` missed as it must.
 
 ``signoff run signoff/vega_engine_revb.toml --record`` gave::
 
@@ -134,8 +135,9 @@ shift  FF     +979.9         0            +10.0
 
 IR drop was 1.98%, DRC 0 violations, LVS 7 of 7, 72,109 placed cells.
 The scan shift simulation passed on all 16 chains of the rev B netlist.
-The starvation run fails on rev A RTL, as recorded in ``revb-1``; it was not
-run again on rev A here.
+The starvation run fails on rev A RTL, as recorded in ``revb-1``. It was
+not run again on rev A here, and ``make starvation-reva`` now runs it in CI
+and in ``make signoff``.
 
 The project's own checks
 ========================
