@@ -117,6 +117,11 @@ views: gds
 views-revb: revb-gds
 	@$(MAKE) --no-print-directory view-stages FLOW_BUILD=$(REVB_BUILD) VIEW_SOURCE=7_revb VIEW_AFTER=revb_gds
 
+# Clock, input and output arcs of the timing models, for the integration
+# notes
+view-arcs: views
+	python3 scripts/report_view_arcs.py $(addprefix $(FLOW_BUILD)/views/vega_engine_,slow.lib typical.lib fast.lib)
+
 # Cells of each unit, for the size table of the specification
 unit-cells: finish
 	python3 scripts/report_unit_cells.py

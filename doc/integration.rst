@@ -63,6 +63,11 @@ VSS    M7    20     7.552 um        241.024 um      12.288 um
 VDD    M7    20     8.416 um        241.888 um      12.288 um
 ====== ===== ====== =============== =============== ==========
 
+The kit's technology view carries no antenna rules, so neither the flow nor
+sign-off checks antennas (the sign-off command's ``antenna`` check has
+nothing to judge), and the tile has no antenna diodes at its pins. The top
+must check the nets into the tile's pins with the rules of its own flow.
+
 2 Clocks and resets
 ===================
 
@@ -80,6 +85,12 @@ Clock        Period (func)    Period       Setup uncertainty Hold uncertainty
 ``core_clk`` 1,176 ps         10,000 ps    35 ps             10 ps
 ``host_clk`` 2,000 ps         10,000 ps    60 ps             10 ps
 ============ ================ ============ ================= ================
+
+Every input of the tile, the clock pins included, was timed with a
+``BUFx4`` driving it (``BUFx2`` on the pricer inputs). The top must deliver
+each clock with a transition no slower than that of a ``BUFx4`` driving the
+clock pin, because the tile's clock slew limit of 60 ps at TT was met with
+that driver.
 
 Both clock trees of the tile are balanced by timing (specification,
 section 1.3). The insertion delay from each clock pin to the tile's
@@ -100,7 +111,8 @@ Clock        SS (ps)      TT (ps)      FF (ps)
 ``core_rst_n`` and ``host_rst_n`` are active low, asserted asynchronously
 and released through a two-stage synchronizer in each domain. Their
 effects are given in the interface datasheet, section 2.2. The top must meet
-the lengths below.
+the lengths below in the functional mode. In the shift mode both resets are
+held inactive.
 
 ============================ ================================================
 Rule                         Value
@@ -267,6 +279,12 @@ Chains                         Clock        Flops   Output
 The scan shift simulation of the final netlist of ``signoff-4`` passed on
 all 16 chains, with no mismatch and no unknown value.
 
+No capture mode is timed. A capture at the shift period (``scan_en`` 0,
+``test_mode`` 1, 10 ns clocks) runs the functional paths, which the
+functional mode times at 1,176 and 2,000 ps. The paths from the reset pins
+straight to the flops, which ``test_mode`` opens, are timed in neither mode,
+so the top must hold both resets steady during a capture cycle.
+
 5 Power
 =======
 
@@ -301,11 +319,12 @@ total                          .         164.2
 ============================== ========= ============
 
 The static IR drop of the tile counts from the 320 feed points as ideal
-sources, with the total power of the table above. The tile's share of the
-drop is 3% of the supply on each rail (the specification's limit), and the
-drop of the top's own grid up to the feed points adds to it and must be
-budgeted at the top. The table below shows how much of that share the tile
-uses in ``signoff-4``.
+sources, at TT (0.70 V) with the total power of the table above. The limit
+of 3% of the supply on each rail covers the drop from the bumps to every
+cell, and the drops of the top's grid and of the tile add. The tile uses
+2.0% on VDD and 1.9% on VSS, so the top's grid from the bumps to the feed
+points of each tile must stay within 1.0% (7 mV) on VDD and 1.1% on VSS.
+The drops of ``signoff-4`` are listed below.
 
 ====== ============ ========= ================ ==================================
 Rail   Drop         Limit     Share used       Worst place
@@ -363,9 +382,12 @@ rest on estimates:
   are the budgets) and each macro's share of it,
 - the static IR drop of section 5, which follows from that power.
 
-Every port of the tile is registered inside it. A query of the ``signoff-4``
-database found no macro among the registers that the signal ports reach
-first, so the port arcs of section 3.2 do not rest on the macro views.
+Every data port of the tile is registered inside it, and the handshake
+outputs are also gated by the synchronized reset of their domain
+(specification, section 1.2), which the port arcs include. A query of the
+``signoff-4`` database found no macro among the registers that the signal
+ports reach first, so the port arcs of section 3.2 do not rest on the macro
+views.
 
 8 Rev B
 =======
