@@ -5,15 +5,9 @@
 # Usage: openroad -no_init -exit scripts/draw_clock_tree.tcl with FLOW_BUILD
 # set. PICTURE_ODB names another database, PICTURE_DIR another output folder.
 
-set build       $::env(FLOW_BUILD)
-set odb_file    [expr {[info exists ::env(PICTURE_ODB)] ? $::env(PICTURE_ODB) : "$build/6_final.odb"}]
-set picture_dir [expr {[info exists ::env(PICTURE_DIR)] ? $::env(PICTURE_DIR) : "$build/pictures"}]
-file mkdir $picture_dir
-
-set_thread_count 1
-read_db $odb_file
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
+set picture_odb_variable PICTURE_ODB
+set picture_odb_default  6_final.odb
+source scripts/picture_database.tcl
 
 # ----------------------------------------------------------------------------
 # Trees
@@ -90,13 +84,6 @@ puts "clock nets [expr {[llength $nets] / 5}], gates [llength $gates], buffers [
 # Drawing list
 # ----------------------------------------------------------------------------
 
-proc microns {box} {
-    global dbu
-    return [format "%.3f %.3f %.3f %.3f" \
-        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-}
-
 # Shade from the port color to the leaf color of a tree
 proc shade {from to fraction} {
     scan $from "#%2x%2x%2x" red green blue
@@ -110,9 +97,6 @@ proc shade {from to fraction} {
 set colors(core_clk) {#08306b #4292c6 #c6dbef}
 set colors(host_clk) {#67000d #ef3b2c #fcbba1}
 
-set die           [$block getDieArea]
-set die_x         [expr {double([$die xMax]) / $dbu}]
-set die_y         [expr {double([$die yMax]) / $dbu}]
 set legend_bottom -24.0
 
 set list_file $picture_dir/clock_tree.txt

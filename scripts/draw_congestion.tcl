@@ -8,16 +8,10 @@
 
 source flow/settings
 
-set build       $::env(FLOW_BUILD)
-set odb_file    [expr {[info exists ::env(PICTURE_GRT_ODB)] ? $::env(PICTURE_GRT_ODB) : "$build/5_1_global_route.odb"}]
-set picture_dir [expr {[info exists ::env(PICTURE_DIR)] ? $::env(PICTURE_DIR) : "$build/pictures"}]
-file mkdir $picture_dir
-
-set_thread_count 1
-read_db $odb_file
-set block [ord::get_db_block]
+set picture_odb_variable PICTURE_GRT_ODB
+set picture_odb_default  5_1_global_route.odb
+source scripts/picture_database.tcl
 set tech  [[ord::get_db] getTech]
-set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # Usage and capacity by square
@@ -116,13 +110,6 @@ puts "gcell layers over capacity: $overflow"
 # Drawing list
 # ----------------------------------------------------------------------------
 
-proc microns {box} {
-    global dbu
-    return [format "%.3f %.3f %.3f %.3f" \
-        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-}
-
 # Lower bound of each band in percent, its color and its legend text
 set bands {
     40  #ffffb2 "40 to 60%"
@@ -132,9 +119,6 @@ set bands {
     100 #67000d "100% and more"
 }
 
-set die           [$block getDieArea]
-set die_x         [expr {double([$die xMax]) / $dbu}]
-set die_y         [expr {double([$die yMax]) / $dbu}]
 set legend_bottom -24.0
 
 set list_file $picture_dir/congestion.txt

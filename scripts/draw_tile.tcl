@@ -5,15 +5,9 @@
 # Usage: openroad -no_init -exit scripts/draw_tile.tcl with FLOW_BUILD set.
 # PICTURE_ODB names another database, PICTURE_DIR another output folder.
 
-set build       $::env(FLOW_BUILD)
-set odb_file    [expr {[info exists ::env(PICTURE_ODB)] ? $::env(PICTURE_ODB) : "$build/6_final.odb"}]
-set picture_dir [expr {[info exists ::env(PICTURE_DIR)] ? $::env(PICTURE_DIR) : "$build/pictures"}]
-file mkdir $picture_dir
-
-set_thread_count 1
-read_db $odb_file
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
+set picture_odb_variable PICTURE_ODB
+set picture_odb_default  6_final.odb
+source scripts/picture_database.tcl
 
 # ----------------------------------------------------------------------------
 # Units
@@ -106,16 +100,6 @@ puts "with a unit: [array size unit] of [expr {[llength $cells] + [llength $macr
 # Drawing list
 # ----------------------------------------------------------------------------
 
-proc microns {box} {
-    global dbu
-    return [format "%.3f %.3f %.3f %.3f" \
-        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-}
-
-set die           [$block getDieArea]
-set die_x         [expr {double([$die xMax]) / $dbu}]
-set die_y         [expr {double([$die yMax]) / $dbu}]
 set legend_bottom -33.0
 
 set list_file $picture_dir/tile.txt
