@@ -48,8 +48,9 @@ R4   A bump change after a table load made   serious  A bump change sets stale, 
                                                       refused with ``STALE``.
 R5   The rev B forced pick ignored bank      serious  The forced pick keeps every   rev B bench run with the
      history and credits.                             eligibility rule and waits    count held at 15 on a
-                                                      at 15 until the oldest entry  blocked bank (rev B, not
-                                                      is eligible.                  built yet)
+                                                      at 15 until the oldest entry  blocked bank, in the rev B
+                                                      is eligible.                  ``bench`` of ``signoff-5``;
+                                                                                    ``make starvation-reva``
 R6   A 10 um grid channel could not hold two serious  Grid channels are 20 um, list floorplan check
      bank units and their hold buffers.               and position-table channels   ``channel_density`` on each
                                                       14 um.                        placed database
@@ -72,8 +73,8 @@ R10  With 8 credits and a long round trip    minor    16 credits a lane and a   
 R11  The port budgets inside the tile were   minor    575 ps for the pricer ports   sign-off ``slack`` and
      overstated.                                      and 744 ps for the host       ``clocks`` in ``signoff-1``
                                                       ports.
-R12  The rev B guard's four flops are new    minor    The rev B ``[frozen]`` table  rev B sign-off run (not
-     clock sinks on a frozen tree.                    lists them under ``except``.  built yet)
+R12  The rev B guard's four flops are new    minor    The rev B ``[frozen]`` table  rev B ``frozen`` in
+     clock sinks on a frozen tree.                    lists them under ``except``.  ``signoff-5``
 R13  With ``scan_en`` held at 1 in the       minor    The flow's constraints leave  sign-off hold in mode
      flow, shift hold on gated registers              ``scan_en`` free and hold     ``shift`` in ``signoff-1``
      was not repaired.                                ``test_mode`` at 0.
@@ -111,11 +112,11 @@ S4   A core reset withdrew an offered        serious  The offered beat is held i
 ==== ======================================= ======== ============================= =========================
 
 
-3 Findings on the first signed-off layout
-=========================================
+3 Findings on the signoff-3 layout
+==================================
 
 The eight cases below were found on the layout of ``signoff-3``, worked
-through its reports, and are fixed in the flow or in this specification.
+through its reports, and are fixed in the flow or in the specification.
 
 ==== ======================================= ======== ============================= =========================
 Id   Failing case                            Severity Fix                           Covered by
@@ -127,14 +128,14 @@ F1   The stock tree gave core_clk 505 ps of  serious  Clock pin at the south    
      gated against ungated branches missed            by timing (specification
      by up to 140 ps once timed.                      1.3).
 F2   Six pins over the 320 ps slew limit     serious  Slew and capacitance are      ``electrical`` in
-     behind hold buffers, whose nets had              repaired again after every    ``swap-4`` (7 pins still
+     behind hold buffers, whose nets had              repaired again after every    ``signoff-5`` (7 pins
      no slew repair after their insertion.            hold repair, and the routed   over in ``signoff-4``,
      The drivers are ``SDFHx1`` scan flops,           swap gives every driver over  which lacks the swap)
      which the resizer may not size.                  the limit its SLVT twin.
 F3   The clock damage of ``make targets``    minor    The damage swaps a leaf       ``make targets-damage``
      crashed OpenSTA, so the target check             buffer to a delay cell.
      was never seen to fail.
-F4   ``signoff-3`` was assembled from a      serious  One ``make signoff`` from a   ``signoff-4``
+F4   ``signoff-3`` was assembled from a      serious  One ``make signoff`` from a   ``signoff-4``, ``signoff-5``
      clone with later commits pulled in               clean checkout of one
      before the stages they change.                   commit.
 F5   The README's layout picture showed      minor    ``make pictures`` draws cells ``runs/tile.png``,
@@ -147,7 +148,7 @@ F7   The M7 keep-out held 34.0% of the die   serious  66 of every 192 tracks, 35
      width but 32.8% of the core's M7                 of the die's and 33.9% of the
      tracks.                                          core's tracks, counted by the
                                                       floorplan check.
-F8   The power figure of 162.7 mW added      minor    The README gives the cells'   README, ``signoff-3``
+F8   The power figure of 162.7 mW added      minor    The README gives the cells'   README, ``signoff-4``
      108 mW of per-macro budgets to the               and the macro models' share
      model power.                                     apart.
 ==== ======================================= ======== ============================= =========================

@@ -11,15 +11,16 @@ The vega engine tile (``vega_engine``) is one flat hard block in ASAP7 that
 the accelerator places 32 times, each beside its own pair of pricing
 pipelines. The die is 248.292 x 165.510 um and the core 243.972 x 161.190 um,
 both frozen with the RTL. The tile routes on M1 to M7 and uses no layer
-above M7. It holds 19 SRAM macros and, in run ``signoff-4``, 71,995 placed
+above M7. It holds 19 SRAM macros and, in run ``signoff-5``, 71,995 placed
 cells. The pricer lanes abut the pricer on the east edge, and the host
 streams leave on the west edge together with ``host_clk`` and
 ``host_rst_n``. ``core_clk`` enters at the middle of the south edge, beside
 ``core_rst_n``, the test controls and the scan ports.
 
 The ports, packets and ordering rules are in the interface datasheet. Each
-figure below names the run that gave it. ``signoff-4`` is the sign-off run
-of the rev A layout, and ``views-2`` is ``make views`` on that same layout.
+figure below names the run that gave it. ``signoff-5`` is the release run
+of the rev A and rev B layouts, with the views that ``make views`` and
+``make views-revb`` wrote inside it.
 
 1 Pins
 ======
@@ -27,7 +28,7 @@ of the rev A layout, and ``views-2`` is ``make views`` on that same layout.
 Every signal pin is a 0.024 x 0.084 um rectangle at the die edge. The pins
 on the west and east edges are placed at a pitch of 0.096 um or more, and
 those on the south edge at 0.048 um (one M5 track) or more. The pins of
-``signoff-4`` are grouped by side as shown below. Each position is that of
+``signoff-5`` are grouped by side as shown below. Each position is that of
 the pin's south or west edge, with y counted from the south edge of the die
 and x from its west edge.
 
@@ -54,7 +55,7 @@ The supply pins are the tile's M7 straps. A VSS and a VDD strap, each
 0.544 um wide and 0.32 um apart, stand in the free band between two
 broadcast stripes (section 6), 3.056 um east of the stripe to their west and
 3.600 um west of the stripe to their east. They run from y = 2.151 to
-163.359 um. The strap centres of ``signoff-4`` are given below.
+163.359 um. The strap centres of ``signoff-5`` are given below.
 
 ====== ===== ====== =============== =============== ==========
 Net    Layer Straps First strap x   Last strap x    Pitch
@@ -95,14 +96,15 @@ that driver.
 Both clock trees of the tile are balanced by timing (specification,
 section 1.3). The insertion delay from each clock pin to the tile's
 registers is carried by the timing models as clock tree path arcs. The
-values of ``views-2`` (rising edge) are given below. The top must balance
-its tree to the tile's clock pins against them.
+values of ``signoff-5`` over both edges, as ``make view-arcs`` prints them,
+are given below. The top must balance its tree to the tile's clock pins
+against them.
 
 ============ ============ ============ ============
 Clock        SS (ps)      TT (ps)      FF (ps)
 ============ ============ ============ ============
-``core_clk`` 259 to 371   198 to 281   161 to 230
-``host_clk`` 178 to 220   135 to 164   110 to 133
+``core_clk`` 259 to 393   198 to 295   161 to 239
+``host_clk`` 178 to 238   135 to 172   110 to 137
 ============ ============ ============ ============
 
 2.2 Resets
@@ -159,7 +161,7 @@ and capture, with idle shift cycles around it. Both resets are bounded to
 one core period (1,176 ps) with no hold check.
 
 The mean arrivals that the budgets count from, and the spread of the port
-registers around them, were measured in ``signoff-4`` as follows.
+registers around them, were measured in ``signoff-5`` as follows.
 
 ============ ========= ========= ========= ================ =============
 Clock        SS (ps)   TT (ps)   FF (ps)   Port skew at SS  Limit
@@ -191,13 +193,14 @@ typical      TT      0.70 V  25 C        power, clock slew
 fast         FF      0.77 V  0 C         hold
 ============ ======= ======= =========== ==========================
 
-The worst input arcs of ``views-2`` are listed below, taken over rise and
-fall, relative to the tile's clock pin.
+The worst input arcs of ``signoff-5`` (``make view-arcs``) are listed
+below in ps, taken over the bits of each group and over rise and fall,
+relative to the tile's clock pin.
 
 ================================ ========== ============ =========== ===========
 Inputs                           Clock      Setup SS     Hold SS     Hold FF
 ================================ ========== ============ =========== ===========
-``pricer_resultN_price``         core_clk   -85.7 ps     173.4 ps    130.0 ps
+``pricer_resultN_price``         core_clk   -85.7        173.4       130.0
 ``pricer_resultN_tag``           core_clk   -74.2        174.8       130.4
 ``pricer_resultN_valid``         core_clk   -123.0       175.9       118.8
 ``pricer_requestN_credit``       core_clk   -72.3        134.2       98.1
@@ -210,25 +213,25 @@ Inputs                           Clock      Setup SS     Hold SS     Hold FF
 ``scan_en``                      host_clk   705.2        .           .
 ================================ ========== ============ =========== ===========
 
-The output arcs of ``views-2`` are listed below at the budget's load (4 fF
-on the pricer ports, 10 fF on the others), as the latest clock to output at
-SS and the earliest at FF.
+The output arcs of ``signoff-5`` (``make view-arcs``) are listed below in
+ps at the budget's load (4 fF on the pricer ports, 10 fF on the others), as
+the latest clock to output at SS and the earliest at FF over rise and fall.
 
 ================================ ========== ============ ============
 Outputs                          Clock      Latest SS    Earliest FF
 ================================ ========== ============ ============
-``pricer_requestN_valid``        core_clk   832.2 ps     439.0 ps
-``pricer_requestN_position``     core_clk   696.7        245.9
-``pricer_requestN_node``         core_clk   592.4        288.2
-``pricer_requestN_bump``         core_clk   813.3        361.2
-``pricer_requestN_tag``          core_clk   688.4        288.3
-``ingress_tready``               host_clk   688.1        354.1
-``readout_tdata``                host_clk   571.9        186.6
-``readout_tvalid``               host_clk   502.3        269.4
-``readout_tlast``                host_clk   395.3        211.4
-``readout_tuser``                host_clk   422.6        225.2
-``scan_out`` 0-13                core_clk   668.9        275.2
-``scan_out`` 14-15               host_clk   538.0        280.7
+``pricer_requestN_valid``        core_clk   841.5        442.9
+``pricer_requestN_position``     core_clk   704.8        249.6
+``pricer_requestN_node``         core_clk   600.4        292.0
+``pricer_requestN_bump``         core_clk   821.0        365.0
+``pricer_requestN_tag``          core_clk   697.5        292.0
+``ingress_tready``               host_clk   717.1        365.4
+``readout_tdata``                host_clk   600.6        197.6
+``readout_tvalid``               host_clk   529.8        280.5
+``readout_tlast``                host_clk   424.1        222.5
+``readout_tuser``                host_clk   451.3        236.4
+``scan_out`` 0-13                core_clk   693.5        287.3
+``scan_out`` 14-15               host_clk   564.5        292.8
 ================================ ========== ============ ============
 
 ``scan_en`` has setup arcs to both clocks, and the larger one is given
@@ -244,7 +247,8 @@ and a single ``DensityModel 0``), and the flow's extraction therefore gives
 one SPEF. The top must read that file at every corner. Sign-off does the
 same. In ``signoff-4`` its own extractions for SS, TT and FF were identical
 to each other and, apart from the date line, to the flow's final SPEF, with
-94.21 pF of wire capacitance at each corner.
+94.21 pF of wire capacitance at each corner. ``signoff-5`` read the same
+94.21 pF at each corner, and its files were not compared.
 
 4 Scan and test
 ===============
@@ -265,7 +269,7 @@ reaches its flops directly. The synchronizers and the macros are on no
 chain, and every chain stays in one clock domain. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``. Every stage takes its scan input from
 the inverting output of the stage before it, so a chain with an odd number
-of flops returns its input inverted. The chains of ``signoff-4`` are listed
+of flops returns its input inverted. The chains of ``signoff-5`` are listed
 below.
 
 ============================== ============ ======= ==============
@@ -276,7 +280,7 @@ Chains                         Clock        Flops   Output
 14, 15                         ``host_clk`` 599     inverted
 ============================== ============ ======= ==============
 
-The scan shift simulation of the final netlist of ``signoff-4`` passed on
+The scan shift simulation of the final netlist of ``signoff-5`` passed on
 all 16 chains, with no mismatch and no unknown value.
 
 No capture mode is timed. A capture at the shift period (``scan_en`` 0,
@@ -306,7 +310,7 @@ VSS    y = 15.0 um 20.0 um     x = 7.552 to 241.024  160 (20 straps x 8 crossing
 Sign-off adds the specification's budget of each macro (6 mW for each
 256x64 and 256x32 macro, 3 mW for each 64x64 macro) to the power that the
 macro's Liberty model gives, so the macro part of the total is not a
-measurement. The parts of the power of ``signoff-4`` at TT (0.70 V), with
+measurement. The parts of the power of ``signoff-5`` at TT (0.70 V), with
 the activity of the throughput workload, are listed below.
 
 ============================== ========= ============
@@ -324,7 +328,7 @@ of 3% of the supply on each rail covers the drop from the bumps to every
 cell, and the drops of the top's grid and of the tile add. The tile uses
 2.0% on VDD and 1.9% on VSS, so the top's grid from the bumps to the feed
 points of each tile must stay within 1.0% (7 mV) on VDD and 1.1% on VSS.
-The drops of ``signoff-4`` are listed below.
+The drops of ``signoff-5`` are listed below.
 
 ====== ============ ========= ================ ==================================
 Rail   Drop         Limit     Share used       Worst place
@@ -345,7 +349,7 @@ A third of the M7 tracks over the tile is kept free for the top's result
 broadcast, as vertical stripes over the whole tile height. M7 has a vertical
 track pitch of 0.064 um. The floorplan places a stripe of 66 tracks in every
 period of 192 tracks, starting at the west edge of the die. The stripes
-measured on the final database of ``signoff-4`` are listed below.
+measured on the final database of ``signoff-5`` are listed below.
 
 =========================== ===================================================
 Item                        Value
@@ -378,7 +382,7 @@ rest on estimates:
 
 - setup and hold of every path to and from a macro inside the tile, at SS
   and FF,
-- the macro power (152.1 mW of 164.2 mW in ``signoff-4``, of which 108.0 mW
+- the macro power (152.1 mW of 164.2 mW in ``signoff-5``, of which 108.0 mW
   are the budgets) and each macro's share of it,
 - the static IR drop of section 5, which follows from that power.
 
@@ -387,7 +391,8 @@ outputs are also gated by the synchronized reset of their domain
 (specification, section 1.2), which the port arcs include. A query of the
 ``signoff-4`` database found no macro among the registers that the signal
 ports reach first, so the port arcs of section 3.2 do not rest on the macro
-views.
+views. ``signoff-5`` has the same connections, with three cells of the
+scheduler on other masters.
 
 8 Rev B
 =======
@@ -399,47 +404,53 @@ datasheet hold for both revisions. The ports and their protocol are
 unchanged. Only the order of requests on the pricer lanes can differ, and
 the grid is the same in any order (interface datasheet, section 5).
 
-The differences are listed below. The figures come from the rev B ECO placed
-on the ``signoff-4`` layout.
+The differences are listed below. The figures come from the routed rev B
+database of ``signoff-5``, which the sign-off command passed with
+``--release``.
 
 =========================== ==================================================
 Item                        Rev B
 =========================== ==================================================
-cells                       114 added, 92 swapped to SLVT (206 of the 300
-                            that the ECO may add or move)
-new flops                   4 (``scheduler.guard.starvation_count``), on an
+cells                       114 added and 88 rev A cells resized to their
+                            SLVT twins (202 of the 300 that the ECO may add
+                            or move), 72,109 placed cells
+new flops                   4 (``scheduler.guard.starvation_count``), on the
                             existing ungated ``core_clk`` leaf
+                            ``clock_delay_net_12211``
 scan chain 5                568 flops, not inverted (564 in rev A)
+setup and hold (func)       +22.1 / +258.3 / +368.7 ps setup and +20.0 /
+                            +15.1 / +10.0 ps hold at SS / TT / FF
+port skew, IR drop          42.5 ps (``core_clk``), 1.98% on VDD
+``pricer_requestN_valid``   latest clock to output at SS 904.3 ps (841.5 ps
+                            in rev A), earliest at FF 465.1 ps
+other port arcs             within 0.5 ps of rev A, clock tree path arcs
+                            within 2 ps
 timing models, SPEF,        written again from the rev B database, and used
 netlist, GDS                only with rev B
 =========================== ==================================================
-
-The routed rev B database of that layout and its views have not been
-written yet, so rev B is not signed off.
 
 9 Views
 =======
 
 ``make views`` writes the rev A views into ``build/flow/views/`` and
 ``make views-revb`` writes the rev B views into ``build/revb/views/``, with
-the same file names. The rev A views of ``views-2`` are listed below. The
-rev B views have not been written yet.
+the same file names. The views of ``signoff-5`` are listed below.
 
-============================ ====================================== =============
-File                         Content                                Size (bytes)
-============================ ====================================== =============
-``vega_engine.gds``          streamed layout with fill (copy)       130,892,030
-``vega_engine.lef``          abstract with pins, supply straps and  926,723
+============================ ====================================== ============= =============
+File                         Content                                Rev A (bytes) Rev B (bytes)
+============================ ====================================== ============= =============
+``vega_engine.gds``          streamed layout with fill (copy)       130,892,090   131,372,130
+``vega_engine.lef``          abstract with pins, supply straps and  927,100       932,855
                              the cover of section 6
-``vega_engine_slow.lib``     timing model at SS                     464,947
-``vega_engine_typical.lib``  timing model at TT                     464,631
-``vega_engine_fast.lib``     timing model at FF                     463,951
-``vega_engine.v``            final netlist with scan, without fill  8,734,016
+``vega_engine_slow.lib``     timing model at SS                     464,947       464,945
+``vega_engine_typical.lib``  timing model at TT                     464,631       464,631
+``vega_engine_fast.lib``     timing model at FF                     463,951       463,946
+``vega_engine.v``            final netlist with scan, without fill  8,734,019     8,752,469
                              and taps
-``vega_engine.spef``         parasitics for every corner (3.3)      124,753,791
-``vega_engine_func.sdc``     constraints of mode ``func``           247,443
-``vega_engine_shift.sdc``    constraints of mode ``shift``          248,396
-============================ ====================================== =============
+``vega_engine.spef``         parasitics for every corner (3.3)      124,753,805   125,414,293
+``vega_engine_func.sdc``     constraints of mode ``func``           247,443       247,976
+``vega_engine_shift.sdc``    constraints of mode ``shift``          248,396       247,861
+============================ ====================================== ============= =============
 
 The SDC files are the constraints that sign-off reads for each mode, written
 out again after they were read on the routed database. Times are in ps and

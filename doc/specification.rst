@@ -188,7 +188,7 @@ bound, and 18 slots give 2,516.
 --------------
 
 At ``WINDOW_DEPTH`` 18 the tile has 62,444 standard cells after synthesis
-and 71,995 placed standard cells in the final database of run ``signoff-4``,
+and 71,995 placed standard cells in the final database of run ``signoff-5``,
 besides its 19 macros. These measured counts are the planned size of the
 tile from now on. They replace the estimate of 39,000 synthesized and 49,000
 to 52,000 placed cells that the units were first planned with, and the

@@ -63,7 +63,10 @@ swap-3    cf0b48d      swap        +22.6     0.0          +9.9      .         0 
 signoff-4 cf0b48d      sign-off    +22.6     0.0          +9.9      0         0     71,995   9,560   clocks met; electrical open
 swap-4    7c675da      swap        +22.6     0.0          +9.9      .         0     71,995   .       repair-7 again, 3 drivers SLVT; slew met
 revb-3    cf0b48d      rev B ECO   +22.6     0.0          +9.9      .         .     +114     .       on signoff-4, 92 SLVT
-revb-4    cf0b48d      rev B s/o   +22.1     0.0          +10.0     0         0     72,109   .       27 pass; electrical as rev A
+revb-4    cf0b48d      rev B s/o   +22.1     0.0          +10.0     0         0     72,109   9,574   27 pass; electrical as rev A
+signoff-5 78bbcb4      sign-off    +22.6     0.0          +9.9      0         0     71,995   9,560   release run, SIGNOFF PASS; slew met
+revb-5    78bbcb4      rev B ECO   +22.6     0.0          +9.9      .         0     +114     .       on signoff-5, as revb-3
+signoff-5 78bbcb4      rev B s/o   +22.1     0.0          +10.0     0         0     72,109   9,574   rev B SIGNOFF PASS with --release
 ========= ============ =========== ========= ============ ========= ========= ===== ======== ======= =====================================
 
 Area is the standard-cell area in um2, after placement for the placement
@@ -87,4 +90,5 @@ Run record: clean run of the SLVT flow (route-4 and later)      ``route-4`` to `
 Run record: rev B detailed routing stop and hold of the placed ECO  ``revb-2``
 Run record: the clock tree of cts-7 and signoff-4               ``place-8`` to ``cts-7``
 Run record: signoff-4, one clean make signoff                   ``signoff-4``, ``swap-4``, ``revb-3``, ``revb-4``
+Run record: signoff-5, the release run                          ``signoff-5``, ``revb-5``
 ============================================================== =================================
