@@ -188,7 +188,7 @@ check-floorplan-damage: place
 		echo "check_floorplan fails on damage $$item, as it must"; \
 	done
 
-# Fails while the pick loop has less than the rev B margin (open item).
+# Fails while the pick loop has less than the rev B margin.
 loop-slack: place
 	$(OPENROAD) scripts/report_loop_slack.tcl
 
