@@ -109,6 +109,9 @@ Weaknesses:
   scripts stay as they are for rev A to rebuild.
 - The kit's technology view has no antenna rules, so no antenna check has
   anything to judge (integration notes, section 1).
+- The register counts of specification 1.3 (7,907 on `core_clk` and 1,202
+  on `host_clk`) are 2 short of the 9,111 registers that the sign-off
+  command counts in `signoff-5`, and the difference is not traced.
 
 The tile is one flat level, so flat timing across a hierarchy does not
 apply.
