@@ -14,7 +14,7 @@ export QT_QPA_PLATFORM = offscreen
 YOSYS    ?= yosys
 OPENROAD ?= openroad -no_init -exit
 
-.PHONY: synth floorplan pdn place cts global_route route extract repair swap finish gds views views-revb view-stages unit-cells pictures revb-sources revb-synth revb-gds revb-stages scan-shift-revb revb-targets revb-targets-damage clean-flow ci power-sources signoff targets targets-damage scan-shift scan-shift-damage reset-x reset-x-damage model-check bench mutants early check-floorplan check-floorplan-damage loop-slack
+.PHONY: synth floorplan pdn place cts global_route route extract repair swap finish gds views views-revb view-stages unit-cells pictures revb-sources revb-synth revb-gds revb-stages scan-shift-revb revb-targets revb-targets-damage clean-flow ci power-sources signoff release lock-revb buffer-classes targets targets-damage scan-shift scan-shift-damage reset-x reset-x-damage model-check bench mutants early check-floorplan check-floorplan-damage loop-slack
 
 # ----------------------------------------------------------------------------
 # Stage runner
@@ -65,7 +65,7 @@ place: pdn
 	$(call run_stage,place,flow/place.tcl flow/libraries.tcl flow/scan.tcl flow/vt_swap.tcl $(FLOW_BUILD)/settings.place constraints/func.sdc $(FLOW_BUILD)/pdn.hash,3_place.odb,$(OPENROAD) flow/place.tcl,Clock trees)
 
 cts: place
-	$(call run_stage,cts,flow/cts.tcl flow/clock_balance.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.cts constraints/func.sdc $(FLOW_BUILD)/place.hash,4_cts.odb,$(OPENROAD) flow/cts.tcl,Routing)
+	$(call run_stage,cts,flow/cts.sh flow/cts.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/scan.tcl flow/scan_order.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.cts constraints/func.sdc $(FLOW_BUILD)/place.hash,4_cts.odb,env OPENROAD='$(OPENROAD)' flow/cts.sh,Routing)
 
 global_route: cts
 	$(call run_stage,global_route,flow/global_route.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.global_route constraints/func.sdc $(FLOW_BUILD)/cts.hash,5_1_global_route.odb,$(OPENROAD) flow/global_route.tcl,Finishing)
@@ -122,6 +122,11 @@ views-revb: revb-gds
 view-arcs: views
 	python3 scripts/report_view_arcs.py $(addprefix $(FLOW_BUILD)/views/vega_engine_,slow.lib typical.lib fast.lib)
 
+# Hold and placement buffers by class, of the final database unless
+# BUFFER_ODB names another
+buffer-classes:
+	$(OPENROAD) scripts/report_buffer_classes.tcl
+
 # Cells of each unit, for the size table of the specification
 unit-cells: finish
 	python3 scripts/report_unit_cells.py
@@ -168,6 +173,11 @@ model-check:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(CHECK_BUILD)/bench
 
+# The locked files against the rev B configuration, which includes the same
+# locked limits
+lock-revb:
+	$(SIGNOFF) run $(CONFIG_REVB) --only lock --out $(CHECK_BUILD)/lock_revb -D revb=$(REVB_BUILD) -D reva=$(FLOW_BUILD)
+
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only coverage,mutants --out $(CHECK_BUILD)/mutants
 
@@ -192,7 +202,7 @@ check-floorplan-damage: place
 loop-slack: place
 	$(OPENROAD) scripts/report_loop_slack.tcl
 
-ci: model-check bench mutants early check-floorplan check-floorplan-damage reset-x reset-x-damage starvation-reva starvation-reva-damage
+ci: model-check bench lock-revb mutants early check-floorplan check-floorplan-damage reset-x reset-x-damage starvation-reva starvation-reva-damage
 
 # ----------------------------------------------------------------------------
 # Scan and reset simulations
@@ -384,4 +394,14 @@ signoff: gds views power-sources
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check: FAILED"; status=1; }; \
 	done; \
+	exit $$status
+
+# The release's sign-off runs on the build that make signoff finished. The
+# command refuses --record together with --release, so a release is
+# make signoff, then make release. The stages and views are only checked to
+# be current; both runs are made, and the target fails if either does.
+release: views views-revb
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) --release || status=1; \
+	$(SIGNOFF) run $(CONFIG_REVB) --release -D revb=$(REVB_BUILD) -D reva=$(REVA_BUILD) || status=1; \
 	exit $$status

@@ -111,7 +111,13 @@ context memory read and write   4     1 (macro)        lanes
 =============================== ===== ================ =======================
 
 Each gate is placed by the placer at the centre of its own sinks, and the
-tree builder buffers the net behind it. The builder's own balancing of
+tree builder buffers the net behind it. The builder is told not to add
+dummy loads (``-dont_use_dummy_load``): in ``signoff-5`` it had hung 881
+``clkload*`` cells on its branches to even out their loads, 39% of the
+2,253 tree cells, each a load that switches with the clock on every
+cycle, while the branches are balanced by timing afterwards anyway. In
+``cts-10`` the tree without them has 1,372 cells and the balance below
+needed 461 buffers (458 before). The builder's own balancing of
 gated against ungated branches rests on its delay model, which missed the
 timed arrivals by up to 140 ps in ``signoff-3``, so it is switched off
 (``-no_insertion_delay``). The branches are then balanced by timing with
@@ -289,6 +295,15 @@ The causes of the excess over the estimate are given below, unit by unit.
 
 Synthesis puts 4,035 buffers into the rows. Placement removes them and
 buffers the nets again.
+
+The table above is that of ``signoff-5`` (release 1.0). From release 1.1
+on, the chains are stitched again by clock leaf after the tree (section 9)
+and hold is repaired with a margin of 8 ps in place of 15, from the
+measured erosion of hold slack by routing (3.2 ps from the tree to the
+routed tile, 1.2 ps by the swap, in ``signoff-5``). At the tree of
+``cts-10`` this left 899 hold buffers (15 at scan inputs, 653 from
+registers into logic, 231 from input ports) against 3,960 at the tree of
+``signoff-5``. The rows are renewed from the release run of release 1.1.
 
 The estimate allowed about 7,000 hold buffers, five for each of the 1,510
 macro inputs, and about 3,000 cells for scan, the clock trees and repair.
@@ -583,9 +598,39 @@ at FF is not swapped.
 
 Scan is full scan with 16 chains, each within one clock domain, with lengths
 balanced within 10%. Flops are swapped to scan flops by a script after the
-floorplan and stitched by location after global placement. The reset
+floorplan and stitched by location after global placement, so that the
+placement checks and the early sign-off see whole chains. The reset
 synchronizers are bypassed by ``test_mode`` and are not in a chain. No chain
 ends on a synchronizer's first stage.
+
+Once the clock tree is built and balanced, the chains are stitched again by
+clock leaf, before any timing repair. A shift hop needs hold buffers when
+its capture clock arrives later than its launch clock by more than
+clock-to-Q less the hold time, uncertainty and margin: at FF an ``SDFHx1``
+gives about 27 ps from clock to QN against 4.9 ps of scan input hold time
+and 10 ps of uncertainty, so a hop on one leaf has about 12 ps of hold
+slack, and a hop between leaves loses the difference of their arrivals
+(up to the skew, 108 ps at SS in ``signoff-5``). The rule is:
+
+- the registers of each domain are grouped by clock leaf (the net at their
+  clock pins), and the leaves are split into as many compact groups of
+  equal register count as the domain has chains (14 for ``core_clk``, 2 for
+  ``host_clk``), by cutting the longer side of the group's box in turn; a
+  leaf is split only where a cut falls in it;
+- each chain runs through its leaves from the latest mean arrival to the
+  earliest, so that every hop between leaves runs from a later clock to an
+  earlier one and gains hold slack; within a leaf it goes to the nearest
+  register next;
+- a chain that would end on a synchronizer's first stage swaps its last
+  two registers, and the stage stops if that does not help;
+- the scan inputs move to their new predecessors, and the placement
+  buffers that fed only scan inputs of the old order are removed; the port
+  buffers of ``scan_in`` and ``scan_out`` stay.
+
+In ``cts-10`` the rule gave chains of 564 to 599 registers (6.2% apart,
+the domains' own sizes) with 1,111 hops between leaves, and removed 89
+placement buffers. The chain report of the flow lists the final lengths,
+which the scan shift simulation reads.
 
 Clock gates use ``ICGx1_ASAP7_75t_R`` through the ``clock_gate`` wrapper, with
 the test enable on ``scan_en``. They gate the window, the FIFO storage, the

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl    clock trees, port budgets and timing repair
+# cts.tcl    clock trees, port budgets and latency balance
 # ============================================================================
 
 source flow/settings
@@ -49,7 +49,7 @@ puts "cts: [llength $macro_clocks] macro clock pins held off the tree"
 # The tree builder's own balancing of gated branches left 140 ps between
 # them once timed, so the branches are balanced by timing further down.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
-    -no_insertion_delay
+    -no_insertion_delay -dont_use_dummy_load
 
 # A context register file is clocked through its clock gates, whose ICGx1
 # cannot drive the 25 fF of a macro clock pin (383 ps of slew at SS). Each
@@ -202,29 +202,4 @@ close $report
 puts [exec cat $reports/cts_balance.txt]
 detailed_placement
 
-# ----------------------------------------------------------------------------
-# Timing repair
-# ----------------------------------------------------------------------------
-
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -max_passes 5 -skip_last_gasp
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-set_dont_use $hold_cells
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-detailed_placement
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-
-estimate_parasitics -placement
-
-write_stage_summary cts
-
-report_clock_skew > $reports/cts_skew.txt
-report_checks -path_delay max -corner slow -group_path_count 5 > $reports/cts_setup.txt
-report_checks -path_delay min -corner fast -group_path_count 5 > $reports/cts_hold.txt
-
-write_db $build/4_cts.odb
+write_db $build/4_1_tree.odb

@@ -67,6 +67,9 @@ revb-4    cf0b48d      rev B s/o   +22.1     0.0          +10.0     0         0 
 signoff-5 78bbcb4      sign-off    +22.6     0.0          +9.9      0         0     71,995   9,560   release run, SIGNOFF PASS; slew met
 revb-5    78bbcb4      rev B ECO   +22.6     0.0          +9.9      .         0     +114     .       on signoff-5, as revb-3
 signoff-5 78bbcb4      rev B s/o   +22.1     0.0          +10.0     0         0     72,109   9,574   rev B SIGNOFF PASS with --release
+cts-8     c776f6b+     clock tree  -0.4      -0.4         -12.9     .         .     67,994   9,127   chains by leaf, no dummy loads
+cts-9     c776f6b+     clock tree  -0.4      -0.4         -12.9     .         .     67,349   9,061   hold margin 8 ps; slew repair last
+cts-10    c776f6b+     clock tree  -0.4      -0.4         +8.0      .         .     67,367   9,063   scan slew repair before timing repair
 ========= ============ =========== ========= ============ ========= ========= ===== ======== ======= =====================================
 
 Area is the standard-cell area in um2, after placement for the placement
@@ -91,4 +94,5 @@ Run record: rev B detailed routing stop and hold of the placed ECO  ``revb-2``
 Run record: the clock tree of cts-7 and signoff-4               ``place-8`` to ``cts-7``
 Run record: signoff-4, one clean make signoff                   ``signoff-4``, ``swap-4``, ``revb-3``, ``revb-4``
 Run record: signoff-5, the release run                          ``signoff-5``, ``revb-5``
+Run record: area and power recovery at the clock tree           ``cts-8`` to ``cts-10``
 ============================================================== =================================

@@ -1,0 +1,131 @@
+..
+   ============================================================================
+   recovery_trials.rst    area and power recovery runs at the clock tree
+   ============================================================================
+
+=====================================================
+Run record: area and power recovery at the clock tree
+=====================================================
+
+The runs below start from the placed database of ``signoff-5`` (commit
+78bbcb4; placement repeats exactly at the fixed thread count) and change
+only the clock tree stage. They are judged at the tree and at global route,
+with placement parasitics, before any routing. ``cts-7`` is the tree of
+``signoff-5``, repeated on this machine from c776f6b with the same figures.
+
+What the tree of signoff-5 holds
+================================
+
+``make buffer-classes`` counts the hold buffers of a database by the kind of
+their source and of the pins at the end of their string, and the placement
+buffers by the source of the net that they buffer. On the tree of
+``signoff-5`` (``cts-7``) it gave::
+
+    hold buffers by source -> ends
+      port -> logic                               236
+      register -> data                              1
+      register -> logic                           691
+      register -> logic+scan                      393
+      register -> scan                           2639
+      total                                      3960
+    placement buffers by the source of their net
+      other                                      4209
+      register                                   1022
+      scan_enable                                 263
+      total                                      5494
+
+The tree itself had 1,372 buffers (``clkbuf_*``) and 881 dummy loads
+(``clkload*``) that the builder adds to even out the load of its branches,
+with 458 balance buffers on top.
+
+With the hold buffers of ``cts-7`` removed, the hold paths under the 15 ps
+margin at FF were read endpoint by endpoint, by the kind of the capture
+pin and the branches of the launch and capture clocks (behind a clock
+gate, behind a balance buffer). A hop of a chain on one leaf has about
+12 ps of hold slack at FF with no buffer (27 ps from clock to QN, 4.9 ps of
+hold time, 10 ps of uncertainty), which is under the 15 ps margin, so every
+such hop got a buffer too. Between leaves, a hop loses the difference of
+the leaves' arrivals. Of the other classes, the largest are data inputs
+behind clock gates fed from input ports (1,032 endpoints at FF, the ingress
+FIFO's 128 bits to each of its 8 entries and the pricer results) and data
+inputs whose capture branch arrives later than the launch branch on the
+tree's 90 ps balance window.
+
+Runs
+====
+
+============ ============================================ ======= ====== ======== ======== ======== ========
+Run          Change against cts-7                         Cells   Hold   Tree     Area     Setup    Hold
+                                                                  buf.   cells    (um2)    (ps)     (ps)
+============ ============================================ ======= ====== ======== ======== ======== ========
+``cts-7``    none (tree of ``signoff-5``)                  71,275  3,960  2,253    9,476.7  0.0      +14.4
+``cts-8``    chains by clock leaf, no dummy loads          67,994  1,548  1,372    9,126.9  -0.4     -12.9
+``cts-9``    as ``cts-8``, hold margin 8 ps                67,349  903    1,372    9,061.1  -0.4     -12.9
+``cts-10``   as ``cts-9``, slew repair of the new scan     67,367  899    1,372    9,063.2  -0.4     +8.0
+             nets before timing repair, chain edits in a
+             session of their own
+============ ============================================ ======= ====== ======== ======== ======== ========
+
+Setup is at SS and hold at FF, with placement parasitics. Tree cells are
+``clkbuf_*`` and ``clkload*``; the balance buffers (458 in ``cts-7``, 461
+from ``cts-8`` on) are counted apart.
+
+- ``cts-8``: the chains stitched again by leaf (specification 9) left 260
+  hold buffers at scan inputs alone and 9 shared with logic, against 3,032
+  in ``cts-7``. Hold repair ended at its margin (+15.0 ps), and the slew
+  repair after it (98 buffers on 31 nets) left -12.9 ps of hold at FF on
+  a decoder path.
+- ``cts-9``: with the margin at 8 ps, 903 hold buffers, 23 of them at scan
+  inputs alone and 2 shared with logic. Hold repair again ended at its margin (+8.0 ps) and the slew
+  repair after it left the same -12.9 ps.
+- ``cts-10``: the slew repair of the new scan nets runs before timing
+  repair (113 buffers on 38 nets), and the later slew repair has nothing
+  left to do, so hold stays at +8.0 ps. A first try of this order in the
+  session that built the tree stopped in the slew repair with ORD-2018 (a
+  pin of a removed buffer), so the stage now runs the chain edits and the
+  timing repair in a second session from the balanced tree. The classes::
+
+      hold buffers by source -> ends
+        port -> logic                               231
+        register -> logic                           653
+        register -> logic+scan                        2
+        register -> scan                             13
+        total                                       899
+      placement buffers by the source of their net
+        other                                      4197
+        register                                   1034
+        scan_enable                                 263
+        total                                      5494
+
+The balance of ``cts-10`` put the ``core_clk`` sinks between 323.4 and
+415.4 ps at SS (92.0 ps apart, goal 90 ps by the balance's own measure)
+and its port registers between 323.8 and 352.1 ps, against 327.3 to
+416.7 ps and 333.3 to 351.9 ps in ``cts-7``; ``host_clk`` 223.7 to
+264.8 ps.
+
+The hold margin
+===============
+
+The margin of 15 ps was set against the 10 ps uncertainty with no
+measurement. In ``signoff-5`` the worst hold slack at FF was +14.4 ps at
+the tree, +11.8 ps at global route, +11.2 ps after detailed routing and
++11.1 ps after the routed repair, and the sign-off run read +9.9 ps after
+the swap: routing took 3.2 ps from the worst path, and the swap 1.2 ps.
+The routed repair repairs hold again on the extracted routing with the
+same margin. A margin of 8 ps covers the measured erosion with 4.8 ps to
+spare at the tree and leaves the sign-off figure about 8 ps above zero
+after the routed repair.
+
+Not done in these runs
+======================
+
+- The placement buffers are counted by class but none is removed: 4,197
+  buffer nets of other gates, mostly one buffer a net from the placer's
+  timing-driven slew repair (1,467 buffers in its two passes) and the
+  repair after it, 1,034 on register outputs and 263 in the ``scan_en``
+  tree for its 9,111 loads. Which limit each serves is not traced yet.
+- The scheduler region's ring and its inner routing load are not changed.
+- The clock power on the workload needs a routed, extracted tile and the
+  workload run of the sign-off command, so the effect of the 881 dummy
+  loads is not measured yet.
+- No run of these changes has been routed.

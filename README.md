@@ -34,6 +34,60 @@ signoff/vega_engine_revb.toml --release` both gave SIGNOFF PASS, and every
 own check of `make signoff` passed. The tile is signed off in both
 revisions, and nothing is open in `signoff/pending`.
 
+## Release 1.1 (in progress)
+
+Release 1.1 recovers area and power from the cells that the flow adds
+after synthesis, with the RTL, the function, the outline, the macros, the
+power grid and every target of release 1.0 unchanged. Its flow changes are
+on main; its release run has not been made, so every figure in the table
+below "Targets and results" is still that of `signoff-5`. The runs so far
+stop at the clock tree and global route, and are recorded in "Run record:
+area and power recovery at the clock tree".
+
+Landed (flow, judged at the clock tree, run `cts-10` against `cts-7`, the
+tree of `signoff-5`):
+- The scan chains are stitched again after the tree by clock leaf, the
+  leaves from the latest arrival to the earliest (specification 9). Hold
+  buffers at scan inputs at the tree: 15 (13 alone, 2 shared with logic),
+  against 3,032 in `cts-7`.
+- The hold margin is 8 ps in place of 15, from the measured erosion of
+  hold slack from the tree to the routed tile (3.2 ps in `signoff-5`).
+  Hold buffers at the tree: 899 against 3,960.
+- The tree is built without the builder's dummy loads: 1,372 tree cells
+  against 2,253 (881 `clkload*` cells gone), 461 balance buffers against
+  458, `core_clk` sinks 323.4 to 415.4 ps at SS.
+- Placed cells at the tree 67,367 against 71,275, standard-cell area
+  9,063.2 um2 against 9,476.7 um2; setup -0.4 ps at SS before the global
+  route repair, hold +8.0 ps at FF.
+- `make release` makes the release's two sign-off runs on the finished
+  build, `make buffer-classes` counts the hold and placement buffers by
+  class, and `make ci` also runs the lock check against the rev B
+  configuration (`make lock-revb`).
+
+Open for release 1.1:
+- The release run: one `make signoff` from a clean checkout, then
+  `make release`, and the before-and-after table against `signoff-5`
+  (cells, area, hold buffers by class, placement buffers, tree cells,
+  cell and clock power on the workload, slack per mode and corner, port
+  skew, insertion and skew, slew, SLVT share, IR drop, rev B ECO size).
+  No run of these changes has been routed, so hold after routing, the
+  scan shift simulation of the final netlists, the clock targets after
+  routing and the rev B ECO on the new database are not shown yet.
+- Placement buffers: counted by class (4,197 on nets of other gates, 1,034
+  on register outputs, 263 in the `scan_en` tree at `cts-10`), none
+  removed; which limit each class serves is not traced.
+- The scheduler region, placed as a ring around an empty centre with a 90
+  to 100% routing load along its inner west side, is not changed.
+- Clock power on the workload is not measured for the new tree; it needs
+  the routed tile and the sign-off command's workload run.
+- The other hold buffers: 653 from registers into logic and 231 from input
+  ports at `cts-10`, classed by launch and capture branch in the run
+  record, not reduced further.
+
+`v1.0` stays buildable from its tag: `git checkout v1.0`, then `make
+signoff` and the two `signoff run ... --release` commands of its README,
+with `build/` empty.
+
 ## Targets and results
 
 The table gives each target against its measurement in `signoff-5`, the
@@ -83,8 +137,11 @@ and swap, fill, extraction, the integration views of both revisions, the
 rev B ECO with its own target check, `make signoff`, and release 1.0 with
 SIGNOFF PASS for rev A and rev B in `signoff-5`.
 
-Open: nothing is on the pending list. The weaknesses below miss no
-target.
+Open: nothing is on the pending list. Release 1.1 is open: its flow
+changes are on main and its release run is not made (section "Release 1.1
+(in progress)"), so main's clock-tree stage is judged only at the tree
+(`cts-10`) and has not been routed or signed off. The weaknesses below
+miss no target of release 1.0.
 
 Weaknesses:
 - Icarus 13 cannot elaborate the RTL (loop variables that index packed
@@ -103,7 +160,8 @@ Weaknesses:
   takes about an hour, as a full reroute did.
 - The pricer port registers are placed by the placer, not next to the east
   edge. Their clock arrivals are aligned by the balance instead.
-- The sink clustering of the tree builder keeps its defaults.
+- The sink clustering of the tree builder keeps its defaults. The builder
+  no longer adds dummy loads (from release 1.1 on).
 - The rev B ECO script repeats parts of the rev A clock-tree and scan
   scripts (the ungated leaf and the chain stitching), because the rev A
   scripts stay as they are for rev A to rebuild.
@@ -121,7 +179,8 @@ apply.
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-checks and compares the committed cases with a fresh run of their
 generator, then `signoff run signoff/vega_engine.toml --only
-lock,design,bench`, coverage and mutants, the flow through placement,
+lock,design,bench`, the lock check against the rev B configuration,
+coverage and mutants, the flow through placement,
 `signoff run --early` on the placed database, the floorplan check with its
 damaged inputs, the four-state reset simulation with its damaged input, and
 the rev B starvation runs against the rev A RTL (`make starvation-reva`),
@@ -139,15 +198,16 @@ damaged netlist, the four-state reset simulation, the ECO target check of
 rev B with its damaged inputs, and the starvation runs against the rev A
 RTL. `SIGNOFF_FLAGS` passes flags to both sign-off runs, such as `--record`,
 which renews `runs/signoff.csv`. The command refuses `--record` together
-with `--release`, so the release runs are made on the finished build as
-`signoff run signoff/vega_engine.toml --release` and `signoff run
-signoff/vega_engine_revb.toml --release -D revb=build/revb -D
-reva=build/flow`. In `signoff-5`, `make signoff` took 3 hours 47 minutes
+with `--release`, so a release is `make signoff` followed by `make
+release`, which makes `signoff run signoff/vega_engine.toml --release` and
+`signoff run signoff/vega_engine_revb.toml --release -D revb=build/revb -D
+reva=build/flow` on the finished build. In `signoff-5`, `make signoff` took 3 hours 47 minutes
 without its sign-off runs, most of it in detailed routing and the routed
 repair, and each release run took about half an hour.
 
 Flow stages, each redone only when the content of its inputs changes:
-`synth`, `floorplan`, `pdn`, `place`, `cts`, `global_route`, `route`,
+`synth`, `floorplan`, `pdn`, `place`, `cts` (the tree in one session, the
+scan order by clock leaf and timing repair in a second), `global_route`, `route`,
 `extract`, `repair`, `swap`, `finish`, `gds`. Rev B follows with
 `make revb-gds`, whose stages (`revb_eco`, `revb_route`, `revb_swap`,
 `revb_finish`, `revb_gds`) write `build/revb/7_revb.*`. Two detailed
@@ -166,7 +226,9 @@ inside `make signoff`. They are listed below.
 | parasitics (the kit's extraction rules hold one corner) | `vega_engine.spef` |
 | constraints of each mode | `vega_engine_func.sdc`, `vega_engine_shift.sdc` |
 
-`make view-arcs` prints the clock-tree, input and output arcs of the
+`make buffer-classes` counts the hold buffers of the final database (or
+of `BUFFER_ODB`) by source and end pins and the placement buffers by the
+source of their net. `make view-arcs` prints the clock-tree, input and output arcs of the
 timing models for the integration notes, `make pictures` draws the
 finished tile by unit, its clock trees and the global-route congestion into
 `build/flow/pictures/`, and `make unit-cells` counts the cells of each unit
