@@ -174,9 +174,11 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(CHECK_BUILD)/bench
 
 # The locked files against the rev B configuration, which includes the same
-# locked limits
-lock-revb:
-	$(SIGNOFF) run $(CONFIG_REVB) --only lock --out $(CHECK_BUILD)/lock_revb -D revb=$(REVB_BUILD) -D reva=$(FLOW_BUILD)
+# locked limits, with the rev B design description: a run that judges
+# nothing fails, and lock has nothing to compare where the locked files
+# are not beside the checkout.
+lock-revb: revb-sources
+	$(SIGNOFF) run $(CONFIG_REVB) --only lock,design --out $(CHECK_BUILD)/lock_revb -D revb=$(REVB_BUILD) -D reva=$(FLOW_BUILD)
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only coverage,mutants --out $(CHECK_BUILD)/mutants

@@ -97,6 +97,13 @@ from ``cts-8`` on) are counted apart.
         scan_enable                                 263
         total                                      5494
 
+The netlist of the ``cts-10`` database, written by ``write_verilog``, was
+run through the scan shift simulation (``scripts/scan_shift.sh`` with the
+stage's chain report): all 16 chains shifted with 0 mismatches and 0
+unknown bits over 607 flush and 631 random cycles, in 219 s. This is the
+tree's netlist, not the final one, which ``make scan-shift`` checks in the
+release run.
+
 The balance of ``cts-10`` put the ``core_clk`` sinks between 323.4 and
 415.4 ps at SS (92.0 ps apart, goal 90 ps by the balance's own measure)
 and its port registers between 323.8 and 352.1 ps, against 327.3 to

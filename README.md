@@ -61,8 +61,8 @@ tree of `signoff-5`):
   route repair, hold +8.0 ps at FF.
 - `make release` makes the release's two sign-off runs on the finished
   build, `make buffer-classes` counts the hold and placement buffers by
-  class, and `make ci` also runs the lock check against the rev B
-  configuration (`make lock-revb`).
+  class, and `make ci` also runs the lock and design checks against the
+  rev B configuration (`make lock-revb`).
 
 Open for release 1.1:
 - The release run: one `make signoff` from a clean checkout, then
@@ -179,7 +179,8 @@ apply.
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-checks and compares the committed cases with a fresh run of their
 generator, then `signoff run signoff/vega_engine.toml --only
-lock,design,bench`, the lock check against the rev B configuration,
+lock,design,bench`, the lock and design checks against the rev B
+configuration,
 coverage and mutants, the flow through placement,
 `signoff run --early` on the placed database, the floorplan check with its
 damaged inputs, the four-state reset simulation with its damaged input, and
