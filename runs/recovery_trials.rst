@@ -110,6 +110,26 @@ and its port registers between 323.8 and 352.1 ps, against 327.3 to
 416.7 ps and 333.3 to 351.9 ps in ``cts-7``; ``host_clk`` 223.7 to
 264.8 ps.
 
+Global route
+============
+
+``grt-8`` is the global route stage of the commit that holds ``cts-10``'s
+flow, run on ``cts-10``; ``grt-7`` is that of ``signoff-5``, repeated on
+this machine. Both ended with no overflow.
+
+============================ ============ ============
+Figure                       ``grt-7``    ``grt-8``
+============================ ============ ============
+Placed cells                 71,844       67,735
+Standard-cell area (um2)     9,544.2      9,107.6
+Hold buffers                 4,107        948
+Wire length (um)             686,602      659,382
+Setup WNS at SS, before      -70.8 ps     -88.9 ps
+repair
+Setup WNS / TNS at SS        -2.0 / -2.0  +0.6 / 0.0
+Hold WNS at FF               +11.8 ps     +8.0 ps
+============================ ============ ============
+
 The hold margin
 ===============
 
@@ -127,12 +147,24 @@ Not done in these runs
 ======================
 
 - The placement buffers are counted by class but none is removed: 4,197
-  buffer nets of other gates, mostly one buffer a net from the placer's
-  timing-driven slew repair (1,467 buffers in its two passes) and the
-  repair after it, 1,034 on register outputs and 263 in the ``scan_en``
-  tree for its 9,111 loads. Which limit each serves is not traced yet.
+  on nets of other gates, 1,034 on register outputs and 263 in the
+  ``scan_en`` tree for its 9,111 loads. The placement log of ``cts-7``'s
+  placed database gives their origin by pass, not yet by buffer: the
+  placer's timing-driven iterations ran a slew repair (1,266 buffers on
+  376 nets, then 201 on 98 nets) and a timing-driven rebuffering of every
+  driver after each, which removed 5,284 buffers (the 4,035 of synthesis
+  among them) and inserted 4,515 in the first iteration, and the second
+  iteration's rebuffering did the same again. The placement stage's own
+  slew repair added 81 and its setup repair 55. Most placement buffers
+  therefore serve setup, as the placer judged it before the tree, and
+  about a quarter slew. Whether the rebuffering of the first iteration,
+  at 63% overflow, keeps buffers that no later limit needs is the next
+  trial: a placement that keeps only the last iteration's buffers,
+  judged at the tree on cells, setup and the pick loop's slack.
 - The scheduler region's ring and its inner routing load are not changed.
 - The clock power on the workload needs a routed, extracted tile and the
   workload run of the sign-off command, so the effect of the 881 dummy
   loads is not measured yet.
-- No run of these changes has been routed.
+- No run of these changes has been routed: a detailed route takes about
+  an hour and a half on this machine, beyond what was left of the working
+  time for these runs.

@@ -58,7 +58,10 @@ tree of `signoff-5`):
   458, `core_clk` sinks 323.4 to 415.4 ps at SS.
 - Placed cells at the tree 67,367 against 71,275, standard-cell area
   9,063.2 um2 against 9,476.7 um2; setup -0.4 ps at SS before the global
-  route repair, hold +8.0 ps at FF.
+  route repair, hold +8.0 ps at FF. At global route (`grt-8` against the
+  stage of `signoff-5`): 67,735 cells against 71,844, 9,107.6 um2 against
+  9,544.2 um2, no overflow, setup +0.6 ps, hold +8.0 ps, wire length
+  659,382 um against 686,602 um.
 - `make release` makes the release's two sign-off runs on the finished
   build, `make buffer-classes` counts the hold and placement buffers by
   class, and `make ci` also runs the lock and design checks against the
@@ -75,7 +78,9 @@ Open for release 1.1:
   routing and the rev B ECO on the new database are not shown yet.
 - Placement buffers: counted by class (4,197 on nets of other gates, 1,034
   on register outputs, 263 in the `scan_en` tree at `cts-10`), none
-  removed; which limit each class serves is not traced.
+  removed. By the placement log, about 4,500 come from the placer's
+  timing-driven rebuffering (setup) and about 1,500 from its slew repair;
+  which limit each buffer still serves is not traced.
 - The scheduler region, placed as a ring around an empty centre with a 90
   to 100% routing load along its inner west side, is not changed.
 - Clock power on the workload is not measured for the new tree; it needs
