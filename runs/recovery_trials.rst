@@ -157,10 +157,19 @@ Not done in these runs
   iteration's rebuffering did the same again. The placement stage's own
   slew repair added 81 and its setup repair 55. Most placement buffers
   therefore serve setup, as the placer judged it before the tree, and
-  about a quarter slew. Whether the rebuffering of the first iteration,
-  at 63% overflow, keeps buffers that no later limit needs is the next
-  trial: a placement that keeps only the last iteration's buffers,
-  judged at the tree on cells, setup and the pick loop's slack.
+  about a quarter slew.
+- ``place-10`` (failed) tried the placement without the placer's
+  buffering: the placer kept none of its resizer changes
+  (``-keep_resize_below_overflow 0``), the synthesized buffers were
+  removed after it (4,076) and the nets buffered again by the placement
+  stage's own slew and setup repair. The slew repair alone inserted 3,872
+  buffers on 1,090 nets, setup repair started from -672.1 ps (948
+  endpoints) and ended at -137.7 ps in the scheduler, and the placed tile
+  had 62,889 cells but 8,729.5 um2 of cells (8,572.5 in ``signoff-5``'s
+  placement) with setup at -105.0 ps and -3,773.8 ps TNS against +5.8 ps.
+  The placer's rebuffering is therefore what meets setup at placement,
+  with fewer and smaller cells than repair after it; the change was not
+  kept, and its clock tree run was stopped.
 - The scheduler region's ring and its inner routing load are not changed.
 - The clock power on the workload needs a routed, extracted tile and the
   workload run of the sign-off command, so the effect of the 881 dummy

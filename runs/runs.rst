@@ -71,6 +71,7 @@ cts-8     c776f6b+     clock tree  -0.4      -0.4         -12.9     .         . 
 cts-9     c776f6b+     clock tree  -0.4      -0.4         -12.9     .         .     67,349   9,061   hold margin 8 ps; slew repair last
 cts-10    c776f6b+     clock tree  -0.4      -0.4         +8.0      .         .     67,367   9,063   scan slew repair before timing repair
 grt-8     c776f6b+     global rt.  +0.6      0.0          +8.0      0         .     67,735   9,108   on cts-10; 948 hold buffers
+place-10  918e8fe+     placement   -105.0    -3,774       +0.6      .         .     62,889   8,730   no placer buffering; setup lost, dropped
 ========= ============ =========== ========= ============ ========= ========= ===== ======== ======= =====================================
 
 Area is the standard-cell area in um2, after placement for the placement
@@ -95,5 +96,5 @@ Run record: rev B detailed routing stop and hold of the placed ECO  ``revb-2``
 Run record: the clock tree of cts-7 and signoff-4               ``place-8`` to ``cts-7``
 Run record: signoff-4, one clean make signoff                   ``signoff-4``, ``swap-4``, ``revb-3``, ``revb-4``
 Run record: signoff-5, the release run                          ``signoff-5``, ``revb-5``
-Run record: area and power recovery at the clock tree           ``cts-8`` to ``cts-10``, ``grt-8``
+Run record: area and power recovery at the clock tree           ``cts-8`` to ``cts-10``, ``grt-8``, ``place-10``
 ============================================================== =================================

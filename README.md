@@ -80,7 +80,9 @@ Open for release 1.1:
   on register outputs, 263 in the `scan_en` tree at `cts-10`), none
   removed. By the placement log, about 4,500 come from the placer's
   timing-driven rebuffering (setup) and about 1,500 from its slew repair;
-  which limit each buffer still serves is not traced.
+  which limit each buffer still serves is not traced. One trial without
+  the placer's buffering (`place-10`) lost 105 ps of setup and grew the
+  cell area, and was dropped.
 - The scheduler region, placed as a ring around an empty centre with a 90
   to 100% routing load along its inner west side, is not changed.
 - Clock power on the workload is not measured for the new tree; it needs
@@ -191,7 +193,8 @@ coverage and mutants, the flow through placement,
 damaged inputs, the four-state reset simulation with its damaged input, and
 the rev B starvation runs against the rev A RTL (`make starvation-reva`),
 with the rev B RTL as their damaged input. It took about 17 minutes on a
-clean clone of f3934e3.
+clean clone of f3934e3, and 35 minutes on a clean clone of cde28e1 on a
+slower machine with a placement run beside it.
 
 `make signoff` builds every stage from a clean checkout to GDS and the
 integration views, checks the committed feed points against the power grid,
