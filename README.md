@@ -75,7 +75,11 @@ Open for release 1.1:
   skew, insertion and skew, slew, SLVT share, IR drop, rev B ECO size).
   No run of these changes has been routed, so hold after routing, the
   scan shift simulation of the final netlists, the clock targets after
-  routing and the rev B ECO on the new database are not shown yet.
+  routing and the rev B ECO on the new database are not shown yet. On the
+  slower machines the stages ran 1.4 times as long as in `signoff-5`
+  (placement 839 s against 618 s, global route 665 s against 424 s), so
+  a clean `make signoff` there takes 5 to 7 hours and should start at
+  the beginning of a working session.
 - Placement buffers: counted by class (4,197 on nets of other gates, 1,034
   on register outputs, 263 in the `scan_en` tree at `cts-10`), none
   removed. By the placement log, about 4,500 come from the placer's
