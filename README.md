@@ -76,8 +76,9 @@ Open for release 1.1:
   No run of these changes has been routed, so hold after routing, the
   scan shift simulation of the final netlists, the clock targets after
   routing and the rev B ECO on the new database are not shown yet. On the
-  slower machines the stages ran 1.4 times as long as in `signoff-5`
-  (placement 839 s against 618 s, global route 665 s against 424 s), so
+  slower machines the stages ran 1.4 to 1.8 times as long as in `signoff-5`
+  (placement 839 s against 618 s, clock tree 1,139 s against 772 s,
+  global route 749 s against 424 s, for the stages of c776f6b), so
   a clean `make signoff` there takes 5 to 7 hours and should start at
   the beginning of a working session.
 - Placement buffers: counted by class (4,197 on nets of other gates, 1,034
