@@ -14,7 +14,7 @@ export QT_QPA_PLATFORM = offscreen
 YOSYS    ?= yosys
 OPENROAD ?= openroad -no_init -exit
 
-.PHONY: synth floorplan pdn place cts global_route route extract repair swap finish gds views views-revb view-stages unit-cells pictures revb-sources revb-synth revb-gds revb-stages scan-shift-revb revb-targets revb-targets-damage clean-flow ci power-sources signoff release lock-revb buffer-classes targets targets-damage scan-shift scan-shift-damage reset-x reset-x-damage model-check bench mutants early check-floorplan check-floorplan-damage loop-slack
+.PHONY: synth floorplan pdn place cts global_route route extract repair swap finish gds views views-revb view-stages unit-cells pictures revb-sources revb-synth revb-gds revb-stages scan-shift-revb revb-targets revb-targets-damage clean-flow ci power-sources signoff release lock-revb buffer-classes clock-power region-fill targets targets-damage scan-shift scan-shift-damage reset-x reset-x-damage model-check bench mutants early check-floorplan check-floorplan-damage loop-slack
 
 # ----------------------------------------------------------------------------
 # Stage runner
@@ -126,6 +126,16 @@ view-arcs: views
 # BUFFER_ODB names another
 buffer-classes:
 	$(OPENROAD) scripts/report_buffer_classes.tcl
+
+# How the cells fill the scheduler region of the placed database (or of
+# REGION_ODB)
+region-fill: place
+	$(OPENROAD) scripts/report_region_fill.tcl
+
+# Clock network power on the workload by class and branch, from the power
+# table of the last sign-off run (POWER_TSV) and the final database
+clock-power:
+	$(OPENROAD) scripts/report_clock_power.tcl
 
 # Cells of each unit, for the size table of the specification
 unit-cells: finish

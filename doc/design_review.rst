@@ -184,9 +184,15 @@ G3   5,492 placement buffers with no         minor    Counted by source         
                                                       on gate outputs, 1,039 on
                                                       register outputs, 263 in the
                                                       ``scan_en`` tree.
-G4   The scheduler region stands as a ring   minor    Not changed: open, listed    none yet
-     around an empty centre with a 90 to              in the README.
-     100% routing load on its inner side.
+G4   The scheduler region stands as a ring   minor    Cause: the region fences the ``make region-fill`` on
+     around an empty centre with a 90 to              registers alone and keeps     the placed database;
+     100% routing load on its inner side.             every other cell out, so the  ``place-11`` to
+                                                      registers pack along its      ``place-13``, ``grt-9``,
+                                                      edges towards their gates.    ``grt-10`` (none kept);
+                                                      Not changed: none of the      open, listed in the
+                                                      three region changes tried    README
+                                                      lowered cells and area
+                                                      together.
 G5   The clock network draws 5.6 of the      minor    The tree is built without    ``cts-8`` to ``cts-10``
      cells' 12.1 mW on the workload, with             the builder's dummy loads,   (881 ``clkload*`` cells
      default clustering and 458 balance               which were 881 of its 2,253  gone); the release

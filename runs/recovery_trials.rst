@@ -130,6 +130,70 @@ Setup WNS / TNS at SS        -2.0 / -2.0  +0.6 / 0.0
 Hold WNS at FF               +11.8 ps     +8.0 ps
 ============================ ============ ============
 
+The scheduler region
+====================
+
+The floorplan puts the pick loop's 1,030 registers (every instance named
+``scheduler.*``; flat synthesis gives the loop's gates other names) into
+an ``INCLUSIVE`` region at the core centre, sized at a density of 0.35.
+The placer keeps every other cell out of such a region: in the placed
+database of ``signoff-5`` (repeated on this machine) it holds the 1,030
+registers and no other cell. The registers are pulled by their nets
+towards the gates outside, so they pack along the region's edges and leave
+its centre empty. ``make region-fill`` gives the cell area over 8 x 8
+bins of the 32.7 x 32.7 um region: 0.42 to 0.76 in the outermost bins and
+0.00 to 0.13 in the 4 x 6 bins at the centre, with the ring thickest on
+the west side. Every net of the loop
+crosses the region's edge, which gives the routing load of 90 to 100% along
+its inner west side at global route (16 squares of 2.28 um at 90% or more
+in ``grt-8``). That is the cause of G4.
+
+Three changes were tried, each at placement with ``make loop-slack``, from
+the flow of f67ffb9 with only the named change:
+
+- ``place-11``: the gates on paths from a loop register to a loop register
+  join the region (11,420 gates found by the forward cone of the loop
+  registers' outputs cut with the backward cone of their inputs, 1,144 um2)
+  at a density of 0.5, a region of 55.1 x 55.4 um. The region filled
+  evenly (0.37 to 0.57 per bin) and the loop slack rose to +165.7 ps, with
+  64,126 placed cells against 64,561 and setup +2.9 ps, but the cell area
+  rose to 8,616.7 um2 against 8,572.5 and 6,527 loop cells took SLVT
+  against 5,500. At the tree it had 67,274 cells against 67,367 and
+  9,166.3 um2 against 9,063.2 um2 (``cts-11``). At global route
+  (``grt-9``) the wire length rose to 783,524 um against 659,382 um,
+  the slew repair added 1,159 buffers on 539 nets, and setup repair
+  ended at -894.4 ps in the scheduler: the cone holds gates that the other units share, whose wires
+  then run into the region. The run was stopped in its setup repair.
+  A narrower group was looked for, the gates whose inputs all come from
+  the loop and whose loads are all in it: only 3 gates qualify, so the
+  loop's logic is shared with the rest of the tile and can't be fenced on
+  its own.
+- ``place-12``: no region. Setup fell to -41.6 ps (TNS -1,398.5 ps), the
+  loop slack to +148.7 ps, with 64,567 cells and 8,669.9 um2. Dropped.
+- ``place-13``: the registers alone at a density of 0.7, a region of
+  23.1 x 23.2 um. The registers fill it evenly (0.52 to 0.91 per bin, no
+  empty centre), the loop slack rose to +209.6 ps against +129.2 ps
+  (``span``, against ``pointer_mask`` before), with 64,514 placed cells
+  against 64,561, 8,571.0 um2 against 8,572.5 um2, 5,245 loop cells in
+  SLVT against 5,500, and setup -3.9 ps at placement (TNS -3.9 ps, one
+  endpoint) against +5.8 ps. At the tree (``cts-12``) it had 67,437
+  cells against 67,367 in ``cts-10``, 939 hold buffers against 899 and
+  9,078.6 um2 against 9,063.2 um2, setup +0.5 ps and hold +8.0 ps. At
+  global route (``grt-10``) the wire length rose to 684,674 um against
+  659,382 um, with no overflow, setup -0.2 ps and hold +7.7 ps after
+  repair, and the load moved into the smaller region's surroundings:
+  24 squares at 90% or more against 16, 334 at 75 to 90% against 200
+  (``make pictures``' congestion script on the ``grt-10`` database).
+
+None of the three is kept. Each took the loop slack above +120 ps, but
+none lowered the cells and the area at the tree and global route
+together, which is the condition for a change of the region. The region
+stays as it is; its ring and the inner routing load remain a listed
+weakness. In all three placements with a region, no cell outside the
+group stood inside it, so the ``INCLUSIVE`` region acts as a fence on both
+sides here. A soft region (the database's ``SUGGESTED`` type) and a region
+that admits the gates next to the registers were not tried.
+
 The hold margin
 ===============
 
@@ -170,7 +234,9 @@ Not done in these runs
   The placer's rebuffering is therefore what meets setup at placement,
   with fewer and smaller cells than repair after it; the change was not
   kept, and its clock tree run was stopped.
-- The scheduler region's ring and its inner routing load are not changed.
+- The scheduler region is not changed in the flow: ``place-13`` came
+  after the release run of release 1.1 had started, see "The scheduler
+  region" above.
 - The clock power on the workload needs a routed, extracted tile and the
   workload run of the sign-off command, so the effect of the 881 dummy
   loads is not measured yet.

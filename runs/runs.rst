@@ -72,6 +72,13 @@ cts-9     c776f6b+     clock tree  -0.4      -0.4         -12.9     .         . 
 cts-10    c776f6b+     clock tree  -0.4      -0.4         +8.0      .         .     67,367   9,063   scan slew repair before timing repair
 grt-8     c776f6b+     global rt.  +0.6      0.0          +8.0      0         .     67,735   9,108   on cts-10; 948 hold buffers
 place-10  918e8fe+     placement   -105.0    -3,774       +0.6      .         .     62,889   8,730   no placer buffering; setup lost, dropped
+place-11  f67ffb9+     placement   +2.9      0.0          -6.1      .         .     64,126   8,617   loop gates join the region; loop +165.7
+cts-11    f67ffb9+     clock tree  +0.3      0.0          +8.1      .         .     67,274   9,166   on place-11
+grt-9     f67ffb9+     global rt.  -894.4    -37,760      .         .         .     .        .       on cts-11; wire +19%, stopped, dropped
+place-12  f67ffb9+     placement   -41.6     -1,399       -4.0      .         .     64,567   8,670   no scheduler region; loop +148.7, dropped
+place-13  f67ffb9+     placement   -3.9      -3.9         -0.4      .         .     64,514   8,571   region at density 0.7; loop +209.6
+cts-12    f67ffb9+     clock tree  +0.5      0.0          +8.0      .         .     67,437   9,079   on place-13; more cells than cts-10
+grt-10    f67ffb9+     global rt.  -0.2      -0.2         +7.7      0         .     .        .       on cts-12; wire +3.8%, more load; dropped
 ========= ============ =========== ========= ============ ========= ========= ===== ======== ======= =====================================
 
 Area is the standard-cell area in um2, after placement for the placement
@@ -96,5 +103,5 @@ Run record: rev B detailed routing stop and hold of the placed ECO  ``revb-2``
 Run record: the clock tree of cts-7 and signoff-4               ``place-8`` to ``cts-7``
 Run record: signoff-4, one clean make signoff                   ``signoff-4``, ``swap-4``, ``revb-3``, ``revb-4``
 Run record: signoff-5, the release run                          ``signoff-5``, ``revb-5``
-Run record: area and power recovery at the clock tree           ``cts-8`` to ``cts-10``, ``grt-8``, ``place-10``
+Run record: area and power recovery at the clock tree           ``cts-8`` to ``cts-12``, ``grt-8`` to ``grt-10``, ``place-10`` to ``place-13``
 ============================================================== =================================
