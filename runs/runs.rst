@@ -79,6 +79,9 @@ place-12  f67ffb9+     placement   -41.6     -1,399       -4.0      .         . 
 place-13  f67ffb9+     placement   -3.9      -3.9         -0.4      .         .     64,514   8,571   region at density 0.7; loop +209.6
 cts-12    f67ffb9+     clock tree  +0.5      0.0          +8.0      .         .     67,437   9,079   on place-13; more cells than cts-10
 grt-10    f67ffb9+     global rt.  -0.2      -0.2         +7.7      0         .     .        .       on cts-12; wire +3.8%, more load; dropped
+route-6   f67ffb9      detail rt.  .         .            .         0         0     .        .       release run, 12 threads, 94 minutes
+repair-8  f67ffb9      repair      +22.6     0.0          +4.7      .         0     .        .       201 nets routed again, 67 minutes
+signoff-6 f67ffb9      sign-off    +22.2     0.0          +6.0      0         0     67,782   9,112   release run of 1.1, SIGNOFF PASS
 ========= ============ =========== ========= ============ ========= ========= ===== ======== ======= =====================================
 
 Area is the standard-cell area in um2, after placement for the placement
@@ -103,5 +106,6 @@ Run record: rev B detailed routing stop and hold of the placed ECO  ``revb-2``
 Run record: the clock tree of cts-7 and signoff-4               ``place-8`` to ``cts-7``
 Run record: signoff-4, one clean make signoff                   ``signoff-4``, ``swap-4``, ``revb-3``, ``revb-4``
 Run record: signoff-5, the release run                          ``signoff-5``, ``revb-5``
+Run record: signoff-6, the release run of release 1.1           ``route-6``, ``repair-8``, ``signoff-6``
 Run record: area and power recovery at the clock tree           ``cts-8`` to ``cts-12``, ``grt-8`` to ``grt-10``, ``place-10`` to ``place-13``
 ============================================================== =================================

@@ -11,9 +11,9 @@ The core runs at 850 MHz at SS (0.63 V, 100 C). The tile is implemented flat
 with 19 SRAM macros. Rev A is the main design. Rev B adds a starvation guard
 to the scheduler as an ECO script on the routed rev A database.
 
-![Routed tile of run signoff-5, cells by unit](runs/tile.png)
+![Routed tile of run signoff-6, cells by unit](runs/tile.png)
 
-The picture is the routed tile of run `signoff-5` (248.3 x 165.5 um),
+The picture is the routed tile of run `signoff-6` (248.3 x 165.5 um),
 drawn by `make pictures`. The list, directory and position-table macros
 stand in the west half of the north and south rows and the grid macros in
 the east half, the context register files near the east edge, and the
@@ -34,67 +34,83 @@ signoff/vega_engine_revb.toml --release` both gave SIGNOFF PASS, and every
 own check of `make signoff` passed. The tile is signed off in both
 revisions, and nothing is open in `signoff/pending`.
 
-## Release 1.1 (in progress)
+## Release 1.1 (release run under way)
 
 Release 1.1 recovers area and power from the cells that the flow adds
 after synthesis, with the RTL, the function, the outline, the macros, the
-power grid and every target of release 1.0 unchanged. Its flow changes are
-on main; its release run has not been made, so every figure in the table
-below "Targets and results" is still that of `signoff-5`. The runs so far
-stop at the clock tree and global route, and are recorded in "Run record:
-area and power recovery at the clock tree".
+power grid and every target of release 1.0 unchanged. Its release run
+`signoff-6` is one `make signoff SIGNOFF_FLAGS=--record` on a fresh clone
+of f67ffb9 with an empty build folder, recorded in "Run record: signoff-6,
+the release run of release 1.1". Rev A is built and signed off in it
+(SIGNOFF PASS in the recording run); rev B, the own checks and the two
+`--release` runs were still running when this was written, so release
+1.1 is not tagged yet.
 
-Landed (flow, judged at the clock tree, run `cts-10` against `cts-7`, the
-tree of `signoff-5`):
+What changed against release 1.0 (trials in "Run record: area and power
+recovery at the clock tree"):
 - The scan chains are stitched again after the tree by clock leaf, the
-  leaves from the latest arrival to the earliest (specification 9). Hold
-  buffers at scan inputs at the tree: 15 (13 alone, 2 shared with logic),
-  against 3,032 in `cts-7`.
+  leaves from the latest arrival to the earliest (specification 9).
 - The hold margin is 8 ps in place of 15, from the measured erosion of
   hold slack from the tree to the routed tile (3.2 ps in `signoff-5`).
-  Hold buffers at the tree: 899 against 3,960.
-- The tree is built without the builder's dummy loads: 1,372 tree cells
-  against 2,253 (881 `clkload*` cells gone), 461 balance buffers against
-  458, `core_clk` sinks 323.4 to 415.4 ps at SS.
-- Placed cells at the tree 67,367 against 71,275, standard-cell area
-  9,063.2 um2 against 9,476.7 um2; setup -0.4 ps at SS before the global
-  route repair, hold +8.0 ps at FF. At global route (`grt-8` against the
-  stage of `signoff-5`): 67,735 cells against 71,844, 9,107.6 um2 against
-  9,544.2 um2, no overflow, setup +0.6 ps, hold +8.0 ps, wire length
-  659,382 um against 686,602 um.
+- The tree is built without the builder's dummy loads (881 `clkload*`
+  cells in `signoff-5`).
+- Routing runs at 12 threads in place of 8.
 - `make release` makes the release's two sign-off runs on the finished
-  build, `make buffer-classes` counts the hold and placement buffers by
-  class, and `make ci` also runs the lock and design checks against the
-  rev B configuration (`make lock-revb`).
+  build; `make buffer-classes`, `make clock-power` and `make region-fill`
+  report buffers by class, the clock network's power by class and branch,
+  and the fill of the scheduler region.
 
-Open for release 1.1:
-- The release run: one `make signoff` from a clean checkout, then
-  `make release`, and the before-and-after table against `signoff-5`
-  (cells, area, hold buffers by class, placement buffers, tree cells,
-  cell and clock power on the workload, slack per mode and corner, port
-  skew, insertion and skew, slew, SLVT share, IR drop, rev B ECO size).
-  No run of these changes has been routed, so hold after routing, the
-  scan shift simulation of the final netlists, the clock targets after
-  routing and the rev B ECO on the new database are not shown yet. On the
-  slower machines the stages ran 1.4 to 1.8 times as long as in `signoff-5`
-  (placement 839 s against 618 s, clock tree 1,139 s against 772 s,
-  global route 749 s against 424 s, for the stages of c776f6b), so
-  a clean `make signoff` there takes 5 to 7 hours and should start at
-  the beginning of a working session.
-- Placement buffers: counted by class (4,197 on nets of other gates, 1,034
-  on register outputs, 263 in the `scan_en` tree at `cts-10`), none
-  removed. By the placement log, about 4,500 come from the placer's
-  timing-driven rebuffering (setup) and about 1,500 from its slew repair;
-  which limit each buffer still serves is not traced. One trial without
-  the placer's buffering (`place-10`) lost 105 ps of setup and grew the
-  cell area, and was dropped.
-- The scheduler region, placed as a ring around an empty centre with a 90
-  to 100% routing load along its inner west side, is not changed.
-- Clock power on the workload is not measured for the new tree; it needs
-  the routed tile and the sign-off command's workload run.
-- The other hold buffers: 653 from registers into logic and 231 from input
-  ports at `cts-10`, classed by launch and capture branch in the run
-  record, not reduced further.
+Before and after, rev A, `signoff-5` against `signoff-6` (the sign-off
+command's figures unless a make target is named):
+
+| Figure | `signoff-5` | `signoff-6` |
+|---|---|---|
+| Placed cells | 71,995 | 67,782 |
+| Standard-cell area | 9,559.6 um2 | 9,111.9 um2 |
+| Hold buffers at scan inputs (`make unit-cells`; target at most 323) | 3,233 | 29 |
+| Hold buffers at other pins (`make unit-cells`) | 1,001 | 943 |
+| Hold buffers by source and end (`make buffer-classes`) | not classed on the final database (at the tree `cts-7`: 2,639 register to scan, 393 register to logic and scan, 691 register to logic, 236 port to logic, 1 register to data) | 19 register to scan, 2 register to logic and scan, 717 register to logic, 234 port to logic |
+| Placement buffers | 5,492 | 5,490 (4,198 on gate outputs, 1,029 on register outputs, 263 in the `scan_en` tree) |
+| Clock tree cells (`clkbuf_*`, `clkload*`) | 2,253 | 1,372 |
+| Clock balance buffers | 458 | 461 |
+| Standard-cell power on the workload, TT | 12.1 mW | 11.38 mW |
+| of it clock network / sequential / combinational | 5.6 / 3.4 / 3.0 mW | 5.00 / 3.42 / 2.96 mW |
+| of it internal / switching / leakage | not kept | 7.49 / 3.80 / 0.086 mW |
+| Power on the workload, with the macros | 164.2 mW | 163.5 mW |
+| Setup WNS func SS / TT / FF (TNS 0 everywhere) | +22.6 / +296.2 / +392.0 ps | +22.2 / +298.4 / +391.9 ps |
+| Setup WNS shift SS / TT / FF | +762.0 / +903.5 / +979.9 ps | +673.7 / +850.8 / +948.3 ps |
+| Hold WNS, func and shift, SS / TT / FF | +19.9 / +15.0 / +9.9 ps | +24.2 / +13.8 / +6.0 ps |
+| Port skew at SS, `core_clk` (at most 58.8 ps) / `host_clk` | 42.7 / 22.2 ps | 49.3 / 22.6 ps |
+| Clock slew at TT | 28.8 ps | 23.4 ps |
+| Worst pin slew / capacitance at SS | 298.3 ps / 14.9 fF | 287.6 ps / 17.1 fF |
+| IR drop VDD / VSS | 1.98% / 1.84% | 1.98% / 1.83% |
+| Signal wire length | 555,175 um | 531,640 um |
+| DRC, LVS, router | 0, 7 of 7, 0 | 0, 7 of 7, 0 |
+| Sweep cycles | 2,538 | 2,538 |
+
+Still open in the release run: rev B's sign-off and ECO size (the ECO
+added 114 cells and swapped 19 to SLVT, against 114 and 92), the own
+checks (clock insertion and skew, SLVT share, scan shift of both
+revisions), and the two `--release` runs.
+
+Open for release 1.1, besides the run:
+- Placement buffers: counted by class, none removed. By the placement
+  log about 4,500 come from the placer's timing-driven rebuffering (setup)
+  and about 1,500 from its slew repair; one trial without the placer's
+  buffering (`place-10`) lost 105 ps of setup and grew the cell area.
+- The scheduler region (G4): the region fences the 1,030 loop registers
+  alone, and the placer keeps every other cell out of it, so the
+  registers pack along its edges towards their gates and leave the
+  centre empty (`make region-fill`). Three changes (the loop's gates in
+  the region, no region, a region at density 0.7) were tried at
+  placement and global route (`place-11` to `place-13`); none lowered
+  cells and area together, so the region is unchanged.
+- Clock power: the largest share left is the ungated `core_clk` tree,
+  where the 461 balance buffers (`BUFx8` and `BUFx12`) draw 2.12 mW
+  against 2.56 mW for the 1,372 tree buffers (`make clock-power`). A
+  balance with fewer and smaller cells was not tried.
+- The other hold buffers: 717 from registers into logic and 234 from
+  input ports, classed, not reduced further.
 
 `v1.0` stays buildable from its tag: `git checkout v1.0`, then `make
 signoff` and the two `signoff run ... --release` commands of its README,
@@ -149,10 +165,10 @@ and swap, fill, extraction, the integration views of both revisions, the
 rev B ECO with its own target check, `make signoff`, and release 1.0 with
 SIGNOFF PASS for rev A and rev B in `signoff-5`.
 
-Open: nothing is on the pending list. Release 1.1 is open: its flow
-changes are on main and its release run is not made (section "Release 1.1
-(in progress)"), so main's clock-tree stage is judged only at the tree
-(`cts-10`) and has not been routed or signed off. The weaknesses below
+Open: nothing is on the pending list. Release 1.1 is open: its release
+run `signoff-6` has built and signed off rev A of main's flow (SIGNOFF
+PASS in its recording run), and rev B, the own checks and the `--release`
+runs are not recorded yet (section "Release 1.1"). The weaknesses below
 miss no target of release 1.0.
 
 Weaknesses:
@@ -173,7 +189,13 @@ Weaknesses:
 - The pricer port registers are placed by the placer, not next to the east
   edge. Their clock arrivals are aligned by the balance instead.
 - The sink clustering of the tree builder keeps its defaults. The builder
-  no longer adds dummy loads (from release 1.1 on).
+  no longer adds dummy loads (from release 1.1 on). The balance buffers
+  draw 2.12 of the clock network's 5.00 mW on the workload in
+  `signoff-6`.
+- The scheduler region fences the loop registers alone, which stand as a
+  ring around an empty centre with a routing load of 90 to 100% on its
+  inner west side; three region changes tried did not lower cells and
+  area together.
 - The rev B ECO script repeats parts of the rev A clock-tree and scan
   scripts (the ungated leaf and the chain stitching), because the rev A
   scripts stay as they are for rev A to rebuild.
