@@ -117,9 +117,12 @@ dummy loads (``-dont_use_dummy_load``): in ``signoff-5`` it had hung 881
 2,253 tree cells, each a load that switches with the clock on every
 cycle, while the branches are balanced by timing afterwards anyway. In
 ``cts-10`` the tree without them has 1,372 cells and the balance below
-needed 461 buffers (458 before). The builder's own balancing of
-gated against ungated branches rests on its delay model, which missed the
-timed arrivals by up to 140 ps in ``signoff-3``, so it is switched off
+needed 461 buffers (458 before). On the workload the clock network drew
+5.00 mW in ``signoff-6`` against 5.6 mW in ``signoff-5``; the balance
+buffers draw 2.12 mW of it and the tree buffers 2.56 mW. The builder's
+own balancing of gated against ungated branches rests on its delay
+model, which missed the timed arrivals by up to 140 ps in ``signoff-3``,
+so it is switched off
 (``-no_insertion_delay``). The branches are then balanced by timing with
 placement estimates: every subtree whose latest sink arrives earlier than
 the latest sink of the clock less the skew goal is delayed by one buffer
@@ -194,7 +197,7 @@ bound, and 18 slots give 2,516.
 --------------
 
 At ``WINDOW_DEPTH`` 18 the tile has 62,444 standard cells after synthesis
-and 71,995 placed standard cells in the final database of run ``signoff-5``,
+and 67,782 placed standard cells in the final database of run ``signoff-6``,
 besides its 19 macros. These measured counts are the planned size of the
 tile from now on. They replace the estimate of 39,000 synthesized and 49,000
 to 52,000 placed cells that the units were first planned with, and the
@@ -245,16 +248,16 @@ synthesized                   synthesis            .                            
 synthesized buffers removed   placement            .                                                    -4,035
 synthesized tie cells removed placement            .                                                      -160
 port buffers                  placement            ``input*``, ``output*``                                 535
-placement buffers             placement            ``place*``                                            5,492
+placement buffers             placement            ``place*``                                            5,490
 tie cells                     placement            named after the load                                    144
-repair buffers                placement to repair  ``wire*``, ``load_slew*``, ``rebuffer*``, ``clone*``    609
-clock tree cells              clock tree           ``clkbuf_*``, ``clkload*``, ``delaybuf_*``            2,253
+repair buffers                placement to repair  ``wire*``, ``load_slew*``, ``rebuffer*``, ``clone*``    538
+clock tree cells              clock tree           ``clkbuf_*``, ``clkload*``, ``delaybuf_*``            1,372
 macro clock buffers           clock tree           ``macro_clock_buffer_*``                                 21
-clock balance buffers         clock tree           ``clock_delay_*``                                       458
+clock balance buffers         clock tree           ``clock_delay_*``                                       461
 hold buffers at macro inputs  clock tree to repair ``hold*``                                                 0
-hold buffers at scan inputs   clock tree to repair ``hold*``                                             3,233
-hold buffers at other pins    clock tree to repair ``hold*``                                             1,001
-placed cells                  final database       .                                                    71,995
+hold buffers at scan inputs   clock tree to repair ``hold*``                                                29
+hold buffers at other pins    clock tree to repair ``hold*``                                               943
+placed cells                  final database       .                                                    67,782
 ============================= ==================== ==================================================== ======
 
 The causes of the excess over the estimate are given below, unit by unit.
@@ -296,14 +299,15 @@ The causes of the excess over the estimate are given below, unit by unit.
 Synthesis puts 4,035 buffers into the rows. Placement removes them and
 buffers the nets again.
 
-The table above is that of ``signoff-5`` (release 1.0). From release 1.1
-on, the chains are stitched again by clock leaf after the tree (section 9)
-and hold is repaired with a margin of 8 ps in place of 15, from the
-measured erosion of hold slack by routing (3.2 ps from the tree to the
-routed tile, 1.2 ps by the swap, in ``signoff-5``). At the tree of
-``cts-10`` this left 899 hold buffers (15 at scan inputs, 653 from
-registers into logic, 231 from input ports) against 3,960 at the tree of
-``signoff-5``. The rows are renewed from the release run of release 1.1.
+The tables above are those of ``signoff-6`` (release 1.1). From release
+1.1 on, the chains are stitched again by clock leaf after the tree
+(section 9), the tree is built without dummy loads (section 1.3), and hold
+is repaired with a margin of 8 ps in place of 15, from the measured
+erosion of hold slack by routing (3.2 ps from the tree to the routed tile,
+1.2 ps by the swap, in ``signoff-5``). Against ``signoff-5`` (release 1.0)
+this took the hold buffers at scan inputs from 3,233 to 29, those at other
+pins from 1,001 to 943, the clock tree cells from 2,253 to 1,372 and the
+placed cells from 71,995 to 67,782.
 
 The estimate allowed about 7,000 hold buffers, five for each of the 1,510
 macro inputs, and about 3,000 cells for scan, the clock trees and repair.
