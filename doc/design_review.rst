@@ -161,24 +161,22 @@ The six cases below were found on the layout and run records of
 ``signoff-5`` (release 1.0), where the tile signs off but carries more
 cells and clock power than its function needs. The clock-tree runs named
 below are recorded in "Run record: area and power recovery at the clock
-tree". The release run of these changes has not been made yet, so the
-final figures stand open in the README.
+tree", and the release run of release 1.1 in "Run record: signoff-6,
+the release run of release 1.1".
 
 ==== ======================================= ======== ============================= =========================
 Id   Failing case                            Severity Fix                           Covered by
 ==== ======================================= ======== ============================= =========================
-G1   The chains were ordered by place        serious  The chains are stitched again ``cts-10`` (25 hold
+G1   The chains were ordered by place        serious  The chains are stitched again ``signoff-6``: 29 hold
      before the tree, so neighbours sat on            after the tree by clock leaf, buffers at scan inputs
-     different leaves and 3,233 scan inputs           the leaves from the latest    at the tree, against
-     carried hold buffers.                            arrival to the earliest       3,960 in all at the tree
-                                                      (specification 9).            of ``signoff-5``); the
-                                                                                    release run's count and
-                                                                                    ``make scan-shift``
+     different leaves and 3,233 scan inputs           the leaves from the latest    against 3,233 (``make
+     carried hold buffers.                            arrival to the earliest       unit-cells``); ``make
+                                                      (specification 9).            scan-shift`` SCANSHIFT
 G2   1,001 hold buffers at other pins with   minor    Hold margin from the measured ``cts-9``, ``cts-10``;
-     no traced cause.                                 erosion, 8 ps in place of 15  the release run's hold
-                                                      (specification 2.1); the      slack at FF and SS
-                                                      classes by branch and corner
-                                                      are counted there.
+     no traced cause.                                 erosion, 8 ps in place of 15  ``signoff-6``: 943 at
+                                                      (specification 2.1); the      other pins, hold +24.2
+                                                      classes by branch and corner  ps at SS and +6.0 ps at
+                                                      are counted there.            FF in both modes
 G3   5,492 placement buffers with no         minor    Counted by source            ``cts-10`` (account);
      account by class.                                (specification 2.1): 4,194   open, no class removed
                                                       on gate outputs, 1,039 on
@@ -193,10 +191,12 @@ G4   The scheduler region stands as a ring   minor    Cause: the region fences t
                                                       three region changes tried    README
                                                       lowered cells and area
                                                       together.
-G5   The clock network draws 5.6 of the      minor    The tree is built without    ``cts-8`` to ``cts-10``
-     cells' 12.1 mW on the workload, with             the builder's dummy loads,   (881 ``clkload*`` cells
-     default clustering and 458 balance               which were 881 of its 2,253  gone); the release
-     buffers.                                         cells (specification 1.3).   run's ``clock_power_mw``
+G5   The clock network draws 5.6 of the      minor    The tree is built without    ``signoff-6``:
+     cells' 12.1 mW on the workload, with             the builder's dummy loads,   ``clock_power_mw`` 5.00
+     default clustering and 458 balance               which were 881 of its 2,253  of 11.38 mW; ``make
+     buffers.                                         cells (specification 1.3).   clock-power`` (balance
+                                                      The balance buffers (2.12    buffers open)
+                                                      mW) are left as they are.
 G6   A release needed two sign-off runs by   minor    ``make release`` runs both    ``make release`` after
      hand after ``make signoff``, since               configurations with           ``make signoff``
      ``--record`` and ``--release`` can't             ``--release`` on the

@@ -59,8 +59,16 @@ The recording run inside ``make signoff`` gave::
     rebuilt, levels, faults, record
 
 ``record`` has nothing to compare in a recording run; it wrote 14
-figures to ``runs/signoff.csv``. The ``--release`` run of rev A is
-not recorded here yet.
+figures to ``runs/signoff.csv``. ``signoff run signoff/vega_engine.toml
+--release -j 3 --out build/signoff_release/vega_engine`` on the same
+build, with that record in the clone, gave::
+
+    SIGNOFF PASS vega_engine: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+``record`` passed 16 of 16 items. Every figure of the release run equals
+that of the recording run; only the simulator's own time differs. The
+figures per mode and corner are given below.
 
 ====== ====== ============== ============ ============
 Mode   Corner Setup WNS (ps) Setup TNS    Hold WNS (ps)

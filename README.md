@@ -42,9 +42,10 @@ power grid and every target of release 1.0 unchanged. Its release run
 `signoff-6` is one `make signoff SIGNOFF_FLAGS=--record` on a fresh clone
 of f67ffb9 with an empty build folder, recorded in "Run record: signoff-6,
 the release run of release 1.1". Rev A is built and signed off in it
-(SIGNOFF PASS in the recording run); rev B, the own checks and the two
-`--release` runs were still running when this was written, so release
-1.1 is not tagged yet.
+(SIGNOFF PASS in the recording run and SIGNOFF PASS with `--release`,
+29 checks passed, `record` 16 of 16); rev B's sign-off, the own checks and
+rev B's `--release` run were still running when this was written, so
+release 1.1 is not tagged yet.
 
 What changed against release 1.0 (trials in "Run record: area and power
 recovery at the clock tree"):
@@ -90,8 +91,11 @@ command's figures unless a make target is named):
 
 Still open in the release run: rev B's sign-off and ECO size (the ECO
 added 114 cells and swapped 19 to SLVT, against 114 and 92), the own
-checks (clock insertion and skew, SLVT share, scan shift of both
-revisions), and the two `--release` runs.
+checks (scan shift of both revisions and the rest), and rev B's
+`--release` run. `make targets`, run by hand on the build before them,
+met all 28 targets: `core_clk` registers 403 ps insertion and 103 ps
+skew (418 and 108 in `signoff-5`), macro pins 341 and 34 ps (345 and 30),
+`host_clk` 252 and 39 ps (254 and 38), SLVT 8.1% (7.7%).
 
 Open for release 1.1, besides the run:
 - Placement buffers: counted by class, none removed. By the placement
@@ -168,7 +172,8 @@ SIGNOFF PASS for rev A and rev B in `signoff-5`.
 Open: nothing is on the pending list. Release 1.1 is open: its release
 run `signoff-6` has built and signed off rev A of main's flow (SIGNOFF
 PASS in its recording run), and rev B, the own checks and the `--release`
-runs are not recorded yet (section "Release 1.1"). The weaknesses below
+run of rev B are not recorded yet; rev A passed its `--release` run
+(section "Release 1.1"). The weaknesses below
 miss no target of release 1.0.
 
 Weaknesses:
