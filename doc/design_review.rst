@@ -171,7 +171,7 @@ G1   The chains were ordered by place        serious  The chains are stitched ag
      before the tree, so neighbours sat on            after the tree by clock leaf, buffers at scan inputs
      different leaves and 3,233 scan inputs           the leaves from the latest    against 3,233 (``make
      carried hold buffers.                            arrival to the earliest       unit-cells``); ``make
-                                                      (specification 9).            scan-shift`` SCANSHIFT
+                                                      (specification 9).            scan-shift``
 G2   1,001 hold buffers at other pins with   minor    Hold margin from the measured ``cts-9``, ``cts-10``;
      no traced cause.                                 erosion, 8 ps in place of 15  ``signoff-6``: 943 at
                                                       (specification 2.1); the      other pins, hold +24.2
