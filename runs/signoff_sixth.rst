@@ -134,7 +134,36 @@ Inside the same ``make signoff``, the ECO added 114 cells (109 guard cells,
 4 count flops, 1 copied gate), touched 205 nets, of which 13 were cut on
 their own pins, and swapped 19 cells on late paths to SLVT (92 in
 ``signoff-5``), 133 cells added or swapped; setup +22.2 ps and hold +8.0 ps
-at the placed ECO. Its routing and sign-off are not recorded here yet.
+at the placed ECO. The incremental detailed routing
+took 4,258 s and ended with 0 violations; the rev B swap found no cell to
+swap (setup +22.7 ps, hold +7.8 ps at FF by the flow).
+
+The recording run ``signoff run signoff/vega_engine_revb.toml --record -D
+revb=build/revb -D reva=build/flow`` inside ``make signoff`` gave::
+
+    SIGNOFF PASS vega_engine_revb: 29 passed; not applicable: antenna,
+    rebuilt, levels, faults, record
+
+``frozen`` passed 7 of 7 (ports, clock tree, placement, pins, pin order
+and outline unchanged against the rev A database, and no except entry
+without a change). The figures per mode and corner are given below.
+
+====== ====== ============== ============ ============
+Mode   Corner Setup WNS (ps) Setup TNS    Hold WNS (ps)
+====== ====== ============== ============ ============
+func   SS     +22.7          0            +25.0
+func   TT     +275.7         0            +14.4
+func   FF     +378.7         0            +5.4
+shift  SS     +673.7         0            +25.0
+shift  TT     +850.8         0            +14.4
+shift  FF     +948.3         0            +5.4
+====== ====== ============== ============ ============
+
+``electrical`` passed 13 of 13 (worst slew 287.6 ps at SS, worst
+capacitance 17.5 fF). Port skew was 49.3 ps, clock slew 23.4 ps at TT, IR
+drop 1.98% (13.8 mV), DRC 0 violations, 67,896 placed cells, 9,126.3 um2,
+wire length 533,427 um, power 163.5 mW with 5.00 mW in the clock network.
+The ``--release`` run of rev B is not recorded here yet.
 
 The project's own checks
 ========================

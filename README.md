@@ -43,9 +43,10 @@ power grid and every target of release 1.0 unchanged. Its release run
 of f67ffb9 with an empty build folder, recorded in "Run record: signoff-6,
 the release run of release 1.1". Rev A is built and signed off in it
 (SIGNOFF PASS in the recording run and SIGNOFF PASS with `--release`,
-29 checks passed, `record` 16 of 16); rev B's sign-off, the own checks and
-rev B's `--release` run were still running when this was written, so
-release 1.1 is not tagged yet.
+29 checks passed, `record` 16 of 16). Rev B gave SIGNOFF PASS in the
+recording run (29 passed, `frozen` 7 of 7, 67,896 cells, setup +22.7 ps
+and hold +5.4 ps). The own checks and rev B's `--release` run were still
+running when this was written, so release 1.1 is not tagged yet.
 
 What changed against release 1.0 (trials in "Run record: area and power
 recovery at the clock tree"):
