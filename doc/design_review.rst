@@ -167,22 +167,24 @@ the release run of release 1.1".
 ==== ======================================= ======== ============================= =========================
 Id   Failing case                            Severity Fix                           Covered by
 ==== ======================================= ======== ============================= =========================
-G1   The chains were ordered by place        serious  The chains are stitched again ``signoff-6``: 29 hold
-     before the tree, so neighbours sat on            after the tree by clock leaf, buffers at scan inputs
+G1   The chains were ordered by place before serious  The chains are stitched again ``signoff-6``: 29 hold
+     the tree, so neighbours sat on                   after the tree by clock leaf, buffers at scan inputs
      different leaves and 3,233 scan inputs           the leaves from the latest    against 3,233 (``make
      carried hold buffers.                            arrival to the earliest       unit-cells``); ``make
-                                                      (specification 9).            scan-shift``
+                                                      (specification 9).            scan-shift`` and ``make
+                                                                                    scan-shift-revb`` pass
+                                                                                    (16 chains each)
 G2   1,001 hold buffers at other pins with   minor    Hold margin from the measured ``cts-9``, ``cts-10``;
      no traced cause.                                 erosion, 8 ps in place of 15  ``signoff-6``: 943 at
-                                                      (specification 2.1); the      other pins, hold +24.2
-                                                      classes by branch and corner  ps at SS and +6.0 ps at
-                                                      are counted there.            FF in both modes
-G3   5,492 placement buffers with no         minor    Counted by source            ``cts-10`` (account);
-     account by class.                                (specification 2.1): 4,194   open, no class removed
-                                                      on gate outputs, 1,039 on
+                                                      (specification 2.1); the      other pins, hold +24.2 ps
+                                                      classes by branch and corner  at SS and +6.0 ps at FF
+                                                      are counted there.            in both modes
+G3   5,492 placement buffers with no account minor    Counted by source             ``signoff-6`` (5,490 by
+     by class.                                        (specification 2.1): 4,198 on class); open, no class
+                                                      gate outputs, 1,029 on        removed
                                                       register outputs, 263 in the
                                                       ``scan_en`` tree.
-G4   The scheduler region stands as a ring   minor    Cause: the region fences the ``make region-fill`` on
+G4   The scheduler region stands as a ring   minor    Cause: the region fences the  ``make region-fill`` on
      around an empty centre with a 90 to              registers alone and keeps     the placed database;
      100% routing load on its inner side.             every other cell out, so the  ``place-11`` to
                                                       registers pack along its      ``place-13``, ``grt-9``,
@@ -191,14 +193,16 @@ G4   The scheduler region stands as a ring   minor    Cause: the region fences t
                                                       three region changes tried    README
                                                       lowered cells and area
                                                       together.
-G5   The clock network draws 5.6 of the      minor    The tree is built without    ``signoff-6``:
-     cells' 12.1 mW on the workload, with             the builder's dummy loads,   ``clock_power_mw`` 5.00
-     default clustering and 458 balance               which were 881 of its 2,253  of 11.38 mW; ``make
-     buffers.                                         cells (specification 1.3).   clock-power`` (balance
-                                                      The balance buffers (2.12    buffers open)
-                                                      mW) are left as they are.
-G6   A release needed two sign-off runs by   minor    ``make release`` runs both    ``make release`` after
-     hand after ``make signoff``, since               configurations with           ``make signoff``
-     ``--record`` and ``--release`` can't             ``--release`` on the
-     be combined.                                     finished build.
+G5   The clock network draws 5.6 of the      minor    The tree is built without the ``signoff-6``:
+     cells' 12.1 mW on the workload, with             builder's dummy loads, which  ``clock_power_mw`` 5.00
+     default clustering and 458 balance               were 881 of its 2,253 cells   of 11.38 mW; ``make
+     buffers.                                         (specification 1.3). The      clock-power`` (balance
+                                                      balance buffers (2.12 mW) are buffers open)
+                                                      left as they are.
+G6   A release needed two sign-off runs by   minor    ``make release`` runs both    ``make -n release``;
+     hand after ``make signoff``, since               configurations with           ``signoff-6`` ran the
+     ``--record`` and ``--release`` can't be          ``--release`` on the finished same two commands by
+     combined.                                        build.                        hand, with ``--out``, to
+                                                                                    start rev A's beside rev
+                                                                                    B's build
 ==== ======================================= ======== ============================= =========================

@@ -238,8 +238,8 @@ Not done in these runs
   after the release run of release 1.1 had started, see "The scheduler
   region" above.
 - The clock power on the workload needs a routed, extracted tile and the
-  workload run of the sign-off command, so the effect of the 881 dummy
-  loads is not measured yet.
-- No run of these changes has been routed: a detailed route takes about
-  an hour and a half on this machine, beyond what was left of the working
-  time for these runs.
+  workload run of the sign-off command, so it is measured only in the
+  release run (5.00 mW against 5.6 mW; "Run record: signoff-6, the release
+  run of release 1.1").
+- None of these trial runs was routed; the flow of ``cts-10`` and
+  ``grt-8`` was routed and signed off in the release run ``signoff-6``.

@@ -168,8 +168,36 @@ The ``--release`` run of rev B is not recorded here yet.
 The project's own checks
 ========================
 
-The own checks of ``make signoff`` run after rev B and are not recorded
-here yet.
+Every own check in ``make signoff`` passed on the build of ``signoff-6``,
+and ``make signoff`` ended with exit 0 after 6 hours 4 minutes (16:22 to
+22:26), with the rev A ``--release`` run and trial placements beside it
+for part of the time.
+
+=============================== ==============================================
+Check                           Result
+=============================== ==============================================
+``make check-floorplan``        0 failed, 0 open
+``make loop-slack``             worst +129.2 ps against 120 ps (placement as
+                                in ``signoff-5``)
+``make targets``                28 of 28 met, ``core_clk`` registers 403 ps
+                                and 103 ps, macro pins 341 ps and 34 ps,
+                                ``host_clk`` 252 ps and 39 ps, SLVT 8.1%
+``make targets-damage``         each damage (slvt, clock, keepout, power)
+                                misses, as it must
+``make scan-shift``             16 chains pass (607 flush and 631 random
+                                cycles), damaged chains 5 and 9 fail
+``make reset-x``                pass
+``make scan-shift-revb``        16 chains of the rev B netlist pass
+``make revb-targets``           5 of 5 met, 132 cells added or moved (114
+                                added, 18 rev A cells resized to SLVT),
+                                power grid unchanged, count flops on the
+                                ungated leaf ``clock_delay_net_12213`` and in
+                                chain 6, chains 6.2% apart
+``make revb-targets-damage``    each of the five damages misses, as it must
+``make starvation-reva``        both rev B starvation runs fail on the rev A
+                                RTL at the request order, and the check fails
+                                on the rev B RTL
+=============================== ==============================================
 
 Cells and buffers
 =================

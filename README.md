@@ -34,19 +34,19 @@ signoff/vega_engine_revb.toml --release` both gave SIGNOFF PASS, and every
 own check of `make signoff` passed. The tile is signed off in both
 revisions, and nothing is open in `signoff/pending`.
 
-## Release 1.1 (release run under way)
+## Release 1.1
 
 Release 1.1 recovers area and power from the cells that the flow adds
 after synthesis, with the RTL, the function, the outline, the macros, the
 power grid and every target of release 1.0 unchanged. Its release run
 `signoff-6` is one `make signoff SIGNOFF_FLAGS=--record` on a fresh clone
-of f67ffb9 with an empty build folder, recorded in "Run record: signoff-6,
-the release run of release 1.1". Rev A is built and signed off in it
-(SIGNOFF PASS in the recording run and SIGNOFF PASS with `--release`,
-29 checks passed, `record` 16 of 16). Rev B gave SIGNOFF PASS in the
-recording run (29 passed, `frozen` 7 of 7, 67,896 cells, setup +22.7 ps
-and hold +5.4 ps). The own checks and rev B's `--release` run were still
-running when this was written, so release 1.1 is not tagged yet.
+of f67ffb9 with an empty build folder (exit 0, every own check passed),
+followed by the two `--release` sign-off runs on that build, as `make
+release` makes them; they were started by hand, the rev A one while rev B
+was still building, so each was given a report folder of its own
+(`--out`). The record that they compare with is the one that the
+recording run wrote, committed here. The run is recorded in "Run record:
+signoff-6, the release run of release 1.1". Rev A gave SIGNOFF PASS with `--release` (29 passed, `record` 16 of 16). Rev B gave SIGNOFF PASS in its recording run, and its `--release` run was still running when this was written, so release 1.1 is not tagged yet.
 
 What changed against release 1.0 (trials in "Run record: area and power
 recovery at the clock tree"):
@@ -87,18 +87,20 @@ command's figures unless a make target is named):
 | Worst pin slew / capacitance at SS | 298.3 ps / 14.9 fF | 287.6 ps / 17.1 fF |
 | IR drop VDD / VSS | 1.98% / 1.84% | 1.98% / 1.83% |
 | Signal wire length | 555,175 um | 531,640 um |
+| Clock insertion and skew, `core_clk` registers at SS (`make targets`) | 418 / 108 ps | 403 / 103 ps |
+| Clock insertion and skew, `core_clk` macro pins / `host_clk` (`make targets`) | 345 / 30 ps, 254 / 38 ps | 341 / 34 ps, 252 / 39 ps |
+| SLVT share (`make targets`) | 7.7% | 8.1% |
+| Rev B: cells added or moved (`make revb-targets`, at most 300) | 202 (114 added, 88 resized) | 132 (114 added, 18 resized) |
+| Rev B: placed cells, setup / hold (func SS / FF) | 72,109, +22.1 / +10.0 ps | 67,896, +22.7 / +5.4 ps |
 | DRC, LVS, router | 0, 7 of 7, 0 | 0, 7 of 7, 0 |
 | Sweep cycles | 2,538 | 2,538 |
 
-Still open in the release run: rev B's sign-off and ECO size (the ECO
-added 114 cells and swapped 19 to SLVT, against 114 and 92), the own
-checks (scan shift of both revisions and the rest), and rev B's
-`--release` run. `make targets`, run by hand on the build before them,
-met all 28 targets: `core_clk` registers 403 ps insertion and 103 ps
-skew (418 and 108 in `signoff-5`), macro pins 341 and 34 ps (345 and 30),
-`host_clk` 252 and 39 ps (254 and 38), SLVT 8.1% (7.7%).
+Every target of the release is met: hold buffers at scan inputs 29
+against at most 323, placed cells, standard-cell area, the cells' power and
+the clock power each below `signoff-5`, and every target of release 1.0
+(table "Targets and results").
 
-Open for release 1.1, besides the run:
+Open after release 1.1 (listed, no target missed):
 - Placement buffers: counted by class, none removed. By the placement
   log about 4,500 come from the placer's timing-driven rebuffering (setup)
   and about 1,500 from its slew repair; one trial without the placer's
@@ -123,37 +125,38 @@ with `build/` empty.
 
 ## Targets and results
 
-The table gives each target against its measurement in `signoff-5`, the
-release run, unless another run is named. The runs are recorded in `runs/`,
-and the record "Run record: signoff-5, the release run" holds the
-command's lines.
+The table gives each target against its measurement in `signoff-6`, the
+release run of release 1.1, unless another run is named. The runs are
+recorded in `runs/`, and the record "Run record: signoff-6, the release
+run of release 1.1" holds the command's lines. The figures of release 1.0
+(`signoff-5`) stand in the before-and-after table above.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, rev A | SIGNOFF PASS | SIGNOFF PASS with `--release`: 29 checks pass, 5 have nothing to judge (frozen, antenna, rebuilt, levels, faults, each with the command's reason in the run record) | `signoff-5` |
-| Sign-off verdict, rev B | SIGNOFF PASS | SIGNOFF PASS with `--release`: 30 checks pass, `frozen` 7 of 7, `equiv` and `rtl` against the rev B synthesis and RTL, `bench` 16 of 16 with the starvation runs, setup +22.1 / +258.3 / +368.7 ps and hold +20.0 / +15.1 / +10.0 ps (func, SS / TT / FF) and 72,109 cells | `signoff-5` |
-| `sweep_cycles` on the workload | at most 2,600 | 2,538 | `signoff-5` (bench) |
-| Testbench, coverage, mutants, gate-level runs | pass | pass: 16 bench items, 99.8% of lines and 99.1% of branches, mutants 96.7% and 100% (control), 24 gate-level items | `signoff-5` |
-| Equivalence with the synthesized netlist and the RTL | proved | pass (`equiv` 6 of 6, `rtl` 6 of 6) | `signoff-5` |
-| Setup slack, func, SS / TT / FF | at least 0 | +22.6 / +296.2 / +392.0 ps, TNS 0 (shift +762.0 / +903.5 / +979.9 ps) | `signoff-5` |
-| Hold slack, func and shift, SS / TT / FF | at least 0 | +19.9 / +15.0 / +9.9 ps in both modes | `signoff-5` |
-| Clock slew at TT | at most 60 ps | 28.8 ps | `signoff-5` |
-| Port skew at the port registers, `core_clk` | at most 58.8 ps | 42.7 ps | `signoff-5` |
-| Port skew at the port registers, `host_clk` | at most 100 ps | 22.2 ps | `signoff-5` |
-| Pin slew, capacitance and fanout | Liberty's limits | no pin over, worst slew 298.3 ps against 320 ps and worst capacitance 14.9 fF against 23.0 fF at SS | `signoff-5` |
-| Static IR drop | 3% per rail | 1.98% (13.9 mV) on VDD and 1.84% (12.9 mV) on VSS at TT, fed at 320 M7 x M8 points | `signoff-5` |
-| DRC, LVS, routing | clean | 0 DRC violations, LVS 7 of 7, no router violation | `signoff-5` |
-| Power on the workload | (no limit) | 164.2 mW as the command reports it, of which 108.0 mW are the per-macro budgets that it adds, 44.1 mW the macro models (typical views, estimate) and 12.1 mW the standard cells | `signoff-5` |
-| Placed cells | about 50,000 | 71,995 (62,444 synthesized, 4,234 hold buffers, 458 clock balance buffers), with the account by unit in specification 2.1 | `signoff-5` |
-| Outline | 3:2 at 52%, die 41,094 to 41,096 um2 | die 248.292 x 165.510 um (41,094.8 um2), 52.2% at the floorplan | `signoff-5` (goals) |
-| M7 keep-out | a third of the M7 tracks | 1,360 of 3,880 die tracks (35.1%) and 1,292 of 3,812 core tracks (33.9%), with no wire in a stripe | `make check-floorplan` and `make targets` in `signoff-5` |
-| Scan chains | 16, one domain each, within 10% | 16 chains of 564 to 599 flops (6.2%), all 16 shift in simulation of the final netlists of both revisions | `make check-floorplan` and `make scan-shift` in `signoff-5` |
-| SLVT share | at most 28% | 7.7% of 71,995 cells | `make targets` in `signoff-5` |
-| Clock insertion and skew, `core_clk` at SS | at most 450 ps and 120 ps | registers 418 ps and 108 ps, macro pins 345 ps and 30 ps | `make targets` in `signoff-5` |
-| Clock insertion and skew, `host_clk` at SS | at most 350 ps and 80 ps | 254 ps and 38 ps | `make targets` in `signoff-5` |
-| Macro power on the workload | 6 mW (256x64, 256x32), 3 mW (64x64) | all under budget (typical views, estimate) | `make targets` in `signoff-5` |
-| Pick-loop slack at SS, placed | at least +120 ps | +129.2 ps worst, with `span` at +184.7 ps and the loop's fan-in in SLVT | `make loop-slack` in `signoff-5` |
-| Rev B ECO size | at most 300 cells added or moved | 202 (114 added and 88 rev A cells resized to their SLVT twins) | `make revb-targets` in `signoff-5` |
+| Sign-off verdict, rev A | SIGNOFF PASS | SIGNOFF PASS with `--release`: 29 checks pass, `record` 16 of 16, 5 have nothing to judge (frozen, antenna, rebuilt, levels, faults, each with the command's reason in the run record) | `signoff-6` |
+| Sign-off verdict, rev B | SIGNOFF PASS | SIGNOFF PASS in the recording run: 29 checks pass, `frozen` 7 of 7, setup +22.7 / +275.7 / +378.7 ps and hold +25.0 / +14.4 / +5.4 ps (func, SS / TT / FF) and 67,896 cells; the `--release` run is not recorded yet | `signoff-6` |
+| `sweep_cycles` on the workload | at most 2,600 | 2,538 | `signoff-6` (bench) |
+| Testbench, coverage, mutants, gate-level runs | pass | pass: 16 bench items, 99.8% of lines and 99.1% of branches, mutants 96.7% and 100% (control), 24 gate-level items | `signoff-6` |
+| Equivalence with the synthesized netlist and the RTL | proved | pass (`equiv` 6 of 6, `rtl` 6 of 6) | `signoff-6` |
+| Setup slack, func, SS / TT / FF | at least 0 | +22.2 / +298.4 / +391.9 ps, TNS 0 (shift +673.7 / +850.8 / +948.3 ps) | `signoff-6` |
+| Hold slack, func and shift, SS / TT / FF | at least 0 | +24.2 / +13.8 / +6.0 ps in both modes | `signoff-6` |
+| Clock slew at TT | at most 60 ps | 23.4 ps | `signoff-6` |
+| Port skew at the port registers, `core_clk` | at most 58.8 ps | 49.3 ps | `signoff-6` |
+| Port skew at the port registers, `host_clk` | at most 100 ps | 22.6 ps | `signoff-6` |
+| Pin slew, capacitance and fanout | Liberty's limits | no pin over, worst slew 287.6 ps against 320 ps and worst capacitance 17.1 fF against 23.0 fF at SS | `signoff-6` |
+| Static IR drop | 3% per rail | 1.98% (13.8 mV) on VDD and 1.83% (12.8 mV) on VSS at TT, fed at 320 M7 x M8 points | `signoff-6` |
+| DRC, LVS, routing | clean | 0 DRC violations, LVS 7 of 7, no router violation | `signoff-6` |
+| Power on the workload | (no limit) | 163.5 mW as the command reports it, of which 152.1 mW are the macros (per-macro budgets that the command adds, and the macro models with typical views, an estimate) and 11.38 mW the standard cells, 5.00 mW of it in the clock network | `signoff-6` |
+| Placed cells | about 50,000 | 67,782 (62,444 synthesized, 972 hold buffers, 461 clock balance buffers), with the account by unit in specification 2.1 | `signoff-6` |
+| Outline | 3:2 at 52%, die 41,094 to 41,096 um2 | die 248.292 x 165.510 um (41,094.8 um2), 52.2% at the floorplan | `signoff-6` (goals) |
+| M7 keep-out | a third of the M7 tracks | 1,360 of 3,880 die tracks (35.1%) and 1,292 of 3,812 core tracks (33.9%), with no wire in a stripe | `make check-floorplan` and `make targets` in `signoff-6` |
+| Scan chains | 16, one domain each, within 10% | 16 chains of 564 to 599 flops (6.2%), all 16 shift in simulation of the final netlists of both revisions | `make check-floorplan` and `make scan-shift` in `signoff-6` |
+| SLVT share | at most 28% | 8.1% of 67,782 cells | `make targets` in `signoff-6` |
+| Clock insertion and skew, `core_clk` at SS | at most 450 ps and 120 ps | registers 403 ps and 103 ps, macro pins 341 ps and 34 ps | `make targets` in `signoff-6` |
+| Clock insertion and skew, `host_clk` at SS | at most 350 ps and 80 ps | 252 ps and 39 ps | `make targets` in `signoff-6` |
+| Macro power on the workload | 6 mW (256x64, 256x32), 3 mW (64x64) | all under budget (typical views, estimate) | `make targets` in `signoff-6` |
+| Pick-loop slack at SS, placed | at least +120 ps | +129.2 ps worst | `make loop-slack` in `signoff-6` |
+| Rev B ECO size | at most 300 cells added or moved | 132 (114 added and 18 rev A cells resized to their SLVT twins) | `make revb-targets` in `signoff-6` |
 
 ## Status
 
@@ -167,15 +170,12 @@ reference model with its cases, the full RTL, the testbench, coverage and
 mutants in CI, the constraints of both modes, the flow from synthesis to
 GDS with scan, a clock tree balanced by timing, routing, a routed repair
 and swap, fill, extraction, the integration views of both revisions, the
-rev B ECO with its own target check, `make signoff`, and release 1.0 with
-SIGNOFF PASS for rev A and rev B in `signoff-5`.
+rev B ECO with its own target check, `make signoff`, release 1.0 with
+SIGNOFF PASS for rev A and rev B in `signoff-5`, and the area and power
+recovery of release 1.1 with SIGNOFF PASS for rev A in `signoff-6`.
 
-Open: nothing is on the pending list. Release 1.1 is open: its release
-run `signoff-6` has built and signed off rev A of main's flow (SIGNOFF
-PASS in its recording run), and rev B, the own checks and the `--release`
-run of rev B are not recorded yet; rev A passed its `--release` run
-(section "Release 1.1"). The weaknesses below
-miss no target of release 1.0.
+Open: nothing is on the pending list. Release 1.1 is open only on rev B's `--release` run of `signoff-6`, which was running when this was written; every other part of the release run passed (section "Release 1.1"). The weaknesses below
+miss no target.
 
 Weaknesses:
 - Icarus 13 cannot elaborate the RTL (loop variables that index packed
@@ -245,7 +245,11 @@ release`, which makes `signoff run signoff/vega_engine.toml --release` and
 `signoff run signoff/vega_engine_revb.toml --release -D revb=build/revb -D
 reva=build/flow` on the finished build. In `signoff-5`, `make signoff` took 3 hours 47 minutes
 without its sign-off runs, most of it in detailed routing and the routed
-repair, and each release run took about half an hour.
+repair, and each release run took about half an hour. In `signoff-6`, on
+a slower machine, `make signoff` took 6 hours 4 minutes with its two
+recording runs (detailed routing 94 minutes, the routed repair 67, rev B's
+routing 71), so a release run must start at the beginning of a working
+session.
 
 Flow stages, each redone only when the content of its inputs changes:
 `synth`, `floorplan`, `pdn`, `place`, `cts` (the tree in one session, the
@@ -270,7 +274,10 @@ inside `make signoff`. They are listed below.
 
 `make buffer-classes` counts the hold buffers of the final database (or
 of `BUFFER_ODB`) by source and end pins and the placement buffers by the
-source of their net. `make view-arcs` prints the clock-tree, input and output arcs of the
+source of their net. `make clock-power` sums the clock network's power on
+the workload by class (tree, balance, gate) and by branch, from the power
+table of the last sign-off run (`POWER_TSV`). `make region-fill` prints how
+the cells fill the scheduler region of the placed database. `make view-arcs` prints the clock-tree, input and output arcs of the
 timing models for the integration notes, `make pictures` draws the
 finished tile by unit, its clock trees and the global-route congestion into
 `build/flow/pictures/`, and `make unit-cells` counts the cells of each unit
