@@ -163,7 +163,19 @@ shift  FF     +948.3         0            +5.4
 capacitance 17.5 fF). Port skew was 49.3 ps, clock slew 23.4 ps at TT, IR
 drop 1.98% (13.8 mV), DRC 0 violations, 67,896 placed cells, 9,126.3 um2,
 wire length 533,427 um, power 163.5 mW with 5.00 mW in the clock network.
-The ``--release`` run of rev B is not recorded here yet.
+``signoff run signoff/vega_engine_revb.toml --release -j 3 -D
+revb=build/revb -D reva=build/flow --out
+build/signoff_release/vega_engine_revb`` on the same build, after the
+recording run, gave::
+
+    SIGNOFF PASS vega_engine_revb: 30 passed; not applicable: antenna,
+    rebuilt, levels, faults
+
+``record`` passed 16 of 16 items, and every figure equals that of the
+recording run; only the simulator's own time differs. The two release
+runs took 69 and 56 minutes (20:27 to 21:36 and 22:13 to 23:09), most of
+it in ``drc`` (4,144 s and 3,354 s, against 980 s in the recording run of
+rev A); both ran beside other work of the machine.
 
 The project's own checks
 ========================

@@ -46,7 +46,7 @@ release` makes them; they were started by hand, the rev A one while rev B
 was still building, so each was given a report folder of its own
 (`--out`). The record that they compare with is the one that the
 recording run wrote, committed here. The run is recorded in "Run record:
-signoff-6, the release run of release 1.1". Rev A gave SIGNOFF PASS with `--release` (29 passed, `record` 16 of 16). Rev B gave SIGNOFF PASS in its recording run, and its `--release` run was still running when this was written, so release 1.1 is not tagged yet.
+signoff-6, the release run of release 1.1". Both gave SIGNOFF PASS with `--release`: rev A 29 checks passed, rev B 30 (with `frozen` 7 of 7), `record` 16 of 16 in each, and every figure equal to the recording runs. Release 1.1 is tag `v1.1`.
 
 What changed against release 1.0 (trials in "Run record: area and power
 recovery at the clock tree"):
@@ -62,7 +62,7 @@ recovery at the clock tree"):
   report buffers by class, the clock network's power by class and branch,
   and the fill of the scheduler region.
 
-Before and after, rev A, `signoff-5` against `signoff-6` (the sign-off
+Before and after, `signoff-5` against `signoff-6`, rev A unless named (the sign-off
 command's figures unless a make target is named):
 
 | Figure | `signoff-5` | `signoff-6` |
@@ -134,7 +134,7 @@ run of release 1.1" holds the command's lines. The figures of release 1.0
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Sign-off verdict, rev A | SIGNOFF PASS | SIGNOFF PASS with `--release`: 29 checks pass, `record` 16 of 16, 5 have nothing to judge (frozen, antenna, rebuilt, levels, faults, each with the command's reason in the run record) | `signoff-6` |
-| Sign-off verdict, rev B | SIGNOFF PASS | SIGNOFF PASS in the recording run: 29 checks pass, `frozen` 7 of 7, setup +22.7 / +275.7 / +378.7 ps and hold +25.0 / +14.4 / +5.4 ps (func, SS / TT / FF) and 67,896 cells; the `--release` run is not recorded yet | `signoff-6` |
+| Sign-off verdict, rev B | SIGNOFF PASS | SIGNOFF PASS with `--release`: 30 checks pass, `frozen` 7 of 7, `equiv` and `rtl` against the rev B synthesis and RTL, `bench` 16 of 16 with the starvation runs, setup +22.7 / +275.7 / +378.7 ps and hold +25.0 / +14.4 / +5.4 ps (func, SS / TT / FF) and 67,896 cells | `signoff-6` |
 | `sweep_cycles` on the workload | at most 2,600 | 2,538 | `signoff-6` (bench) |
 | Testbench, coverage, mutants, gate-level runs | pass | pass: 16 bench items, 99.8% of lines and 99.1% of branches, mutants 96.7% and 100% (control), 24 gate-level items | `signoff-6` |
 | Equivalence with the synthesized netlist and the RTL | proved | pass (`equiv` 6 of 6, `rtl` 6 of 6) | `signoff-6` |
@@ -174,7 +174,7 @@ rev B ECO with its own target check, `make signoff`, release 1.0 with
 SIGNOFF PASS for rev A and rev B in `signoff-5`, and the area and power
 recovery of release 1.1 with SIGNOFF PASS for rev A in `signoff-6`.
 
-Open: nothing is on the pending list. Release 1.1 is open only on rev B's `--release` run of `signoff-6`, which was running when this was written; every other part of the release run passed (section "Release 1.1"). The weaknesses below
+Open: nothing is on the pending list. Release 1.1 is closed (tag `v1.1`, run `signoff-6`); what it leaves open is listed in section "Release 1.1". The weaknesses below
 miss no target.
 
 Weaknesses:
