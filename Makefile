@@ -11,10 +11,15 @@ export RTL_FILES
 # layout pictures are drawn without a display
 export QT_QPA_PLATFORM = offscreen
 
+# The core period is set in constraints/core_clock.tcl, which both modes
+# and flow/settings read, so every stage hashes it.
+FUNC_SDC  = constraints/func.sdc constraints/core_clock.tcl
+SHIFT_SDC = constraints/shift.sdc constraints/core_clock.tcl
+
 YOSYS    ?= yosys
 OPENROAD ?= openroad -no_init -exit
 
-.PHONY: synth floorplan pdn place cts global_route route extract repair swap finish gds views views-revb view-stages unit-cells pictures revb-sources revb-synth revb-gds revb-stages scan-shift-revb revb-targets revb-targets-damage clean-flow ci power-sources signoff release lock-revb buffer-classes clock-power region-fill targets targets-damage scan-shift scan-shift-damage reset-x reset-x-damage model-check bench mutants early check-floorplan check-floorplan-damage loop-slack
+.PHONY: synth floorplan pdn place cts global_route route extract repair swap finish gds views views-revb view-stages unit-cells pictures revb-sources revb-synth revb-gds revb-stages scan-shift-revb revb-targets revb-targets-damage clean-flow ci power-sources signoff release lock-revb buffer-classes clock-power region-fill targets targets-damage scan-shift scan-shift-damage reset-x reset-x-damage model-check bench mutants early check-floorplan check-floorplan-damage loop-slack endpoint-classes
 
 # ----------------------------------------------------------------------------
 # Stage runner
@@ -53,37 +58,37 @@ endef
 # ----------------------------------------------------------------------------
 
 synth:
-	$(call run_stage,synth,flow/synth.tcl $(FLOW_BUILD)/settings.synth $(RTL_FILES),1_synth.v,$(YOSYS) -c flow/synth.tcl,Floorplan)
+	$(call run_stage,synth,flow/synth.tcl $(FLOW_BUILD)/settings.synth constraints/core_clock.tcl $(RTL_FILES),1_synth.v,$(YOSYS) -c flow/synth.tcl,Floorplan)
 
 floorplan: synth
-	$(call run_stage,floorplan,flow/floorplan.tcl flow/libraries.tcl flow/scan.tcl $(FLOW_BUILD)/settings.floorplan constraints/func.sdc $(FLOW_BUILD)/synth.hash,2_1_floorplan.odb,$(OPENROAD) flow/floorplan.tcl,Placement)
+	$(call run_stage,floorplan,flow/floorplan.tcl flow/libraries.tcl flow/scan.tcl $(FLOW_BUILD)/settings.floorplan $(FUNC_SDC) $(FLOW_BUILD)/synth.hash,2_1_floorplan.odb,$(OPENROAD) flow/floorplan.tcl,Placement)
 
 pdn: floorplan
 	$(call run_stage,pdn,flow/pdn.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.pdn $(FLOW_BUILD)/floorplan.hash,2_2_pdn.odb,$(OPENROAD) flow/pdn.tcl,Placement)
 
 place: pdn
-	$(call run_stage,place,flow/place.tcl flow/libraries.tcl flow/scan.tcl flow/vt_swap.tcl $(FLOW_BUILD)/settings.place constraints/func.sdc $(FLOW_BUILD)/pdn.hash,3_place.odb,$(OPENROAD) flow/place.tcl,Clock trees)
+	$(call run_stage,place,flow/place.tcl flow/libraries.tcl flow/scan.tcl flow/vt_swap.tcl $(FLOW_BUILD)/settings.place $(FUNC_SDC) $(FLOW_BUILD)/pdn.hash,3_place.odb,$(OPENROAD) flow/place.tcl,Clock trees)
 
 cts: place
-	$(call run_stage,cts,flow/cts.sh flow/cts.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/scan.tcl flow/scan_order.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.cts constraints/func.sdc $(FLOW_BUILD)/place.hash,4_cts.odb,env OPENROAD='$(OPENROAD)' flow/cts.sh,Routing)
+	$(call run_stage,cts,flow/cts.sh flow/cts.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/scan.tcl flow/scan_order.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.cts $(FUNC_SDC) $(FLOW_BUILD)/place.hash,4_cts.odb,env OPENROAD='$(OPENROAD)' flow/cts.sh,Routing)
 
 global_route: cts
-	$(call run_stage,global_route,flow/global_route.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.global_route constraints/func.sdc $(FLOW_BUILD)/cts.hash,5_1_global_route.odb,$(OPENROAD) flow/global_route.tcl,Finishing)
+	$(call run_stage,global_route,flow/global_route.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.global_route $(FUNC_SDC) $(FLOW_BUILD)/cts.hash,5_1_global_route.odb,$(OPENROAD) flow/global_route.tcl,Finishing)
 
 route: global_route
-	$(call run_stage,route,flow/route.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.route constraints/func.sdc $(FLOW_BUILD)/global_route.hash,5_2_route.odb,$(OPENROAD) flow/route.tcl,Finishing)
+	$(call run_stage,route,flow/route.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.route $(FUNC_SDC) $(FLOW_BUILD)/global_route.hash,5_2_route.odb,$(OPENROAD) flow/route.tcl,Finishing)
 
 extract: route
 	$(call run_stage,extract,flow/extract.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.extract $(FLOW_BUILD)/route.hash,5_2_route.spef,$(OPENROAD) flow/extract.tcl,Routed swap)
 
 repair: extract
-	$(call run_stage,repair,flow/repair.sh flow/repair.tcl flow/pin_cuts.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.route constraints/func.sdc $(FLOW_BUILD)/extract.hash,5_3_repair.odb,env OPENROAD='$(OPENROAD)' flow/repair.sh,Finishing)
+	$(call run_stage,repair,flow/repair.sh flow/repair.tcl flow/pin_cuts.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.route $(FUNC_SDC) $(FLOW_BUILD)/extract.hash,5_3_repair.odb,env OPENROAD='$(OPENROAD)' flow/repair.sh,Finishing)
 
 swap: repair
-	$(call run_stage,swap,flow/swap.sh flow/swap.tcl flow/extract.tcl flow/vt_swap.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.swap constraints/func.sdc $(FLOW_BUILD)/repair.hash,5_4_swap.odb,env OPENROAD='$(OPENROAD)' flow/swap.sh,end of file)
+	$(call run_stage,swap,flow/swap.sh flow/swap.tcl flow/extract.tcl flow/vt_swap.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.swap $(FUNC_SDC) $(FLOW_BUILD)/repair.hash,5_4_swap.odb,env OPENROAD='$(OPENROAD)' flow/swap.sh,end of file)
 
 finish: swap
-	$(call run_stage,finish,flow/finish.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.finish constraints/func.sdc $(FLOW_BUILD)/swap.hash,6_final.odb,$(OPENROAD) flow/finish.tcl,end of file)
+	$(call run_stage,finish,flow/finish.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.finish $(FUNC_SDC) $(FLOW_BUILD)/swap.hash,6_final.odb,$(OPENROAD) flow/finish.tcl,end of file)
 
 # GDS from the final DEF and the kit's cell layouts. The fakeram macros
 # have no layout in the kit, so their cells stay empty in the stream.
@@ -144,11 +149,11 @@ unit-cells: finish
 # Timing models take one corner a session.
 view-stages:
 	$(call run_stage,views_abstract,flow/views_abstract.tcl $(VIEW_INPUTS),views/vega_engine.lef,$(VIEW_ENV) $(OPENROAD) flow/views_abstract.tcl,end of file)
-	$(call run_stage,views_func,flow/views_sdc.tcl constraints/func.sdc $(VIEW_INPUTS),views/vega_engine_func.sdc,$(VIEW_ENV) VIEW_MODE=func $(OPENROAD) flow/views_sdc.tcl,end of file)
-	$(call run_stage,views_shift,flow/views_sdc.tcl constraints/shift.sdc $(VIEW_INPUTS),views/vega_engine_shift.sdc,$(VIEW_ENV) VIEW_MODE=shift $(OPENROAD) flow/views_sdc.tcl,end of file)
-	$(call run_stage,views_slow,flow/views.tcl constraints/func.sdc $(VIEW_INPUTS),views/vega_engine_slow.lib,$(VIEW_ENV) VIEW_CORNER=slow $(OPENROAD) flow/views.tcl,end of file)
-	$(call run_stage,views_typical,flow/views.tcl constraints/func.sdc $(VIEW_INPUTS),views/vega_engine_typical.lib,$(VIEW_ENV) VIEW_CORNER=typical $(OPENROAD) flow/views.tcl,end of file)
-	$(call run_stage,views_fast,flow/views.tcl constraints/func.sdc $(VIEW_INPUTS),views/vega_engine_fast.lib,$(VIEW_ENV) VIEW_CORNER=fast $(OPENROAD) flow/views.tcl,end of file)
+	$(call run_stage,views_func,flow/views_sdc.tcl $(FUNC_SDC) $(VIEW_INPUTS),views/vega_engine_func.sdc,$(VIEW_ENV) VIEW_MODE=func $(OPENROAD) flow/views_sdc.tcl,end of file)
+	$(call run_stage,views_shift,flow/views_sdc.tcl $(SHIFT_SDC) $(VIEW_INPUTS),views/vega_engine_shift.sdc,$(VIEW_ENV) VIEW_MODE=shift $(OPENROAD) flow/views_sdc.tcl,end of file)
+	$(call run_stage,views_slow,flow/views.tcl $(FUNC_SDC) $(VIEW_INPUTS),views/vega_engine_slow.lib,$(VIEW_ENV) VIEW_CORNER=slow $(OPENROAD) flow/views.tcl,end of file)
+	$(call run_stage,views_typical,flow/views.tcl $(FUNC_SDC) $(VIEW_INPUTS),views/vega_engine_typical.lib,$(VIEW_ENV) VIEW_CORNER=typical $(OPENROAD) flow/views.tcl,end of file)
+	$(call run_stage,views_fast,flow/views.tcl $(FUNC_SDC) $(VIEW_INPUTS),views/vega_engine_fast.lib,$(VIEW_ENV) VIEW_CORNER=fast $(OPENROAD) flow/views.tcl,end of file)
 
 # Layout pictures of the finished tile: cells by unit, clock trees and
 # global-route congestion
@@ -209,6 +214,11 @@ check-floorplan-damage: place
 		fi; \
 		echo "check_floorplan fails on damage $$item, as it must"; \
 	done
+
+# Failing setup endpoints of the placed database, or of CLASS_ODB, by
+# unit and by start and end kind.
+endpoint-classes: place
+	$(OPENROAD) scripts/report_endpoint_classes.tcl
 
 # Fails while the pick loop has less than the rev B margin.
 loop-slack: place
@@ -326,10 +336,10 @@ revb-gds: revb-synth finish
 	@$(MAKE) --no-print-directory revb-stages FLOW_BUILD=$(REVB_BUILD)
 
 revb-stages:
-	$(call run_stage,revb_eco,eco/revb.tcl eco/find_nets.py eco/map_patch.py flow/vt_swap.tcl flow/pin_cuts.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.revb_eco constraints/func.sdc $(REVA_BUILD)/finish.hash $(FLOW_BUILD)/synth/synth.hash,7_revb_placed.odb,env REVA_BUILD=$(REVA_BUILD) REVB_SYNTH=$(FLOW_BUILD)/synth/1_synth.v $(OPENROAD) eco/revb.tcl,end of file)
+	$(call run_stage,revb_eco,eco/revb.tcl eco/find_nets.py eco/map_patch.py flow/vt_swap.tcl flow/pin_cuts.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.revb_eco $(FUNC_SDC) $(REVA_BUILD)/finish.hash $(FLOW_BUILD)/synth/synth.hash,7_revb_placed.odb,env REVA_BUILD=$(REVA_BUILD) REVB_SYNTH=$(FLOW_BUILD)/synth/1_synth.v $(OPENROAD) eco/revb.tcl,end of file)
 	$(call run_stage,revb_route,eco/revb_route.sh eco/revb_route.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.revb_route $(FLOW_BUILD)/revb_eco.hash,7_revb_routed.odb,env OPENROAD='$(OPENROAD)' eco/revb_route.sh,end of file)
-	$(call run_stage,revb_swap,flow/swap.sh flow/swap.tcl flow/extract.tcl flow/vt_swap.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.revb_swap constraints/func.sdc $(FLOW_BUILD)/revb_route.hash,7_revb_swap.odb,env OPENROAD='$(OPENROAD)' SWAP_SOURCE=7_revb_routed SWAP_TARGET=7_revb_swap flow/swap.sh,end of file)
-	$(call run_stage,revb_finish,flow/finish.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.revb_finish constraints/func.sdc $(FLOW_BUILD)/revb_swap.hash,7_revb.odb,env FINISH_SOURCE=7_revb_swap FINISH_TARGET=7_revb $(OPENROAD) flow/finish.tcl,end of file)
+	$(call run_stage,revb_swap,flow/swap.sh flow/swap.tcl flow/extract.tcl flow/vt_swap.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.revb_swap $(FUNC_SDC) $(FLOW_BUILD)/revb_route.hash,7_revb_swap.odb,env OPENROAD='$(OPENROAD)' SWAP_SOURCE=7_revb_routed SWAP_TARGET=7_revb_swap flow/swap.sh,end of file)
+	$(call run_stage,revb_finish,flow/finish.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.revb_finish $(FUNC_SDC) $(FLOW_BUILD)/revb_swap.hash,7_revb.odb,env FINISH_SOURCE=7_revb_swap FINISH_TARGET=7_revb $(OPENROAD) flow/finish.tcl,end of file)
 	$(call run_stage,revb_gds,flow/stream_gds.sh $(FLOW_BUILD)/revb_finish.hash,7_revb.gds,env GDS_NAME=7_revb flow/stream_gds.sh,end of file)
 
 scan-shift-revb: revb-gds

@@ -5,12 +5,13 @@
 # Times are in ps and loads in fF, the units of the ASAP7 libraries.
 
 source /opt/signoff/sdc.tcl
+source constraints/core_clock.tcl
 
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name core_clk -period 1176 [get_ports core_clk]
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
 create_clock -name host_clk -period 2000 [get_ports host_clk]
 
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
@@ -107,7 +108,7 @@ if {![info exists ::flow_scan_free]} {
     # Scan enable changes only between shift and capture, with idle shift
     # cycles around it, so its tree to every scan flop gets two core periods
     # and no hold check.
-    set_max_delay 2352 -ignore_clock_latency -from [get_ports scan_en]
+    set_max_delay [expr {2 * $core_clk_period}] -ignore_clock_latency -from [get_ports scan_en]
     set_false_path -hold -from [get_ports scan_en]
 }
 
@@ -123,7 +124,7 @@ set_input_delay {*}$host_outside 0 [get_ports host_rst_n]
 # Both resets assert asynchronously and are released through a reset
 # synchronizer in each domain. Their paths are bounded to one core period
 # and carry no hold check.
-set_max_delay 1176 -ignore_clock_latency -from $reset_ports
+set_max_delay $core_clk_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # ----------------------------------------------------------------------------
@@ -134,7 +135,7 @@ set_false_path -hold -from $reset_ports
 # through FIFO storage whose pointer is synchronized after it. The paths are
 # bounded to one core period, so that a pointer and its data arrive within
 # one synchronizer cycle, and carry no hold check.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]

@@ -5,6 +5,7 @@
 # Times are in ps and loads in fF, the units of the ASAP7 libraries.
 
 source /opt/signoff/sdc.tcl
+source constraints/core_clock.tcl
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -89,7 +90,7 @@ set_input_delay {*}$host_outside 0 [get_ports host_rst_n]
 
 # The chains never cross domains. The functional crossings keep the bound of
 # the functional mode and carry no hold check.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]

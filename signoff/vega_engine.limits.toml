@@ -20,7 +20,7 @@ fakeram7_256x32   = 6.0
 fakeregfile_64x64 = 3.0
 
 [timing]
-max_delay_ns = 1.176
+max_delay_ns = 1.052
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -29,7 +29,7 @@ max_delay_ns = 1.176
 [[timing.clock]]
 name           = "core_clk"
 modes          = ["func"]
-period_ns      = 1.176
+period_ns      = 1.052
 uncertainty_ns = [0.010, 0.035]
 
 [[timing.clock]]
