@@ -7,8 +7,9 @@ pricer on two credited request lanes, and adds (bumped price minus base price)
 times scale into the node's bucket of the position's book, in 48-bit fixed
 point. Commands and table loads arrive on a 128-bit AXI4-Stream at 500 MHz,
 and the grid of 8 books by 256 nodes leaves on a second one, clear on read.
-The core runs at 850 MHz at SS (0.63 V, 100 C). The tile is implemented flat
-with 19 SRAM macros. Rev A is the main design. Rev B adds a starvation guard
+The core runs at 950 MHz (`core_clk` 1.052 ns) at SS (0.63 V, 100 C) on
+main, and ran at 850 MHz (1.176 ns) in releases 1.0 and 1.1. The tile is
+implemented flat with 19 SRAM macros. Rev A is the main design. Rev B adds a starvation guard
 to the scheduler as an ECO script on the routed rev A database.
 
 ![Routed tile of run signoff-6, cells by unit](runs/tile.png)
@@ -21,9 +22,28 @@ scheduler in the center. The M7 keep-out stripes are drawn as outlines.
 `runs/clock_tree.png` shows the clock trees by level and
 `runs/congestion.png` the global-route load.
 
+## Status of main: the 950 MHz speed grade, in closure
+
+Main is the 950 MHz speed grade in closure, with `core_clk` at 1.052 ns
+and function, ports, outline, macros and every other target unchanged. It
+is not signed off. Every miss at 1.052 ns stands in `signoff/pending` with
+its figure until it closes. The period is set once, in
+`constraints/core_clock.tcl`, which both modes, the flow settings, the
+target report, `make loop-slack` and the rev B stages read.
+
+The signed-off design is release 1.1 at 850 MHz: commit fa4feaa, release
+run `signoff-6`, SIGNOFF PASS with `--release` for rev A
+(`vega_engine`) and rev B (`vega_engine_revb`). Release 1.0 is commit
+b68eb14 (run `signoff-5`). To rebuild release 1.1, clone the repository,
+`git checkout fa4feaa`, make `build/` an empty folder, then run `make
+signoff` and `make release`. Its sign-off compares with the locked limits
+of the speed grade that the machine holds now, so the `lock` check fails
+at fa4feaa (period 1.176 ns against the locked 1.052 ns), as it must; every
+other check judges the 850 MHz design against its own commit's limits.
+
 ## Release 1.0
 
-Release 1.0 is tag `v1.0`. Its flow and checks are those of commit
+Release 1.0 is commit b68eb14 (tag `v1.0` where the clone has tags). Its flow and checks are those of commit
 78bbcb4, which the release run `signoff-5` built from a clean checkout with
 an empty build folder. The later commits up to the tag change only the
 documents, the run records, CI's package install, the picture scripts
@@ -46,7 +66,10 @@ release` makes them; they were started by hand, the rev A one while rev B
 was still building, so each was given a report folder of its own
 (`--out`). The record that they compare with is the one that the
 recording run wrote, committed here. The run is recorded in "Run record:
-signoff-6, the release run of release 1.1". Both gave SIGNOFF PASS with `--release`: rev A 29 checks passed, rev B 30 (with `frozen` 7 of 7), `record` 16 of 16 in each, and every figure equal to the recording runs. Release 1.1 is tag `v1.1`.
+signoff-6, the release run of release 1.1". Both gave SIGNOFF PASS with
+`--release`: rev A 29 checks passed, rev B 30 (with `frozen` 7 of 7),
+`record` 16 of 16 in each, and every figure equal to the recording runs.
+Release 1.1 is commit fa4feaa (tag `v1.1` where the clone has tags).
 
 What changed against release 1.0 (trials in "Run record: area and power
 recovery at the clock tree"):
@@ -119,9 +142,10 @@ Open after release 1.1 (listed, no target missed):
 - The other hold buffers: 717 from registers into logic and 234 from
   input ports, classed, not reduced further.
 
-`v1.0` stays buildable from its tag: `git checkout v1.0`, then `make
-signoff` and the two `signoff run ... --release` commands of its README,
-with `build/` empty.
+Release 1.0 stays buildable from its commit: `git checkout b68eb14`, then
+`make signoff` and the two `signoff run ... --release` commands of its
+README, with `build/` empty (its `lock` check fails against the present
+lock, as for release 1.1).
 
 ## Targets and results
 
@@ -172,7 +196,8 @@ GDS with scan, a clock tree balanced by timing, routing, a routed repair
 and swap, fill, extraction, the integration views of both revisions, the
 rev B ECO with its own target check, `make signoff`, release 1.0 with
 SIGNOFF PASS for rev A and rev B in `signoff-5`, and the area and power
-recovery of release 1.1 with SIGNOFF PASS for rev A in `signoff-6`.
+recovery of release 1.1 with SIGNOFF PASS for rev A and rev B in
+`signoff-6`.
 
 Open: nothing is on the pending list. Release 1.1 is closed (tag `v1.1`, run `signoff-6`); what it leaves open is listed in section "Release 1.1". The weaknesses below
 miss no target.
