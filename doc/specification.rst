@@ -14,8 +14,8 @@ nodes), reprices every position that depends on the node through the pricer
 neighbor, and adds (bumped price minus base price) times scale into that
 node's bucket of the position's book. The scale is the quantity divided by the
 bump size and is loaded by the host with the base price. The tile is
-implemented flat in ASAP7 with 19 SRAM macros, at 850 MHz at the SS corner
-(0.63 V, 100 C).
+implemented flat in ASAP7 with 19 SRAM macros, at 950 MHz at the SS corner
+(0.63 V, 100 C). Releases 1.0 and 1.1 were signed off at 850 MHz.
 
 The ports, packets and ordering rules are in the interface datasheet. This
 document gives the units, the pipeline, the scheduler, the memories, the
@@ -34,7 +34,7 @@ RTL, the constraints, the flow and the sign-off configuration.
 ============== ========== ================= ==================================
 Name           Kind       Value             Use
 ============== ========== ================= ==================================
-``core_clk``   clock port 1.176 ns          sweep, tables, grid, pricer lanes
+``core_clk``   clock port 1.052 ns          sweep, tables, grid, pricer lanes
 ``host_clk``   clock port 2.000 ns          both AXI4-Stream ports
 ``func``       mode       ``scan_en`` = 0,  both clocks at their functional
                           ``test_mode`` = 0 periods
@@ -558,17 +558,22 @@ crossings of its M7 straps with the top's M8 straps.
 8 Timing budgets
 ================
 
-The core period is 1,176 ps. After 35 ps of setup uncertainty, 5% OCV on data
-and clock paths, clock to Q and setup, about 950 ps is left for logic and wire
-at SS. The SRAM clock to output is 218 ps typical, 240 ps with the 10% derate,
-so every SRAM output goes to a register with little logic between.
+The core period is 1,052 ps (950 MHz). Releases 1.0 and 1.1 ran at
+1,176 ps, and the figures of their runs are given at that period. After
+35 ps of setup uncertainty, 5% OCV on data and clock paths, clock to Q and
+setup, about 826 ps is left for logic and wire at SS, and synthesis maps to
+that target. The SRAM clock to output is 218 ps typical, 240 ps with the
+10% derate, which leaves about 590 ps after an SRAM output, so every SRAM
+output goes to a register with little logic between.
 
-The pricer ports have a budget of 470 ps outside the tile. Inside, 1,176 - 470
-- 35 - 96 (clock to Q of the port register) leaves 575 ps, so every pricer
+The pricer ports have a budget of 470 ps outside the tile. Inside, 1,052 - 470
+- 35 - 96 (clock to Q of the port register) leaves 451 ps, so every pricer
 port is registered inside the tile. The host ports leave 2,000 - 1,100 -
 60 - 96 = 744 ps. Hold uses 10 ps of uncertainty at SS and FF. Each crossing
-has ``set_max_delay -ignore_clock_latency`` of at most 1.176 ns and
-``set_false_path -hold``.
+has ``set_max_delay -ignore_clock_latency`` of one core period (1.052 ns)
+and ``set_false_path -hold``. Sign-off holds every port register within 5%
+of the period of the mean clock arrival of its clock's registers, 52.6 ps
+for ``core_clk``.
 
 The clock trees are built from LVT buffers with M5 trunks. At SS the
 ``core_clk`` registers see at most 450 ps of insertion delay and 120 ps of
