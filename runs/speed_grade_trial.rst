@@ -83,5 +83,48 @@ placement goals of the speed grade (WNS at least -53 ps, 5% of the period,
 and the loop at least 120 ps), so the RTL is frozen again at the RTL of
 release 1.1.
 
-Not checked in these runs: clock trees, hold repair, routing and extracted
-parasitics. The rev B guard's cost at the new period is measured separately.
+Clock tree and global route (cts-13, grt-11)
+============================================
+
+The ``place-14`` database was taken through the tree and global route of
+the release 1.1 flow unchanged, to see what the period costs there. At the
+tree the balance gives the ``core_clk`` sinks 329.0 to 417.2 ps (mean
+377.3 ps) and the 191 pricer port registers 329.0 to 355.8 ps (mean
+339.1 ps), so the port registers sit 38.2 ps early as a group, as in
+``signoff-6``. The tree stage ends at -3.4 ps with 772 hold buffers.
+
+Before its repair, global route reads -259.5 ps. The worst paths are those
+of ``scan_en`` to the scan flops, which the flow bounds to two core
+periods. The placement's slew repair built that net as a chain of about 30
+``BUFx16f`` buffers across the tile (2.0 ns), and the bound shrank by 248 ps
+with the period. After repair the worst path is a window slot's entry to a
+position-table macro address, -10.1 ps, where the macro is clocked 97 ps
+before the launching register::
+
+   Startpoint: scheduler.window_slot[13].stored_entry[11]$_DFF_P_
+   Endpoint: requests.table_bank[0].memory.macro
+    434.09  434.09   clock network delay (propagated)
+    337.03 1389.03   clock network delay (propagated)
+            -10.12   slack (VIOLATED)
+
+The figures are given below.
+
+============================== ========== ============
+Figure                         ``cts-13`` ``grt-11``
+============================== ========== ============
+Setup WNS at SS (ps)           -3.4       -10.1
+Setup TNS at SS (ps)           -24.6      -55.4
+Hold WNS at FF (ps)            +8.0       +8.0
+Hold buffers                   772        .
+Clock balance buffers          458        .
+Placed cells                   70,094     .
+Overflow                       .          0
+Signal wire length (um)        .          669,018
+============================== ========== ============
+
+Global route has no overflow and timing is nearly met, so ``grt-11`` went
+on to detailed routing as a measurement of the erosion at the new period.
+
+Not checked in these runs: extracted parasitics, the FF and TT corners of
+setup, and the shift mode. The rev B guard's cost at the new period is
+measured separately.
