@@ -85,6 +85,7 @@ signoff-6 f67ffb9      sign-off    +22.2     0.0          +6.0      0         0 
 place-14  13db011      placement   -18.0     -233.1       +0.9      .         .     67,356   8,890   1,052 ps; loop +241.0 ps
 cts-13    13db011      clock tree  -3.4      -24.6        +8.0      .         .     70,094   9,374   port registers 38.2 ps early
 grt-11    13db011      global rt.  -10.1     -55.4        +8.0      0         .     .        .       detailed routing as a measurement
+place-15  13db011+     placement   -31.5     -1,566.9     -1.6      .         .     67,733   8,914   rev B RTL placed; loop +212.1 ps
 ========= ============ =========== ========= ============ ========= ========= ===== ======== ======= =====================================
 
 Area is the standard-cell area in um2, after placement for the placement
@@ -112,4 +113,5 @@ Run record: signoff-5, the release run                          ``signoff-5``, `
 Run record: signoff-6, the release run of release 1.1           ``route-6``, ``repair-8``, ``signoff-6``
 Run record: area and power recovery at the clock tree           ``cts-8`` to ``cts-12``, ``grt-8`` to ``grt-10``, ``place-10`` to ``place-13``
 Run record: first placement at 1,052 ps (place-14)              ``place-14``, ``cts-13``, ``grt-11``
+Run record: pick loop at 1,052 ps                               ``place-14``, ``place-15``
 ============================================================== =================================
