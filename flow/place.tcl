@@ -6,6 +6,7 @@ source flow/settings
 source flow/libraries.tcl
 source flow/scan.tcl
 source flow/vt_swap.tcl
+source flow/scan_enable_tree.tcl
 
 read_db $build/2_2_pdn.odb
 read_constraints $func_sdc
@@ -31,6 +32,7 @@ check_constraints place
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+build_scan_enable_tree
 repair_design
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
