@@ -86,6 +86,7 @@ place-14  13db011      placement   -18.0     -233.1       +0.9      .         . 
 cts-13    13db011      clock tree  -3.4      -24.6        +8.0      .         .     70,094   9,374   port registers 38.2 ps early
 grt-11    13db011      global rt.  -10.1     -55.4        +8.0      0         .     .        .       detailed routing as a measurement
 place-15  13db011+     placement   -31.5     -1,566.9     -1.6      .         .     67,733   8,914   rev B RTL placed; loop +212.1 ps
+place-16  eca714d      placement   -18.0     -234.4       +0.9      .         .     67,264   8,816   scan enable tree, 6 levels
 ========= ============ =========== ========= ============ ========= ========= ===== ======== ======= =====================================
 
 Area is the standard-cell area in um2, after placement for the placement
