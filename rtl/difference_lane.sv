@@ -76,31 +76,37 @@ module difference_lane (
   logic operand_valid;
   logic align_valid;
   logic normal_valid;
+  logic difference_valid;
   logic tree_valid;
   logic product_valid;
+  logic window_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      unpack_valid  <= 1'b0;
-      operand_valid <= 1'b0;
-      align_valid   <= 1'b0;
-      normal_valid  <= 1'b0;
-      tree_valid    <= 1'b0;
-      product_valid <= 1'b0;
-      update_valid  <= 1'b0;
+      unpack_valid     <= 1'b0;
+      operand_valid    <= 1'b0;
+      align_valid      <= 1'b0;
+      normal_valid     <= 1'b0;
+      difference_valid <= 1'b0;
+      tree_valid       <= 1'b0;
+      product_valid    <= 1'b0;
+      window_valid     <= 1'b0;
+      update_valid     <= 1'b0;
     end else begin
-      unpack_valid  <= result_valid;
-      operand_valid <= unpack_valid;
-      align_valid   <= operand_valid;
-      normal_valid  <= align_valid;
-      tree_valid    <= normal_valid;
-      product_valid <= tree_valid;
-      update_valid  <= product_valid;
+      unpack_valid     <= result_valid;
+      operand_valid    <= unpack_valid;
+      align_valid      <= operand_valid;
+      normal_valid     <= align_valid;
+      difference_valid <= normal_valid;
+      tree_valid       <= difference_valid;
+      product_valid    <= tree_valid;
+      window_valid     <= product_valid;
+      update_valid     <= window_valid;
     end
   end
 
-  assign lane_idle = !(result_valid || unpack_valid || operand_valid || align_valid
-                       || normal_valid || tree_valid || product_valid || update_valid);
+  assign lane_idle = !(result_valid || unpack_valid || operand_valid || align_valid || normal_valid
+                       || difference_valid || tree_valid || product_valid || window_valid || update_valid);
 
   // ==========================================================================
   // Stage clock gates
@@ -110,8 +116,10 @@ module difference_lane (
   logic operand_clk;
   logic align_clk;
   logic normal_clk;
+  logic difference_clk;
   logic tree_clk;
   logic product_clk;
+  logic window_clk;
   logic update_clk;
 
   clock_gate unpack_gate (
@@ -142,9 +150,16 @@ module difference_lane (
     .gated_clk (normal_clk)
   );
 
-  clock_gate tree_gate (
+  clock_gate difference_gate (
     .clk       (clk),
     .enable    (normal_valid),
+    .scan_en   (scan_en),
+    .gated_clk (difference_clk)
+  );
+
+  clock_gate tree_gate (
+    .clk       (clk),
+    .enable    (difference_valid),
     .scan_en   (scan_en),
     .gated_clk (tree_clk)
   );
@@ -156,9 +171,16 @@ module difference_lane (
     .gated_clk (product_clk)
   );
 
-  clock_gate update_gate (
+  clock_gate window_gate (
     .clk       (clk),
     .enable    (product_valid),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
+  clock_gate update_gate (
+    .clk       (clk),
+    .enable    (window_valid),
     .scan_en   (scan_en),
     .gated_clk (update_clk)
   );
@@ -420,7 +442,7 @@ module difference_lane (
   end
 
   // ==========================================================================
-  // t+56: normalization and rounding of d, partial product tree
+  // t+56: normalization and rounding of d
   // ==========================================================================
 
   logic [26:0] normal_mantissa;
@@ -464,8 +486,38 @@ module difference_lane (
     product_shift        = 11'd285 - {difference_exponent[9], difference_exponent} - {3'd0, normal_scale_exponent};
   end
 
+  logic [23:0] difference_mantissa;
+  logic        difference_round;
+  logic [23:0] difference_scale_mantissa;
+  logic        difference_product_sign;
+  logic        difference_nan;
+  logic        difference_product_infinity;
+  logic        difference_infinity_seen;
+  logic        difference_product_zero;
+  logic [10:0] difference_shift;
+  logic [2:0]  difference_bank;
+  logic [7:0]  difference_address;
+
+  always_ff @(posedge difference_clk) begin
+    difference_mantissa         <= difference_truncated;
+    difference_round            <= round_increment;
+    difference_scale_mantissa   <= normal_scale_mantissa;
+    difference_product_sign     <= difference_sign ^ normal_scale_sign;
+    difference_nan              <= product_nan;
+    difference_product_infinity <= product_infinity;
+    difference_infinity_seen    <= (difference_infinity || normal_scale_infinity) && !product_nan;
+    difference_product_zero     <= product_zero;
+    difference_shift            <= product_shift;
+    difference_bank             <= normal_bank;
+    difference_address          <= normal_address;
+  end
+
+  // ==========================================================================
+  // t+57: partial product tree
+  // ==========================================================================
+
   // Rows of the mantissa product, with the rounding increment of d as the
-  // last row so that the multiply starts before the rounding is known.
+  // last row, so that d needs no carry before the multiply.
   localparam int ROWS = 25;
 
   function automatic int rows_after(int levels);
@@ -477,7 +529,8 @@ module difference_lane (
     return count;
   endfunction
 
-  localparam int LEVELS = 5;
+  localparam int LEVELS = 6;
+  localparam int TREE_ROWS = rows_after(LEVELS);
 
   logic [47:0] partial [LEVELS + 1][ROWS];
 
@@ -489,9 +542,9 @@ module difference_lane (
     end
 
     for (int r = 0; r < 24; r++) begin
-      partial[0][r] = difference_truncated[r] ? ({24'd0, normal_scale_mantissa} << r) : 48'd0;
+      partial[0][r] = difference_mantissa[r] ? ({24'd0, difference_scale_mantissa} << r) : 48'd0;
     end
-    partial[0][24] = round_increment ? {24'd0, normal_scale_mantissa} : 48'd0;
+    partial[0][24] = difference_round ? {24'd0, difference_scale_mantissa} : 48'd0;
 
     for (int l = 0; l < LEVELS; l++) begin
       for (int g = 0; g < rows_after(l) / 3; g++) begin
@@ -506,7 +559,7 @@ module difference_lane (
     end
   end
 
-  logic [47:0] tree_rows [4];
+  logic [47:0] tree_rows [TREE_ROWS];
   logic        tree_sign;
   logic        tree_nan;
   logic        tree_infinity;
@@ -517,35 +570,30 @@ module difference_lane (
   logic [7:0]  tree_address;
 
   always_ff @(posedge tree_clk) begin
-    for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < TREE_ROWS; r++) begin
       tree_rows[r] <= partial[LEVELS][r];
     end
-    tree_sign          <= difference_sign ^ normal_scale_sign;
-    tree_nan           <= product_nan;
-    tree_infinity      <= product_infinity;
-    tree_infinity_seen <= (difference_infinity || normal_scale_infinity) && !product_nan;
-    tree_zero          <= product_zero;
-    tree_shift         <= product_shift;
-    tree_bank          <= normal_bank;
-    tree_address       <= normal_address;
+    tree_sign          <= difference_product_sign;
+    tree_nan           <= difference_nan;
+    tree_infinity      <= difference_product_infinity;
+    tree_infinity_seen <= difference_infinity_seen;
+    tree_zero          <= difference_product_zero;
+    tree_shift         <= difference_shift;
+    tree_bank          <= difference_bank;
+    tree_address       <= difference_address;
   end
 
   // ==========================================================================
-  // t+57: last tree levels and mantissa product
+  // t+58: last tree level and mantissa product
   // ==========================================================================
 
-  logic [47:0] tree_level_sum;
-  logic [47:0] tree_level_carry;
   logic [47:0] final_sum;
   logic [47:0] final_carry;
 
   always_comb begin
-    tree_level_sum   = tree_rows[0] ^ tree_rows[1] ^ tree_rows[2];
-    tree_level_carry = ((tree_rows[0] & tree_rows[1]) | (tree_rows[0] & tree_rows[2])
-                        | (tree_rows[1] & tree_rows[2])) << 1;
-    final_sum        = tree_level_sum ^ tree_level_carry ^ tree_rows[3];
-    final_carry      = ((tree_level_sum & tree_level_carry) | (tree_level_sum & tree_rows[3])
-                        | (tree_level_carry & tree_rows[3])) << 1;
+    final_sum   = tree_rows[0] ^ tree_rows[1] ^ tree_rows[2];
+    final_carry = ((tree_rows[0] & tree_rows[1]) | (tree_rows[0] & tree_rows[2])
+                   | (tree_rows[1] & tree_rows[2])) << 1;
   end
 
   // Bits of the doubled product below the guard bit, decoded a cycle ahead
@@ -585,11 +633,49 @@ module difference_lane (
   end
 
   // ==========================================================================
-  // t+58: rounding to fixed point, saturation
+  // t+59: alignment of the product to the grid's fraction bits
   // ==========================================================================
 
-  // Increment with a prefix tree of ANDs, so that it stays log deep
-  // behind the shifter.
+  logic [48:0] product_doubled;
+  logic [49:0] product_window;
+
+  // A shift of 0 leaves the mantissa times 2 (one bit above the limit).
+  always_comb begin
+    product_doubled = {product_mantissa, 1'b0};
+    product_window  = {product_doubled, 1'b0} >> product_right_shift;
+  end
+
+  logic [48:0] window_truncated;
+  logic        window_guard;
+  logic        window_sticky;
+  logic        window_sign;
+  logic        window_special_nan;
+  logic        window_special_infinity;
+  logic        window_infinity_seen;
+  logic        window_special_zero;
+  logic        window_too_large;
+  logic [2:0]  window_bank;
+  logic [7:0]  window_address;
+
+  always_ff @(posedge window_clk) begin
+    window_truncated        <= product_window[49:1];
+    window_guard            <= product_window[0];
+    window_sticky           <= (product_doubled & product_sticky_mask) != 49'd0;
+    window_sign             <= product_sign;
+    window_special_nan      <= product_special_nan;
+    window_special_infinity <= product_special_infinity;
+    window_infinity_seen    <= product_infinity_seen;
+    window_special_zero     <= product_special_zero;
+    window_too_large        <= product_too_large;
+    window_bank             <= product_bank;
+    window_address          <= product_address;
+  end
+
+  // ==========================================================================
+  // t+60: rounding to fixed point, saturation
+  // ==========================================================================
+
+  // Increment with a prefix tree of ANDs, so that it stays log deep.
   function automatic logic [47:0] increment(logic [47:0] value);
     logic [63:0] ones [7];
     ones[0] = {16'd0, value};
@@ -601,11 +687,6 @@ module difference_lane (
     return value ^ {ones[6][46:0], 1'b1};
   endfunction
 
-  logic [48:0]  product_doubled;
-  logic [49:0]  product_window;
-  logic [48:0]  magnitude_truncated;
-  logic         magnitude_guard;
-  logic         magnitude_sticky;
   logic         magnitude_round;
   logic         positive_overflow;
   logic         negative_overflow;
@@ -616,39 +697,33 @@ module difference_lane (
   logic [47:0]  product_limit;
 
   always_comb begin
-    // A shift of 0 leaves the mantissa times 2 (one bit above the limit).
-    product_doubled     = {product_mantissa, 1'b0};
-    product_window      = {product_doubled, 1'b0} >> product_right_shift;
-    magnitude_truncated = product_window[49:1];
-    magnitude_guard     = product_window[0];
-    magnitude_sticky    = (product_doubled & product_sticky_mask) != 49'd0;
-    magnitude_round     = magnitude_guard && (magnitude_sticky || magnitude_truncated[0]);
+    magnitude_round     = window_guard && (window_sticky || window_truncated[0]);
 
-    positive_overflow   = magnitude_truncated[48:47] != 2'b00
-                          || (magnitude_truncated[46:0] == 47'h7FFF_FFFF_FFFF && magnitude_round);
-    negative_overflow   = magnitude_truncated[48]
-                          || (magnitude_truncated[47] && (magnitude_truncated[46:0] != 47'd0 || magnitude_round));
-    product_saturates   = product_too_large || (product_sign ? negative_overflow : positive_overflow);
+    positive_overflow   = window_truncated[48:47] != 2'b00
+                          || (window_truncated[46:0] == 47'h7FFF_FFFF_FFFF && magnitude_round);
+    negative_overflow   = window_truncated[48]
+                          || (window_truncated[47] && (window_truncated[46:0] != 47'd0 || magnitude_round));
+    product_saturates   = window_too_large || (window_sign ? negative_overflow : positive_overflow);
 
     // Rounding and negation share one increment, -(q + r) = ~q + (1 - r),
     // which is computed beside the rounding decision and selected after it.
-    magnitude_signed      = magnitude_truncated[47:0] ^ {48{product_sign}};
+    magnitude_signed      = window_truncated[47:0] ^ {48{window_sign}};
     magnitude_signed_next = increment(magnitude_signed);
-    product_rounded       = (product_sign ^ magnitude_round) ? magnitude_signed_next : magnitude_signed;
-    product_limit         = product_sign ? 48'h8000_0000_0000 : 48'h7FFF_FFFF_FFFF;
+    product_rounded       = (window_sign ^ magnitude_round) ? magnitude_signed_next : magnitude_signed;
+    product_limit         = window_sign ? 48'h8000_0000_0000 : 48'h7FFF_FFFF_FFFF;
   end
 
   logic product_finite;
 
-  assign product_finite = !product_special_nan && !product_special_infinity && !product_special_zero;
+  assign product_finite = !window_special_nan && !window_special_infinity && !window_special_zero;
 
   always_ff @(posedge update_clk) begin
-    update_bank      <= product_bank;
-    update_address   <= product_address;
-    update_increment <= !product_special_nan;
-    if (product_special_nan || product_special_zero) begin
+    update_bank      <= window_bank;
+    update_address   <= window_address;
+    update_increment <= !window_special_nan;
+    if (window_special_nan || window_special_zero) begin
       update_value <= 48'd0;
-    end else if (product_special_infinity || product_saturates) begin
+    end else if (window_special_infinity || product_saturates) begin
       update_value <= product_limit;
     end else begin
       update_value <= product_rounded;
@@ -661,9 +736,9 @@ module difference_lane (
       flag_infinity  <= 1'b0;
       flag_saturated <= 1'b0;
     end else begin
-      flag_nan       <= product_valid && product_special_nan;
-      flag_infinity  <= product_valid && product_infinity_seen;
-      flag_saturated <= product_valid && product_finite && product_saturates;
+      flag_nan       <= window_valid && window_special_nan;
+      flag_infinity  <= window_valid && window_infinity_seen;
+      flag_saturated <= window_valid && product_finite && product_saturates;
     end
   end
 
