@@ -75,7 +75,8 @@ module grid_bank (
   logic [7:0]  write_address;
   logic [15:0] write_count;
   logic [47:0] write_sum;
-  logic        write_overflow;
+  logic        write_operand_sign;
+  logic        write_value_sign;
 
   logic        memory_enable;
   logic        memory_write;
@@ -165,9 +166,10 @@ module grid_bank (
   assign added_sum = operand_sum + add_value;
 
   always_ff @(posedge write_clk) begin
-    write_address  <= add_address;
-    write_sum      <= added_sum;
-    write_overflow <= operand_sum[47] == add_value[47] && added_sum[47] != operand_sum[47];
+    write_address      <= add_address;
+    write_sum          <= added_sum;
+    write_operand_sign <= operand_sum[47];
+    write_value_sign   <= add_value[47];
     if (operand_count == 16'hFFFF) begin
       write_count <= operand_count;
     end else begin
@@ -175,7 +177,9 @@ module grid_bank (
     end
   end
 
-  // signed overflow of the add, reported at the write
-  assign flag_overflow = write_valid && write_overflow;
+  // The signed overflow of the add is decoded from the written sum, so that
+  // it does not wait for the top carry in the add cycle.
+  assign flag_overflow = write_valid && write_operand_sign == write_value_sign
+                         && write_sum[47] != write_operand_sign;
 
 endmodule
