@@ -41,7 +41,7 @@ module node_walker #(
   logic          [7:0][5:0]  next_group;
   logic          [7:0][11:0] entry_index;
   logic          [7:0][12:0] remaining;
-  logic          [2:0]       list_rr;
+  logic          [7:0]       rr_mask;
 
   logic          [2:0]       pending_count;
   logic          [3:0]       pending_take;
@@ -55,13 +55,43 @@ module node_walker #(
   logic          [3:0][63:0] list_data;
 
   // --------------------------------------------------------------------------
+  // Priority helpers
+  // --------------------------------------------------------------------------
+
+  // Bit i is set when any bit below i is set. Written as a prefix tree,
+  // because synthesis keeps a loop of ORs as a chain.
+  function automatic logic [31:0] any_below(logic [31:0] value);
+    logic [31:0] seen;
+    seen = value << 1;
+    for (int level = 0; level < 5; level++) begin
+      seen = seen | (seen << (1 << level));
+    end
+    return seen;
+  endfunction
+
+  function automatic logic [31:0] lowest_one(logic [31:0] value);
+    return value & ~any_below(value);
+  endfunction
+
+  function automatic logic [4:0] one_hot_index(logic [31:0] value);
+    logic [4:0]  index;
+    logic [31:0] positions;
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      for (int position = 0; position < 32; position++) begin
+        positions[position] = position[bit_index];
+      end
+      index[bit_index] = |(value & positions);
+    end
+    return index;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Directory read
   // --------------------------------------------------------------------------
 
   logic [7:0]  need;
   logic [7:0]  need_select;
   logic [2:0]  need_cursor;
-  logic [31:0] group_candidates;
   logic        group_found;
   logic [4:0]  found_group;
   logic        directory_read;
@@ -72,41 +102,47 @@ module node_walker #(
     end
   end
 
-  assign need_select = need & (~need + 8'd1);
+  assign need_select = 8'(lowest_one(32'(need)));
 
-  // Each cursor searches its own column of the node mask, so that the
-  // lowest cursor in NEED only selects a finished result.
+  // Each cursor searches its own column of the node mask a cycle ahead of
+  // its directory read, so that the directory address is a select of
+  // registered results. A cursor reads its result no earlier than two
+  // cycles after its group last moved, because it spends the cycle between
+  // in WAIT, and a cursor in DONE holds group 0 for the next sweep.
   logic [7:0][31:0] cursor_candidates;
+  logic [7:0][4:0]  cursor_first;
   logic [7:0][4:0]  cursor_found;
+  logic [7:0]       cursor_any;
 
   always_comb begin
     for (int cursor = 0; cursor < 8; cursor++) begin
       for (int group = 0; group < 32; group++) begin
         cursor_candidates[cursor][group] = node_mask[8 * group + cursor] && 6'(group) >= next_group[cursor];
       end
-      cursor_found[cursor] = '0;
-      for (int group = 31; group >= 0; group--) begin
-        if (cursor_candidates[cursor][group]) begin
-          cursor_found[cursor] = 5'(group);
-        end
-      end
+      cursor_first[cursor] = one_hot_index(lowest_one(cursor_candidates[cursor]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int cursor = 0; cursor < 8; cursor++) begin
+      cursor_found[cursor] <= cursor_first[cursor];
+      cursor_any[cursor]   <= |cursor_candidates[cursor];
     end
   end
 
   always_comb begin
-    need_cursor      = '0;
-    group_candidates = '0;
-    found_group      = '0;
+    need_cursor = '0;
+    group_found = 1'b0;
+    found_group = '0;
     for (int cursor = 0; cursor < 8; cursor++) begin
       if (need_select[cursor]) begin
-        need_cursor      = need_cursor | 3'(cursor);
-        group_candidates = group_candidates | cursor_candidates[cursor];
-        found_group      = found_group | cursor_found[cursor];
+        need_cursor = need_cursor | 3'(cursor);
+        group_found = group_found | cursor_any[cursor];
+        found_group = found_group | cursor_found[cursor];
       end
     end
   end
 
-  assign group_found    = |group_candidates;
   assign directory_read = |need && group_found;
 
   // --------------------------------------------------------------------------
@@ -114,10 +150,9 @@ module node_walker #(
   // --------------------------------------------------------------------------
 
   logic [7:0]  listing;
-  logic [7:0]  rr_mask;
-  logic [15:0] listing_unrolled;
-  logic [15:0] listing_first;
+  logic [7:0]  listing_after;
   logic [7:0]  list_select;
+  logic [7:0]  rr_mask_next;
   logic        window_room;
   logic        list_read;
   logic [2:0]  list_cursor;
@@ -129,14 +164,13 @@ module node_walker #(
   always_comb begin
     for (int cursor = 0; cursor < 8; cursor++) begin
       listing[cursor] = state[cursor] == LIST;
-      rr_mask[cursor] = 3'(cursor) >= list_rr;
     end
   end
 
-  // round robin from list_rr
-  assign listing_unrolled = {listing & ~rr_mask, listing & rr_mask};
-  assign listing_first    = listing_unrolled & (~listing_unrolled + 16'd1);
-  assign list_select      = listing_first[7:0] | listing_first[15:8];
+  // Round robin: rr_mask holds the cursors from list_rr upward.
+  assign listing_after = listing & rr_mask;
+  assign list_select   = |listing_after ? 8'(lowest_one(32'(listing_after))) : 8'(lowest_one(32'(listing)));
+  assign rr_mask_next  = list_select[7] ? 8'hFF : 8'(any_below(32'(list_select)));
 
   assign window_room = 7'(window_span) + 7'(pending_count) + 7'(fill_count) + 7'd4 <= 7'(WINDOW_DEPTH);
   assign list_read   = window_room && |listing;
@@ -195,12 +229,12 @@ module node_walker #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      state   <= {8{DONE}};
-      list_rr <= '0;
-    end else if (sweep_start) begin
-      state      <= {8{NEED}};
+      state      <= {8{DONE}};
       next_group <= '0;
-      list_rr    <= '0;
+      rr_mask    <= '1;
+    end else if (sweep_start) begin
+      state   <= {8{NEED}};
+      rr_mask <= '1;
     end else begin
       for (int cursor = 0; cursor < 8; cursor++) begin
         case (state[cursor])
@@ -210,7 +244,8 @@ module node_walker #(
                 state[cursor]      <= WAIT;
                 next_group[cursor] <= 6'(found_group) + 6'd1;
               end else begin
-                state[cursor] <= DONE;
+                state[cursor]      <= DONE;
+                next_group[cursor] <= '0;
               end
             end
           end
@@ -237,7 +272,7 @@ module node_walker #(
         endcase
       end
       if (list_read) begin
-        list_rr <= list_cursor + 3'd1;
+        rr_mask <= rr_mask_next;
       end
     end
   end
