@@ -144,16 +144,27 @@ module grid_bank (
     add_operand        <= data_match_second ? {write_count, write_sum} : memory_read_data;
   end
 
+  // Both sums are formed and the forwarding select comes last, because
+  // add_match_previous fans out to every bit and its buffer tree ahead of
+  // the adder closed the accumulation loop with no margin. The select is
+  // written as AND-OR, since synthesis merges two adders behind a mux into
+  // one adder with the mux at its input.
   logic [15:0] operand_count;
-  logic [47:0] operand_sum;
+  logic        operand_sign;
+  logic [47:0] forwarded_sum;
+  logic [47:0] stored_sum;
+  logic [47:0] added_sum;
 
   always_comb begin
+    forwarded_sum = write_sum + add_value;
+    stored_sum    = add_operand[47:0] + add_value;
+    added_sum     = (forwarded_sum & {48{add_match_previous}}) | (stored_sum & {48{!add_match_previous}});
     if (add_match_previous) begin
       operand_count = write_count;
-      operand_sum   = write_sum;
+      operand_sign  = write_sum[47];
     end else begin
       operand_count = add_operand[63:48];
-      operand_sum   = add_operand[47:0];
+      operand_sign  = add_operand[47];
     end
   end
 
@@ -161,14 +172,10 @@ module grid_bank (
   // L+3: write of sum and count
   // ==========================================================================
 
-  logic [47:0] added_sum;
-
-  assign added_sum = operand_sum + add_value;
-
   always_ff @(posedge write_clk) begin
     write_address      <= add_address;
     write_sum          <= added_sum;
-    write_operand_sign <= operand_sum[47];
+    write_operand_sign <= operand_sign;
     write_value_sign   <= add_value[47];
     if (operand_count == 16'hFFFF) begin
       write_count <= operand_count;
