@@ -176,27 +176,35 @@ module node_walker #(
   assign list_read   = window_room && |listing;
 
   // Each cursor computes its own step, so that the selected cursor's update
-  // does not wait for the selection.
+  // does not wait for the selection. The counters written back assume a
+  // whole word, because a cursor that takes its last entries goes to NEED
+  // and loads both again from the directory.
+  logic [7:0][2:0]  cursor_room;
   logic [7:0][2:0]  cursor_count;
   logic [7:0][3:0]  cursor_take;
   logic [7:0][11:0] cursor_next_index;
   logic [7:0][12:0] cursor_next_remaining;
   logic [7:0]       cursor_last;
+  logic [3:0][7:0]  cursor_in_bank;
 
   always_comb begin
     for (int cursor = 0; cursor < 8; cursor++) begin
-      if (remaining[cursor] < 13'(3'd4 - 3'(entry_index[cursor][1:0]))) begin
+      cursor_room[cursor] = 3'd4 - 3'(entry_index[cursor][1:0]);
+      cursor_last[cursor] = remaining[cursor] <= 13'(cursor_room[cursor]);
+      if (cursor_last[cursor]) begin
         cursor_count[cursor] = 3'(remaining[cursor]);
       end else begin
-        cursor_count[cursor] = 3'd4 - 3'(entry_index[cursor][1:0]);
+        cursor_count[cursor] = cursor_room[cursor];
       end
       for (int position = 0; position < 4; position++) begin
-        cursor_take[cursor][position] = 3'(position) >= 3'(entry_index[cursor][1:0])
-                                     && 3'(position) < 3'(entry_index[cursor][1:0]) + cursor_count[cursor];
+        cursor_take[cursor][position] = 2'(position) >= entry_index[cursor][1:0]
+                                     && remaining[cursor] > 13'(2'(position) - entry_index[cursor][1:0]);
       end
-      cursor_next_index[cursor]     = entry_index[cursor] + 12'(cursor_count[cursor]);
-      cursor_next_remaining[cursor] = remaining[cursor] - 13'(cursor_count[cursor]);
-      cursor_last[cursor]           = remaining[cursor] == 13'(cursor_count[cursor]);
+      cursor_next_index[cursor]     = {entry_index[cursor][11:2] + 10'd1, 2'b00};
+      cursor_next_remaining[cursor] = remaining[cursor] - 13'(cursor_room[cursor]);
+      for (int bank = 0; bank < 4; bank++) begin
+        cursor_in_bank[bank][cursor] = entry_index[cursor][3:2] == 2'(bank);
+      end
     end
   end
 
@@ -377,7 +385,7 @@ module node_walker #(
     logic [7:0] bank_address;
 
     assign bank_write   = list_write && table_write_address[1:0] == 2'(bank);
-    assign bank_read    = list_read && list_index[3:2] == 2'(bank);
+    assign bank_read    = list_read && |(list_select & cursor_in_bank[bank]);
     assign bank_address = bank_write ? table_write_address[9:2] : list_index[11:4];
 
     sram_256x64 memory (
