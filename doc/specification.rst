@@ -189,9 +189,9 @@ wrappers             both     ``sram_256x64``, ``sram_256x32``,
 ==================== ======== ================================================
 
 ``WINDOW_DEPTH`` is the size parameter, 12 to 24. It is 18. With the list
-word registered before the fill (section 5.1), 16 slots give 2,574 cycles on
-the workload in the reference model, which leaves too little of the 2,600
-bound, and 18 slots give 2,516.
+word registered before the fill (section 5.1) and the lanes of section 6.1
+(L = 62), 16 slots give 2,576 cycles on the workload in the reference model,
+which leaves too little of the 2,600 bound, and 18 slots give 2,518.
 
 2.1 Cell count
 --------------
@@ -336,14 +336,17 @@ t + 2     base price and scale registered in the request stage
 t + 3     request on ``pricer_requestN``, context written at its slot
 t + 51    result on ``pricer_resultN``, registered at the east edge
 t + 52    context read address at the lane's register file
-t + 53    to t + 58: subtract, multiply, rounding to fixed point
-t + 59    crossbar register
-t + L     grid bank read (L = 60)
+t + 53    to t + 60: subtract, multiply, rounding to fixed point (section 6.1)
+t + 61    crossbar register
+t + L     grid bank read (L = 62)
 t + L + 3 grid bank write of sum and count
 ========= ====================================================================
 
 The scheduler relies only on the read of a grid bank being followed by its
-write exactly three cycles later, at the same L for both lanes.
+write exactly three cycles later, at the same L for both lanes. Up to
+release 1.1, L was 60. Release 2.0 adds two cycles to each lane for the
+950 MHz grade (t + 56 and t + 59 in section 6.1), which lengthens the
+workload's sweep by two cycles and moves no request.
 
 4 Memories
 ==========
@@ -414,6 +417,13 @@ In each cycle:
 
 A cursor that leaves LIST in step 3 and one that leaves WAIT in step 2 can be
 served again only in the next cycle. list_rr is 0 at sweep cycle 0.
+
+The search of step 1 is registered for each cursor one cycle ahead of its
+directory read, so that the directory address is a select of registered
+results. A cursor changes k only in step 1 and then spends a cycle in WAIT,
+and a cursor in DONE holds k = 0, so the registered search is current
+whenever the cursor is served, at sweep cycle 0 too. The node mask changes
+only between sweeps.
 
 5.2 Window
 ----------
@@ -500,10 +510,30 @@ packet.
 
 Each lane registers its result port at the east edge, reads its context
 register file at the tag's slot, and computes the contribution of interface
-section 5.1 in a pipeline of 7 cycles (t + 52 to t + 58). It sends {bank,
+section 5.1 in a pipeline of 9 cycles (t + 52 to t + 60). It sends {bank,
 address, value, count increment} to the crossbar. The grid address follows
 from the tag's node and book. A NaN contribution is sent with a count
 increment of zero and a value of zero, so that the bank timing is unchanged.
+
+The stages of a lane are given below, by the cycle at whose end they are
+registered.
+
+========= ====================================================================
+Cycle     Stage
+========= ====================================================================
+t + 52    price unpacked, grid bank and address formed from the tag
+t + 53    context word from the register file, operands unpacked
+t + 54    magnitude compare, swap and alignment of d = price - base
+t + 55    mantissa add or subtract, leading zero count
+t + 56    normalization and rounding of d, product exponent and shift
+t + 57    partial-product tree of d times scale, down to three rows
+t + 58    last tree level and mantissa product
+t + 59    product shifted to the grid's fraction bits, sticky bit
+t + 60    rounding to fixed point, negation, saturation and flags
+========= ====================================================================
+
+The rounding increment of d enters the tree as its last row, so that d
+needs no carry before the multiply.
 
 6.2 Grid bank
 -------------
