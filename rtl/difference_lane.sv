@@ -381,6 +381,9 @@ module difference_lane (
 
   logic [27:0] mantissa_sum;
   logic [4:0]  leading_zeros;
+  logic [26:0] sum_unshifted;
+  logic [4:0]  sum_shift;
+  logic [9:0]  sum_exponent;
 
   always_comb begin
     if (align_subtract) begin
@@ -390,12 +393,23 @@ module difference_lane (
     end
 
     leading_zeros = count_leading_zeros({mantissa_sum[26:0], 5'b11111});
+
+    if (mantissa_sum[27]) begin
+      sum_unshifted = {mantissa_sum[27:2], mantissa_sum[1] | mantissa_sum[0]};
+      sum_shift     = 5'd0;
+      sum_exponent  = {2'b00, align_exponent} + 10'd1;
+    end else begin
+      sum_unshifted = mantissa_sum[26:0];
+      sum_shift     = leading_zeros;
+      sum_exponent  = {2'b00, align_exponent};
+    end
   end
 
   logic        normal_sign;
-  logic [27:0] normal_sum;
-  logic [4:0]  normal_leading_zeros;
-  logic [7:0]  normal_exponent;
+  logic [26:0] normal_unshifted;
+  logic [4:0]  normal_shift;
+  logic [9:0]  normal_exponent;
+  logic        normal_zero;
   logic        normal_nan;
   logic        normal_infinity;
   logic        normal_infinity_sign;
@@ -410,9 +424,10 @@ module difference_lane (
 
   always_ff @(posedge normal_clk) begin
     normal_sign           <= align_sign;
-    normal_sum            <= mantissa_sum;
-    normal_leading_zeros  <= leading_zeros;
-    normal_exponent       <= align_exponent;
+    normal_unshifted      <= sum_unshifted;
+    normal_shift          <= sum_shift;
+    normal_exponent       <= sum_exponent;
+    normal_zero           <= mantissa_sum == 28'd0;
     normal_nan            <= align_nan;
     normal_infinity       <= align_infinity;
     normal_infinity_sign  <= align_infinity_sign;
@@ -430,10 +445,6 @@ module difference_lane (
   // t+56: normalization and rounding of d
   // ==========================================================================
 
-  logic [26:0] normal_unshifted;
-  logic [4:0]  normal_shift;
-  logic [9:0]  normal_unshifted_exponent;
-  logic        normal_zero;
   logic [26:0] normal_mantissa;
   logic [9:0]  difference_exponent;
   logic [23:0] difference_truncated;
@@ -447,24 +458,9 @@ module difference_lane (
   logic        product_zero;
   logic [10:0] product_shift;
 
-  // The carry out of the add is resolved here rather than behind the
-  // leading zero count, where the add cycle has no room for it.
-  always_comb begin
-    if (normal_sum[27]) begin
-      normal_unshifted          = {normal_sum[27:2], normal_sum[1] | normal_sum[0]};
-      normal_shift              = 5'd0;
-      normal_unshifted_exponent = {2'b00, normal_exponent} + 10'd1;
-    end else begin
-      normal_unshifted          = normal_sum[26:0];
-      normal_shift              = normal_leading_zeros;
-      normal_unshifted_exponent = {2'b00, normal_exponent};
-    end
-    normal_zero = normal_sum == 28'd0;
-  end
-
   always_comb begin
     normal_mantissa      = normal_unshifted << normal_shift;
-    difference_exponent  = normal_unshifted_exponent - {5'd0, normal_shift};
+    difference_exponent  = normal_exponent - {5'd0, normal_shift};
     difference_truncated = normal_mantissa[26:3];
     round_increment      = normal_mantissa[2] && (normal_mantissa[3] || normal_mantissa[1] || normal_mantissa[0]);
 
