@@ -107,20 +107,15 @@ module grid_bank (
   assign access_data = memory_read_data;
 
   // ==========================================================================
-  // L+1: macro data, forwarding from the update two ahead
+  // L+1: macro data
   // ==========================================================================
-
-  logic [7:0]  add_address;
-  logic [47:0] add_value;
-  logic        add_increment;
-  logic        add_match_previous;
-  logic [63:0] add_operand;
 
   logic [7:0]  data_address;
   logic [47:0] data_value;
   logic        data_increment;
   logic        data_match_previous;
   logic        data_match_second;
+  logic [7:0]  add_address;
 
   always_ff @(posedge data_clk) begin
     data_address        <= bank_update_address;
@@ -131,40 +126,38 @@ module grid_bank (
   end
 
   // ==========================================================================
-  // L+2: add, forwarding from the update one ahead
+  // L+2: add
   // ==========================================================================
 
-  // The update read two cycles earlier is in its write cycle now, so its
-  // result replaces the macro data, which predates that write.
-  always_ff @(posedge add_clk) begin
-    add_address        <= data_address;
-    add_value          <= data_value;
-    add_increment      <= data_increment;
-    add_match_previous <= data_match_previous;
-    add_operand        <= data_match_second ? {write_count, write_sum} : memory_read_data;
-  end
-
-  // Both sums are formed and the forwarding select comes last, because
-  // add_match_previous fans out to every bit and its buffer tree ahead of
-  // the adder closed the accumulation loop with no margin. The select is
-  // written as AND-OR, since synthesis merges two adders behind a mux into
-  // one adder with the mux at its input.
-  logic [15:0] operand_count;
-  logic        operand_sign;
-  logic [47:0] forwarded_sum;
-  logic [47:0] stored_sum;
+  logic [47:0] add_value;
+  logic        add_increment;
+  logic [63:0] add_operand;
   logic [47:0] added_sum;
+  logic [15:0] added_count;
 
   always_comb begin
-    forwarded_sum = write_sum + add_value;
-    stored_sum    = add_operand[47:0] + add_value;
-    added_sum     = (forwarded_sum & {48{add_match_previous}}) | (stored_sum & {48{!add_match_previous}});
-    if (add_match_previous) begin
-      operand_count = write_count;
-      operand_sign  = write_sum[47];
+    added_sum = add_operand[47:0] + add_value;
+    if (add_operand[63:48] == 16'hFFFF) begin
+      added_count = add_operand[63:48];
     end else begin
-      operand_count = add_operand[63:48];
-      operand_sign  = add_operand[47];
+      added_count = add_operand[63:48] + {15'd0, add_increment};
+    end
+  end
+
+  // The operand is forwarded as it is registered, from the update one ahead
+  // (in its add cycle now) or two ahead (in its write cycle), because both
+  // wrote after this update's read. The add cycle then has no select, and
+  // back-to-back updates of one address close through the adder alone.
+  always_ff @(posedge add_clk) begin
+    add_address   <= data_address;
+    add_value     <= data_value;
+    add_increment <= data_increment;
+    if (data_match_previous) begin
+      add_operand <= {added_count, added_sum};
+    end else if (data_match_second) begin
+      add_operand <= {write_count, write_sum};
+    end else begin
+      add_operand <= memory_read_data;
     end
   end
 
@@ -175,13 +168,9 @@ module grid_bank (
   always_ff @(posedge write_clk) begin
     write_address      <= add_address;
     write_sum          <= added_sum;
-    write_operand_sign <= operand_sign;
+    write_count        <= added_count;
+    write_operand_sign <= add_operand[47];
     write_value_sign   <= add_value[47];
-    if (operand_count == 16'hFFFF) begin
-      write_count <= operand_count;
-    end else begin
-      write_count <= operand_count + {15'd0, add_increment};
-    end
   end
 
   // The signed overflow of the add is decoded from the written sum, so that
