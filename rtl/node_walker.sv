@@ -149,6 +149,8 @@ module node_walker #(
   // List read
   // --------------------------------------------------------------------------
 
+  // listing is a one-hot copy of the LIST state, kept in a register so that
+  // the round robin and the list macro address start from flop outputs.
   logic [7:0]  listing;
   logic [7:0]  listing_after;
   logic [7:0]  list_select;
@@ -160,12 +162,6 @@ module node_walker #(
   logic [5:0]  list_group;
   logic [2:0]  list_count;
   logic [3:0]  list_take;
-
-  always_comb begin
-    for (int cursor = 0; cursor < 8; cursor++) begin
-      listing[cursor] = state[cursor] == LIST;
-    end
-  end
 
   // Round robin: rr_mask holds the cursors from list_rr upward.
   assign listing_after = listing & rr_mask;
@@ -238,6 +234,7 @@ module node_walker #(
   always_ff @(posedge clk) begin
     if (reset) begin
       state      <= {8{DONE}};
+      listing    <= '0;
       next_group <= '0;
       rr_mask    <= '1;
     end else if (sweep_start) begin
@@ -263,7 +260,8 @@ module node_walker #(
             if (directory_count == '0) begin
               state[cursor] <= NEED;
             end else begin
-              state[cursor] <= LIST;
+              state[cursor]   <= LIST;
+              listing[cursor] <= 1'b1;
             end
           end
           LIST: begin
@@ -271,7 +269,8 @@ module node_walker #(
               entry_index[cursor] <= cursor_next_index[cursor];
               remaining[cursor]   <= cursor_next_remaining[cursor];
               if (cursor_last[cursor]) begin
-                state[cursor] <= NEED;
+                state[cursor]   <= NEED;
+                listing[cursor] <= 1'b0;
               end
             end
           end
