@@ -244,6 +244,32 @@ module difference_lane (
   logic [2:0]  operand_bank;
   logic [7:0]  operand_address;
 
+  // The exponent compare and difference of t+54 are formed here, behind the
+  // register file, so that the alignment shifter starts from registers.
+  logic [22:0] context_base_fraction;
+  logic        context_exponent_larger;
+  logic        operand_price_larger;
+  logic        operand_exponent_larger;
+  logic        operand_exponents_equal;
+  logic [7:0]  operand_exponent_difference;
+
+  always_comb begin
+    context_base_fraction   = context_base[22:0] & {23{context_base[30:23] != 8'd0}};
+    context_exponent_larger = unpack_price_exponent >= context_base[30:23];
+  end
+
+  always_ff @(posedge operand_clk) begin
+    operand_price_larger        <= {unpack_price_exponent, unpack_price_mantissa[22:0]}
+                                   >= {context_base[30:23], context_base_fraction};
+    operand_exponent_larger     <= context_exponent_larger;
+    operand_exponents_equal     <= unpack_price_exponent == context_base[30:23];
+    if (context_exponent_larger) begin
+      operand_exponent_difference <= unpack_price_exponent - context_base[30:23];
+    end else begin
+      operand_exponent_difference <= context_base[30:23] - unpack_price_exponent;
+    end
+  end
+
   always_ff @(posedge operand_clk) begin
     operand_price_sign     <= unpack_price_sign;
     operand_price_exponent <= unpack_price_exponent;
@@ -252,7 +278,7 @@ module difference_lane (
     operand_price_infinity <= unpack_price_infinity;
     operand_base_sign      <= context_base[31];
     operand_base_exponent  <= context_base[30:23];
-    operand_base_mantissa  <= {context_base[30:23] != 8'd0, context_base[22:0] & {23{context_base[30:23] != 8'd0}}};
+    operand_base_mantissa  <= {context_base[30:23] != 8'd0, context_base_fraction};
     operand_base_nan       <= context_base[30:23] == 8'hFF && context_base[22:0] != 23'd0;
     operand_base_infinity  <= context_base[30:23] == 8'hFF && context_base[22:0] == 23'd0;
     operand_scale_sign     <= context_scale[31];
@@ -272,55 +298,47 @@ module difference_lane (
   // d = price - base is formed as price + (-base) on magnitudes. The
   // shifter is steered by the exponents alone, and the full compare only
   // swaps the operands when the exponents are equal.
-  logic        price_larger;
-  logic        price_exponent_larger;
-  logic        exponents_equal;
   logic [7:0]  large_exponent;
   logic [23:0] large_mantissa;
   logic [23:0] shifted_mantissa;
-  logic [7:0]  exponent_difference;
   logic [26:0] small_extended;
   logic [26:0] small_shifted;
   logic [26:0] shifted_out_mask;
   logic        small_sticky;
   logic [26:0] small_aligned;
+  logic        subtract;
 
   always_comb begin
-    price_larger          = {operand_price_exponent, operand_price_mantissa[22:0]}
-                            >= {operand_base_exponent, operand_base_mantissa[22:0]};
-    price_exponent_larger = operand_price_exponent >= operand_base_exponent;
-    exponents_equal       = operand_price_exponent == operand_base_exponent;
-
-    if (price_exponent_larger) begin
-      large_exponent      = operand_price_exponent;
-      shifted_mantissa    = operand_base_mantissa;
-      exponent_difference = operand_price_exponent - operand_base_exponent;
+    if (operand_exponent_larger) begin
+      large_exponent   = operand_price_exponent;
+      shifted_mantissa = operand_base_mantissa;
     end else begin
-      large_exponent      = operand_base_exponent;
-      shifted_mantissa    = operand_price_mantissa;
-      exponent_difference = operand_base_exponent - operand_price_exponent;
+      large_exponent   = operand_base_exponent;
+      shifted_mantissa = operand_price_mantissa;
     end
-    large_mantissa = price_larger ? operand_price_mantissa : operand_base_mantissa;
+    large_mantissa = operand_price_larger ? operand_price_mantissa : operand_base_mantissa;
 
     small_extended   = {shifted_mantissa, 3'b000};
-    small_shifted    = small_extended >> exponent_difference[4:0];
-    shifted_out_mask = ~(27'h7FF_FFFF << exponent_difference[4:0]);
+    small_shifted    = small_extended >> operand_exponent_difference[4:0];
+    shifted_out_mask = ~(27'h7FF_FFFF << operand_exponent_difference[4:0]);
     small_sticky     = (small_extended & shifted_out_mask) != 27'd0;
 
-    if (exponents_equal && !price_larger) begin
+    if (operand_exponents_equal && !operand_price_larger) begin
       small_aligned = {operand_price_mantissa, 3'b000};
-    end else if (exponent_difference >= 8'd27) begin
+    end else if (operand_exponent_difference >= 8'd27) begin
       small_aligned = {26'd0, shifted_mantissa != 24'd0};
     end else begin
       small_aligned = {small_shifted[26:1], small_shifted[0] | small_sticky};
     end
+
+    subtract = operand_price_sign == operand_base_sign;
   end
 
   logic        align_subtract;
   logic        align_sign;
   logic [7:0]  align_exponent;
   logic [23:0] align_large;
-  logic [26:0] align_small;
+  logic [27:0] align_small;
   logic        align_nan;
   logic        align_infinity;
   logic        align_infinity_sign;
@@ -334,11 +352,11 @@ module difference_lane (
   logic [7:0]  align_address;
 
   always_ff @(posedge align_clk) begin
-    align_subtract       <= operand_price_sign == operand_base_sign;
-    align_sign           <= price_larger ? operand_price_sign : !operand_base_sign;
+    align_subtract       <= subtract;
+    align_sign           <= operand_price_larger ? operand_price_sign : !operand_base_sign;
     align_exponent       <= large_exponent;
     align_large          <= large_mantissa;
-    align_small          <= small_aligned;
+    align_small          <= {1'b0, small_aligned} ^ {28{subtract}};
     align_nan            <= operand_price_nan || operand_base_nan
                             || (operand_price_infinity && operand_base_infinity
                                 && operand_price_sign == operand_base_sign);
@@ -385,12 +403,13 @@ module difference_lane (
   logic [4:0]  sum_shift;
   logic [9:0]  sum_exponent;
 
+  // align_small is complemented for a subtract, and the carry-in rides on a
+  // low bit appended to both operands, so that the add has two operands.
+  logic [28:0] mantissa_total;
+
   always_comb begin
-    if (align_subtract) begin
-      mantissa_sum = {1'b0, align_large, 3'b000} - {1'b0, align_small};
-    end else begin
-      mantissa_sum = {1'b0, align_large, 3'b000} + {1'b0, align_small};
-    end
+    mantissa_total = {1'b0, align_large, 3'b000, 1'b1} + {align_small, align_subtract};
+    mantissa_sum   = mantissa_total[28:1];
 
     leading_zeros = count_leading_zeros({mantissa_sum[26:0], 5'b11111});
 
