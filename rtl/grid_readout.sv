@@ -78,7 +78,7 @@ module grid_readout (
   logic       read_active;
   logic [9:0] read_beat;
   logic       arriving;
-  logic [2:0] arriving_bank;
+  logic [7:0] arriving_banks;
   logic       last_clear_active;
   logic       abort_pending;
   logic [1:0] buffer_count;
@@ -100,7 +100,7 @@ module grid_readout (
       read_active             <= 1'b0;
       read_beat               <= 10'd0;
       arriving                <= 1'b0;
-      arriving_bank           <= 3'd0;
+      arriving_banks          <= 8'd0;
       last_clear_active       <= 1'b0;
       readout_done            <= 1'b0;
       abort_pending           <= 1'b0;
@@ -121,7 +121,7 @@ module grid_readout (
       read_active       <= issue;
       read_beat         <= next_beat;
       arriving          <= read_active && !host_in_core;
-      arriving_bank     <= {beat_pair(read_beat[1:0], read_beat[4:3]), read_beat[2]};
+      arriving_banks    <= 8'b0000_0001 << {beat_pair(read_beat[1:0], read_beat[4:3]), read_beat[2]};
       last_clear_active <= read_active && read_beat == 10'h3FF;
       readout_done      <= last_clear_active && !host_in_core;
 
@@ -172,14 +172,23 @@ module grid_readout (
   // Output buffer
   // ==========================================================================
 
+  // The bank of the low entry is held one-hot, and the high entry sits in
+  // the other bank of the pair, so each select bit drives one gate a bit.
   logic [127:0] arriving_data;
-  logic [2:0]   low_bank;
-  logic [2:0]   high_bank;
+  logic [7:0]   high_banks;
+  logic [7:0]   bank_column;
 
   always_comb begin
-    low_bank      = arriving_bank;
-    high_bank     = arriving_bank ^ 3'd1;
-    arriving_data = {access_data[high_bank], access_data[low_bank]};
+    for (int b = 0; b < 8; b++) begin
+      high_banks[b] = arriving_banks[b ^ 1];
+    end
+    for (int i = 0; i < 64; i++) begin
+      for (int b = 0; b < 8; b++) begin
+        bank_column[b] = access_data[b][i];
+      end
+      arriving_data[i]      = |(bank_column & arriving_banks);
+      arriving_data[64 + i] = |(bank_column & high_banks);
+    end
   end
 
   assign status_ready = core_ready && !host_in_core && !reading && !read_active && !arriving

@@ -45,7 +45,7 @@ module node_walker #(
 
   logic          [2:0]       pending_count;
   logic          [3:0]       pending_take;
-  logic          [1:0]       pending_bank;
+  logic          [3:0]       pending_banks;
   logic          [7:0]       pending_node;
 
   // bits 31 to 25 of a directory entry are reserved
@@ -299,8 +299,8 @@ module node_walker #(
 
   always_ff @(posedge clk) begin
     if (list_read) begin
-      pending_bank <= list_index[3:2];
-      pending_node <= {5'(list_group - 6'd1), list_cursor};
+      pending_banks <= 4'b0001 << list_index[3:2];
+      pending_node  <= {5'(list_group - 6'd1), list_cursor};
     end
   end
 
@@ -335,7 +335,17 @@ module node_walker #(
   logic [2:0]        packed_count;
   logic [3:0][20:0]  packed_entry;
 
-  assign fill_word = list_data[pending_bank];
+  // The bank is held one-hot, so that each select bit drives one gate a bit.
+  logic [3:0] bank_column;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_column[bank] = list_data[bank][i];
+      end
+      fill_word[i] = |(bank_column & pending_banks);
+    end
+  end
 
   always_comb begin
     for (int position = 0; position < 4; position++) begin
