@@ -544,6 +544,13 @@ pipeline (read at L - 1 and L - 2) and takes the newest matching sum and count
 instead of the macro's data. A read at L - 3 on the same bank cannot occur
 (section 5.3). The bank accepts a read on any cycle that is not a write.
 
+The forwarded sum and count are selected as the operand is registered at
+L + 1, the newer one from the adder output of the update one ahead and the
+older one from the write register of the update two ahead. The add at
+L + 2 then has no select, and updates of one address in consecutive cycles
+close through the adder alone. The signed overflow of the add is decoded
+at L + 3 from the written sum and the registered signs of both operands.
+
 6.3 Grid readout and clear
 --------------------------
 
