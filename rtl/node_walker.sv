@@ -336,7 +336,10 @@ module node_walker #(
   logic [3:0][20:0]  packed_entry;
 
   // The bank is held one-hot, so that each select bit drives one gate a bit.
-  logic [3:0] bank_column;
+  // The book mask is looked up in every bank's word ahead of the bank
+  // select, so that the select starts the packing without the lookup.
+  logic [3:0]      bank_column;
+  logic [3:0][3:0] bank_book_kept;
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
@@ -345,11 +348,11 @@ module node_walker #(
       end
       fill_word[i] = |(bank_column & pending_banks);
     end
-  end
-
-  always_comb begin
     for (int position = 0; position < 4; position++) begin
-      fill_keep[position] = pending_take[position] && book_mask[fill_word[16*position+10 +: 3]];
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_book_kept[position][bank] = book_mask[list_data[bank][16*position+10 +: 3]];
+      end
+      fill_keep[position] = pending_take[position] && |(bank_book_kept[position] & pending_banks);
     end
     fill_rank[0] = 3'd0;
     fill_rank[1] = 3'(fill_keep[0]);
