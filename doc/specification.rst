@@ -309,6 +309,11 @@ this took the hold buffers at scan inputs from 3,233 to 29, those at other
 pins from 1,001 to 943, the clock tree cells from 2,253 to 1,372 and the
 placed cells from 71,995 to 67,782.
 
+The tables are not yet regenerated for release 2.0. At 1,052 ps its RTL
+with the nine-stage lanes of section 6.1 synthesizes to 61,459 cells and
+places to 63,723 in the trial placement ``t6`` (run record "Run record:
+non-loop datapath at 1,052 ps"), before the clock tree and hold repair.
+
 The estimate allowed about 7,000 hold buffers, five for each of the 1,510
 macro inputs, and about 3,000 cells for scan, the clock trees and repair.
 Scan adds no cells, because every register is swapped for its scan twin in
