@@ -75,7 +75,8 @@ module grid_bank (
   logic [7:0]  write_address;
   logic [15:0] write_count;
   logic [47:0] write_sum;
-  logic        write_overflow;
+  logic        write_operand_sign;
+  logic        write_value_sign;
 
   logic        memory_enable;
   logic        memory_write;
@@ -106,20 +107,15 @@ module grid_bank (
   assign access_data = memory_read_data;
 
   // ==========================================================================
-  // L+1: macro data, forwarding from the update two ahead
+  // L+1: macro data
   // ==========================================================================
-
-  logic [7:0]  add_address;
-  logic [47:0] add_value;
-  logic        add_increment;
-  logic        add_match_previous;
-  logic [63:0] add_operand;
 
   logic [7:0]  data_address;
   logic [47:0] data_value;
   logic        data_increment;
   logic        data_match_previous;
   logic        data_match_second;
+  logic [7:0]  add_address;
 
   always_ff @(posedge data_clk) begin
     data_address        <= bank_update_address;
@@ -130,29 +126,38 @@ module grid_bank (
   end
 
   // ==========================================================================
-  // L+2: add, forwarding from the update one ahead
+  // L+2: add
   // ==========================================================================
 
-  // The update read two cycles earlier is in its write cycle now, so its
-  // result replaces the macro data, which predates that write.
-  always_ff @(posedge add_clk) begin
-    add_address        <= data_address;
-    add_value          <= data_value;
-    add_increment      <= data_increment;
-    add_match_previous <= data_match_previous;
-    add_operand        <= data_match_second ? {write_count, write_sum} : memory_read_data;
-  end
-
-  logic [15:0] operand_count;
-  logic [47:0] operand_sum;
+  logic [47:0] add_value;
+  logic        add_increment;
+  logic [63:0] add_operand;
+  logic [47:0] added_sum;
+  logic [15:0] added_count;
 
   always_comb begin
-    if (add_match_previous) begin
-      operand_count = write_count;
-      operand_sum   = write_sum;
+    added_sum = add_operand[47:0] + add_value;
+    if (add_operand[63:48] == 16'hFFFF) begin
+      added_count = add_operand[63:48];
     end else begin
-      operand_count = add_operand[63:48];
-      operand_sum   = add_operand[47:0];
+      added_count = add_operand[63:48] + {15'd0, add_increment};
+    end
+  end
+
+  // The operand is forwarded as it is registered, from the update one ahead
+  // (in its add cycle now) or two ahead (in its write cycle), because both
+  // wrote after this update's read. The add cycle then has no select, and
+  // back-to-back updates of one address close through the adder alone.
+  always_ff @(posedge add_clk) begin
+    add_address   <= data_address;
+    add_value     <= data_value;
+    add_increment <= data_increment;
+    if (data_match_previous) begin
+      add_operand <= {added_count, added_sum};
+    end else if (data_match_second) begin
+      add_operand <= {write_count, write_sum};
+    end else begin
+      add_operand <= memory_read_data;
     end
   end
 
@@ -160,22 +165,17 @@ module grid_bank (
   // L+3: write of sum and count
   // ==========================================================================
 
-  logic [47:0] added_sum;
-
-  assign added_sum = operand_sum + add_value;
-
   always_ff @(posedge write_clk) begin
-    write_address  <= add_address;
-    write_sum      <= added_sum;
-    write_overflow <= operand_sum[47] == add_value[47] && added_sum[47] != operand_sum[47];
-    if (operand_count == 16'hFFFF) begin
-      write_count <= operand_count;
-    end else begin
-      write_count <= operand_count + {15'd0, add_increment};
-    end
+    write_address      <= add_address;
+    write_sum          <= added_sum;
+    write_count        <= added_count;
+    write_operand_sign <= add_operand[47];
+    write_value_sign   <= add_value[47];
   end
 
-  // signed overflow of the add, reported at the write
-  assign flag_overflow = write_valid && write_overflow;
+  // The signed overflow of the add is decoded from the written sum, so that
+  // it does not wait for the top carry in the add cycle.
+  assign flag_overflow = write_valid && write_operand_sign == write_value_sign
+                         && write_sum[47] != write_operand_sign;
 
 endmodule

@@ -41,11 +41,11 @@ module node_walker #(
   logic          [7:0][5:0]  next_group;
   logic          [7:0][11:0] entry_index;
   logic          [7:0][12:0] remaining;
-  logic          [2:0]       list_rr;
+  logic          [7:0]       rr_mask;
 
   logic          [2:0]       pending_count;
   logic          [3:0]       pending_take;
-  logic          [1:0]       pending_bank;
+  logic          [3:0]       pending_banks;
   logic          [7:0]       pending_node;
 
   // bits 31 to 25 of a directory entry are reserved
@@ -55,13 +55,43 @@ module node_walker #(
   logic          [3:0][63:0] list_data;
 
   // --------------------------------------------------------------------------
+  // Priority helpers
+  // --------------------------------------------------------------------------
+
+  // Bit i is set when any bit below i is set. Written as a prefix tree,
+  // because synthesis keeps a loop of ORs as a chain.
+  function automatic logic [31:0] any_below(logic [31:0] value);
+    logic [31:0] seen;
+    seen = value << 1;
+    for (int level = 0; level < 5; level++) begin
+      seen = seen | (seen << (1 << level));
+    end
+    return seen;
+  endfunction
+
+  function automatic logic [31:0] lowest_one(logic [31:0] value);
+    return value & ~any_below(value);
+  endfunction
+
+  function automatic logic [4:0] one_hot_index(logic [31:0] value);
+    logic [4:0]  index;
+    logic [31:0] positions;
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      for (int position = 0; position < 32; position++) begin
+        positions[position] = position[bit_index];
+      end
+      index[bit_index] = |(value & positions);
+    end
+    return index;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Directory read
   // --------------------------------------------------------------------------
 
   logic [7:0]  need;
   logic [7:0]  need_select;
   logic [2:0]  need_cursor;
-  logic [31:0] group_candidates;
   logic        group_found;
   logic [4:0]  found_group;
   logic        directory_read;
@@ -72,52 +102,59 @@ module node_walker #(
     end
   end
 
-  assign need_select = need & (~need + 8'd1);
+  assign need_select = 8'(lowest_one(32'(need)));
 
-  // Each cursor searches its own column of the node mask, so that the
-  // lowest cursor in NEED only selects a finished result.
+  // Each cursor searches its own column of the node mask a cycle ahead of
+  // its directory read, so that the directory address is a select of
+  // registered results. A cursor reads its result no earlier than two
+  // cycles after its group last moved, because it spends the cycle between
+  // in WAIT, and a cursor in DONE holds group 0 for the next sweep.
   logic [7:0][31:0] cursor_candidates;
+  logic [7:0][4:0]  cursor_first;
   logic [7:0][4:0]  cursor_found;
+  logic [7:0]       cursor_any;
 
   always_comb begin
     for (int cursor = 0; cursor < 8; cursor++) begin
       for (int group = 0; group < 32; group++) begin
         cursor_candidates[cursor][group] = node_mask[8 * group + cursor] && 6'(group) >= next_group[cursor];
       end
-      cursor_found[cursor] = '0;
-      for (int group = 31; group >= 0; group--) begin
-        if (cursor_candidates[cursor][group]) begin
-          cursor_found[cursor] = 5'(group);
-        end
-      end
+      cursor_first[cursor] = one_hot_index(lowest_one(cursor_candidates[cursor]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int cursor = 0; cursor < 8; cursor++) begin
+      cursor_found[cursor] <= cursor_first[cursor];
+      cursor_any[cursor]   <= |cursor_candidates[cursor];
     end
   end
 
   always_comb begin
-    need_cursor      = '0;
-    group_candidates = '0;
-    found_group      = '0;
+    need_cursor = '0;
+    group_found = 1'b0;
+    found_group = '0;
     for (int cursor = 0; cursor < 8; cursor++) begin
       if (need_select[cursor]) begin
-        need_cursor      = need_cursor | 3'(cursor);
-        group_candidates = group_candidates | cursor_candidates[cursor];
-        found_group      = found_group | cursor_found[cursor];
+        need_cursor = need_cursor | 3'(cursor);
+        group_found = group_found | cursor_any[cursor];
+        found_group = found_group | cursor_found[cursor];
       end
     end
   end
 
-  assign group_found    = |group_candidates;
   assign directory_read = |need && group_found;
 
   // --------------------------------------------------------------------------
   // List read
   // --------------------------------------------------------------------------
 
+  // listing is a one-hot copy of the LIST state, kept in a register so that
+  // the round robin and the list macro address start from flop outputs.
   logic [7:0]  listing;
-  logic [7:0]  rr_mask;
-  logic [15:0] listing_unrolled;
-  logic [15:0] listing_first;
+  logic [7:0]  listing_after;
   logic [7:0]  list_select;
+  logic [7:0]  rr_mask_next;
   logic        window_room;
   logic        list_read;
   logic [2:0]  list_cursor;
@@ -126,43 +163,44 @@ module node_walker #(
   logic [2:0]  list_count;
   logic [3:0]  list_take;
 
-  always_comb begin
-    for (int cursor = 0; cursor < 8; cursor++) begin
-      listing[cursor] = state[cursor] == LIST;
-      rr_mask[cursor] = 3'(cursor) >= list_rr;
-    end
-  end
-
-  // round robin from list_rr
-  assign listing_unrolled = {listing & ~rr_mask, listing & rr_mask};
-  assign listing_first    = listing_unrolled & (~listing_unrolled + 16'd1);
-  assign list_select      = listing_first[7:0] | listing_first[15:8];
+  // Round robin: rr_mask holds the cursors from list_rr upward.
+  assign listing_after = listing & rr_mask;
+  assign list_select   = |listing_after ? 8'(lowest_one(32'(listing_after))) : 8'(lowest_one(32'(listing)));
+  assign rr_mask_next  = list_select[7] ? 8'hFF : 8'(any_below(32'(list_select)));
 
   assign window_room = 7'(window_span) + 7'(pending_count) + 7'(fill_count) + 7'd4 <= 7'(WINDOW_DEPTH);
   assign list_read   = window_room && |listing;
 
   // Each cursor computes its own step, so that the selected cursor's update
-  // does not wait for the selection.
+  // does not wait for the selection. The counters written back assume a
+  // whole word, because a cursor that takes its last entries goes to NEED
+  // and loads both again from the directory.
+  logic [7:0][2:0]  cursor_room;
   logic [7:0][2:0]  cursor_count;
   logic [7:0][3:0]  cursor_take;
   logic [7:0][11:0] cursor_next_index;
   logic [7:0][12:0] cursor_next_remaining;
   logic [7:0]       cursor_last;
+  logic [3:0][7:0]  cursor_in_bank;
 
   always_comb begin
     for (int cursor = 0; cursor < 8; cursor++) begin
-      if (remaining[cursor] < 13'(3'd4 - 3'(entry_index[cursor][1:0]))) begin
+      cursor_room[cursor] = 3'd4 - 3'(entry_index[cursor][1:0]);
+      cursor_last[cursor] = remaining[cursor] <= 13'(cursor_room[cursor]);
+      if (cursor_last[cursor]) begin
         cursor_count[cursor] = 3'(remaining[cursor]);
       end else begin
-        cursor_count[cursor] = 3'd4 - 3'(entry_index[cursor][1:0]);
+        cursor_count[cursor] = cursor_room[cursor];
       end
       for (int position = 0; position < 4; position++) begin
-        cursor_take[cursor][position] = 3'(position) >= 3'(entry_index[cursor][1:0])
-                                     && 3'(position) < 3'(entry_index[cursor][1:0]) + cursor_count[cursor];
+        cursor_take[cursor][position] = 2'(position) >= entry_index[cursor][1:0]
+                                     && remaining[cursor] > 13'(2'(position) - entry_index[cursor][1:0]);
       end
-      cursor_next_index[cursor]     = entry_index[cursor] + 12'(cursor_count[cursor]);
-      cursor_next_remaining[cursor] = remaining[cursor] - 13'(cursor_count[cursor]);
-      cursor_last[cursor]           = remaining[cursor] == 13'(cursor_count[cursor]);
+      cursor_next_index[cursor]     = {entry_index[cursor][11:2] + 10'd1, 2'b00};
+      cursor_next_remaining[cursor] = remaining[cursor] - 13'(cursor_room[cursor]);
+      for (int bank = 0; bank < 4; bank++) begin
+        cursor_in_bank[bank][cursor] = entry_index[cursor][3:2] == 2'(bank);
+      end
     end
   end
 
@@ -195,12 +233,13 @@ module node_walker #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      state   <= {8{DONE}};
-      list_rr <= '0;
-    end else if (sweep_start) begin
-      state      <= {8{NEED}};
+      state      <= {8{DONE}};
+      listing    <= '0;
       next_group <= '0;
-      list_rr    <= '0;
+      rr_mask    <= '1;
+    end else if (sweep_start) begin
+      state   <= {8{NEED}};
+      rr_mask <= '1;
     end else begin
       for (int cursor = 0; cursor < 8; cursor++) begin
         case (state[cursor])
@@ -210,7 +249,8 @@ module node_walker #(
                 state[cursor]      <= WAIT;
                 next_group[cursor] <= 6'(found_group) + 6'd1;
               end else begin
-                state[cursor] <= DONE;
+                state[cursor]      <= DONE;
+                next_group[cursor] <= '0;
               end
             end
           end
@@ -220,7 +260,8 @@ module node_walker #(
             if (directory_count == '0) begin
               state[cursor] <= NEED;
             end else begin
-              state[cursor] <= LIST;
+              state[cursor]   <= LIST;
+              listing[cursor] <= 1'b1;
             end
           end
           LIST: begin
@@ -228,7 +269,8 @@ module node_walker #(
               entry_index[cursor] <= cursor_next_index[cursor];
               remaining[cursor]   <= cursor_next_remaining[cursor];
               if (cursor_last[cursor]) begin
-                state[cursor] <= NEED;
+                state[cursor]   <= NEED;
+                listing[cursor] <= 1'b0;
               end
             end
           end
@@ -237,7 +279,7 @@ module node_walker #(
         endcase
       end
       if (list_read) begin
-        list_rr <= list_cursor + 3'd1;
+        rr_mask <= rr_mask_next;
       end
     end
   end
@@ -257,8 +299,8 @@ module node_walker #(
 
   always_ff @(posedge clk) begin
     if (list_read) begin
-      pending_bank <= list_index[3:2];
-      pending_node <= {5'(list_group - 6'd1), list_cursor};
+      pending_banks <= 4'b0001 << list_index[3:2];
+      pending_node  <= {5'(list_group - 6'd1), list_cursor};
     end
   end
 
@@ -293,11 +335,24 @@ module node_walker #(
   logic [2:0]        packed_count;
   logic [3:0][20:0]  packed_entry;
 
-  assign fill_word = list_data[pending_bank];
+  // The bank is held one-hot, so that each select bit drives one gate a bit.
+  // The book mask is looked up in every bank's word ahead of the bank
+  // select, so that the select starts the packing without the lookup.
+  logic [3:0]      bank_column;
+  logic [3:0][3:0] bank_book_kept;
 
   always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_column[bank] = list_data[bank][i];
+      end
+      fill_word[i] = |(bank_column & pending_banks);
+    end
     for (int position = 0; position < 4; position++) begin
-      fill_keep[position] = pending_take[position] && book_mask[fill_word[16*position+10 +: 3]];
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_book_kept[position][bank] = book_mask[list_data[bank][16*position+10 +: 3]];
+      end
+      fill_keep[position] = pending_take[position] && |(bank_book_kept[position] & pending_banks);
     end
     fill_rank[0] = 3'd0;
     fill_rank[1] = 3'(fill_keep[0]);
@@ -342,7 +397,7 @@ module node_walker #(
     logic [7:0] bank_address;
 
     assign bank_write   = list_write && table_write_address[1:0] == 2'(bank);
-    assign bank_read    = list_read && list_index[3:2] == 2'(bank);
+    assign bank_read    = list_read && |(list_select & cursor_in_bank[bank]);
     assign bank_address = bank_write ? table_write_address[9:2] : list_index[11:4];
 
     sram_256x64 memory (
