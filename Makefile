@@ -67,7 +67,7 @@ pdn: floorplan
 	$(call run_stage,pdn,flow/pdn.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.pdn $(FLOW_BUILD)/floorplan.hash,2_2_pdn.odb,$(OPENROAD) flow/pdn.tcl,Placement)
 
 place: pdn
-	$(call run_stage,place,flow/place.tcl flow/libraries.tcl flow/scan.tcl flow/vt_swap.tcl $(FLOW_BUILD)/settings.place $(FUNC_SDC) $(FLOW_BUILD)/pdn.hash,3_place.odb,$(OPENROAD) flow/place.tcl,Clock trees)
+	$(call run_stage,place,flow/place.tcl flow/port_registers.tcl flow/libraries.tcl flow/scan.tcl flow/vt_swap.tcl $(FLOW_BUILD)/settings.place $(FUNC_SDC) $(FLOW_BUILD)/pdn.hash,3_place.odb,$(OPENROAD) flow/place.tcl,Clock trees)
 
 cts: place
 	$(call run_stage,cts,flow/cts.sh flow/cts.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/scan.tcl flow/scan_order.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.cts $(FUNC_SDC) $(FLOW_BUILD)/place.hash,4_cts.odb,env OPENROAD='$(OPENROAD)' flow/cts.sh,Routing)

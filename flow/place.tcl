@@ -6,11 +6,78 @@ source flow/settings
 source flow/libraries.tcl
 source flow/scan.tcl
 source flow/vt_swap.tcl
+source flow/port_registers.tcl
 
 read_db $build/2_2_pdn.odb
 read_constraints $func_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $place_dont_use
+
+# ----------------------------------------------------------------------------
+# Pricer port registers
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set pin_heights [pricer_port_registers]
+
+# Rows that reach the east edge end at their end cap, and a register column
+# is one width of the widest port register.
+set column_width 0
+dict for {inst heights} $pin_heights {
+    set column_width [expr {max($column_width, [[$inst getMaster] getWidth])}]
+}
+set row_ends [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isFixed] && [$box xMax] == [[$block getCoreArea] xMax]} {
+        dict set row_ends [$box yMin] [$box xMin]
+    }
+}
+set slots {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {![dict exists $row_ends [$box yMin]]} {
+        continue
+    }
+    set site [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    for {set column 0} {$column < $port_register_columns} {incr column} {
+        set x [expr {$origin + ([dict get $row_ends [$box yMin]] - ($column + 1) * $column_width - $origin) / $site * $site}]
+        lappend slots [list $x [$box yMin] [$row getOrient] [expr {[$box yMin] + [$box dy] / 2}]]
+    }
+}
+
+# Each register, in the order of its pins along the edge, takes the free
+# slot nearest to them.
+set edge_x [[$block getCoreArea] xMax]
+set order {}
+dict for {inst heights} $pin_heights {
+    lappend order [list $inst [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]]
+}
+set taken [dict create]
+foreach entry [lsort -integer -index 1 $order] {
+    lassign $entry inst target
+    set best ""
+    set best_cost 1e18
+    foreach slot $slots {
+        lassign $slot x y orient centre
+        set cost [expr {$edge_x - $x + abs($centre - $target)}]
+        if {$cost < $best_cost && ![dict exists $taken $x,$y]} {
+            set best $slot
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} {
+        error "place: no slot left at the east edge for [$inst getName]"
+    }
+    lassign $best x y orient
+    dict set taken $x,$y 1
+    place_inst -name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -orientation $orient -status FIRM
+}
+puts "place: [dict size $pin_heights] pricer port registers fixed at the east edge"
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -70,6 +137,8 @@ write_stage_summary place
 
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $reports/place_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 5 > $reports/place_hold.txt
+report_checks -path_delay max -corner slow -from [get_ports -filter "direction==input" pricer_*] > $reports/place_ports.txt
+report_checks -path_delay max -corner slow -to [get_ports -filter "direction==output" pricer_*] >> $reports/place_ports.txt
 report_design_area
 
 write_db $build/3_place.odb
