@@ -70,7 +70,7 @@ place: pdn
 	$(call run_stage,place,flow/place.tcl flow/port_registers.tcl flow/libraries.tcl flow/scan.tcl flow/vt_swap.tcl $(FLOW_BUILD)/settings.place $(FUNC_SDC) $(FLOW_BUILD)/pdn.hash,3_place.odb,$(OPENROAD) flow/place.tcl,Clock trees)
 
 cts: place
-	$(call run_stage,cts,flow/cts.sh flow/cts.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/scan.tcl flow/scan_order.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.cts $(FUNC_SDC) $(FLOW_BUILD)/place.hash,4_cts.odb,env OPENROAD='$(OPENROAD)' flow/cts.sh,Routing)
+	$(call run_stage,cts,flow/cts.sh flow/cts.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/port_registers.tcl flow/scan.tcl flow/scan_order.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.cts $(FUNC_SDC) $(FLOW_BUILD)/place.hash,4_cts.odb,env OPENROAD='$(OPENROAD)' flow/cts.sh,Routing)
 
 global_route: cts
 	$(call run_stage,global_route,flow/global_route.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.global_route $(FUNC_SDC) $(FLOW_BUILD)/cts.hash,5_1_global_route.odb,$(OPENROAD) flow/global_route.tcl,Finishing)
@@ -300,7 +300,7 @@ targets:
 # Each damage must turn its own report line into a miss.
 targets-damage:
 	@mkdir -p $(CHECK_BUILD)
-	@for entry in slvt:'^slvt_share ' clock:'^core_clk_registers_skew ' keepout:'^m7_keepout_tracks_taken ' power:'\.macro .* MISS$$'; do \
+	@for entry in slvt:'^slvt_share ' clock:'^core_clk_registers_skew ' port:'^port_offset_slow ' keepout:'^m7_keepout_tracks_taken ' power:'\.macro .* MISS$$'; do \
 		item=$${entry%%:*}; pattern=$${entry#*:}; \
 		log=$(CHECK_BUILD)/targets_damage_$$item.log; \
 		TARGETS_DAMAGE=$$item $(OPENROAD) scripts/report_targets.tcl > $$log 2>&1; \

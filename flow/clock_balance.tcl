@@ -5,8 +5,8 @@
 # The tree builder balances gated and ungated branches from its own delay
 # model, which missed the timed arrivals by up to 140 ps. These procedures
 # read the arrivals from timing and delay whole subtrees that arrive early,
-# at the highest net whose sinks are all early, with a buffer of the
-# driver's own strength placed beside the driver.
+# at the highest net whose sinks are all early, by a small delay cell in
+# front of the net's driver, so that the cell drives one pin.
 
 # clock pins of the registers and macros of a clock, by name
 proc clock_sink_set {clock} {
@@ -46,46 +46,51 @@ proc sinks_below {net sinks} {
     return $found
 }
 
-# One buffer between a net's driver and every load of the net
+# A delay cell in front of the input of a net's driver. The net itself
+# stays, and arrives later.
 proc delay_net {net} {
-    return [delay_pins $net [get_pins -of_objects $net -filter "direction==input"]]
+    global balance_delay_cell
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq ""} {
+        return [delay_pins $net [get_pins -of_objects $net -filter "direction==input"]]
+    }
+    set cell [get_cells -of_objects $driver]
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+        if {[get_property $pin lib_pin_name] in {A CLK}} {
+            set input $pin
+        }
+    }
+    insert_delay_cell $balance_delay_cell $input $cell
+    return $net
 }
 
-# One buffer between a net's driver and some of its loads
+# A cell of its own in front of some loads of a net: the delay cell for a
+# few pins, the smallest tree buffer for a group of registers.
 proc delay_pins {net loads} {
-    global balance_count balance_default_buffer
-    set db_net [sta::sta_to_db_net $net]
-    set driver ""
-    foreach iterm [$db_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver ne "" && [string match "BUF*" [[$driver getMaster] getName]]} {
-        set master [[$driver getMaster] getName]
-        lassign [$driver getLocation] x y
-    } else {
-        set master $balance_default_buffer
-        if {$driver ne ""} {
-            lassign [$driver getLocation] x y
-        } else {
-            set bterm [lindex [$db_net getBTerms] 0]
-            lassign [$bterm getFirstPinLocation] found x y
-        }
-    }
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    # insert_buffer appends a number to the names given, so the new net is
-    # found again from a load.
+    global balance_delay_cell cts_buffers
+    set master [expr {[llength $loads] <= 4 ? $balance_delay_cell : [lindex $cts_buffers 0]}]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    set place [expr {$driver eq "" ? [lindex $loads 0] : $driver}]
     set load_name [get_full_name [lindex $loads 0]]
+    insert_delay_cell $master $loads [get_cells -of_objects $place]
+    set delayed [get_nets -quiet -of_objects [get_pins -quiet $load_name]]
+    if {$delayed eq ""} {
+        error "clock_balance: no net found at $load_name after the cell was inserted"
+    }
+    return $delayed
+}
+
+# insert_buffer appends a number to the names given. The cell goes beside
+# the instance named.
+proc insert_delay_cell {master loads beside} {
+    global balance_count balance_cells
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [[sta::sta_to_db_inst $beside] getLocation] x y
     insert_buffer -buffer_cell $master -load_pins $loads \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name clock_delay_ -net_name clock_delay_net_
     incr balance_count
-    set delayed [get_nets -quiet -of_objects [get_pins -quiet $load_name]]
-    if {$delayed eq ""} {
-        error "clock_balance: no net found at $load_name after the buffer was inserted"
-    }
-    return $delayed
+    dict incr balance_cells $master
 }
 
 # Delay every subtree below the net whose latest sink is earlier than the
@@ -208,8 +213,8 @@ proc port_registers {clock} {
 }
 
 # Delay the early subtrees of a clock until every sink is within the skew
-# goal of the latest one, and the port registers within the port goal of
-# the latest port register.
+# goal of the latest one, and every register on a port path no earlier than
+# the port goal before the mean of all sinks.
 proc balance_clock {clock skew_goal port_goal report} {
     set sinks [clock_sink_set $clock]
     set ports [port_registers $clock]
@@ -220,9 +225,9 @@ proc balance_clock {clock skew_goal port_goal report} {
         $clock $count $earliest $mean $latest $port_count $port_earliest $port_mean $port_latest]
 
     raise_early_subtrees $root $sinks $sinks [expr {$latest - $skew_goal}]
-    lassign [arrival_figures [get_pins [dict keys $ports]]] port_count port_earliest port_mean port_latest
+    lassign [arrival_figures [get_pins [dict keys $sinks]]] count earliest mean latest
     if {$port_count > 0} {
-        raise_early_subtrees $root $sinks $ports [expr {$port_latest - $port_goal}]
+        raise_early_subtrees $root $sinks $ports [expr {$mean - $port_goal}]
     }
 
     lassign [arrival_figures [get_pins [dict keys $sinks]]] count earliest mean latest

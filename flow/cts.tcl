@@ -4,6 +4,7 @@
 
 source flow/settings
 source flow/libraries.tcl
+source flow/port_registers.tcl
 
 read_db $build/3_place.odb
 read_constraints $func_sdc
@@ -11,6 +12,7 @@ source $platform_dir/setRC.tcl
 set_dont_use $place_dont_use
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # Clock wires and buffers
@@ -46,10 +48,183 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins held off the tree"
 
+# ----------------------------------------------------------------------------
+# Pricer port registers off the tree
+# ----------------------------------------------------------------------------
+
+# The port registers get a subtree of their own once the rest is built and
+# balanced (below).
+set port_registers [dict keys [pricer_port_registers]]
+foreach inst $port_registers {
+    set clock [$inst findITerm CLK]
+    if {[llength [[$clock getNet] getBTerms]] == 0} {
+        error "cts: port register [$inst getName] is not on the clock port's own net"
+    }
+    set port_root_net [$clock getNet]
+    $clock disconnect
+}
+puts "cts: [llength $port_registers] port register clock pins held off the tree"
+
+# ----------------------------------------------------------------------------
+# Sink clustering by region
+# ----------------------------------------------------------------------------
+
+# Regions of the tile: the scheduler region, the macro channels of the
+# grid banks (east) and of the lists and tables (west), and the centre band
+# west and east of the scheduler (host side and lanes).
+set scheduler_box [lindex [[$block findRegion scheduler_loop] getBoundaries] 0]
+set macro_boxes {}
+set band_bottom [[$block getCoreArea] yMin]
+set band_top    [[$block getCoreArea] yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[$box yMin] == [[$block getCoreArea] yMin]} {
+            set band_bottom [expr {max($band_bottom, [$box yMax])}]
+        } elseif {[$box yMax] == [[$block getCoreArea] yMax]} {
+            set band_top [expr {min($band_top, [$box yMin])}]
+        }
+    }
+}
+set band_split [expr {([$scheduler_box xMin] + [$scheduler_box xMax]) / 2}]
+
+proc region_at {x y} {
+    global scheduler_box macro_boxes band_bottom band_top band_split
+    if {$x >= [$scheduler_box xMin] && $x < [$scheduler_box xMax] && $y >= [$scheduler_box yMin] && $y < [$scheduler_box yMax]} {
+        return scheduler
+    }
+    foreach box $macro_boxes {
+        lassign $box left bottom right top
+        if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+            return ""
+        }
+    }
+    set east [expr {$x >= $band_split}]
+    if {$y < $band_bottom || $y >= $band_top} {
+        return [expr {$east ? "grid_channels" : "table_channels"}]
+    }
+    return [expr {$east ? "lanes" : "host_side"}]
+}
+
+# Free area of each region from a grid of 2 um squares
+set step [expr {2 * $dbu}]
+set core [$block getCoreArea]
+for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+    for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
+        set region [region_at $x $y]
+        if {$region ne ""} {
+            dict incr region_area $region 4
+        }
+    }
+}
+
+# Sinks of every clock net by region. A net's sinks are the clock pins of
+# its registers and gates; the port registers are off the tree already.
+set clock_nets {}
+foreach net [$block getNets] {
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock]} {
+            lassign [[$iterm getInst] getLocation] x y
+            set region [region_at $x $y]
+            if {$region eq ""} {
+                set region lanes
+            }
+            dict incr net_sinks([$net getName]) $region
+            incr sinks
+        }
+    }
+    if {$sinks > 0} {
+        lappend clock_nets [$net getName]
+    }
+}
+
+# The density of a region is that of all its register and gate clock
+# pins, because the registers behind one gate hold one word or stage, which
+# the placer keeps together. The ungated registers of a clock port's own
+# net are spread among them, so that net takes the density of its own
+# sinks: per region count squared over area, summed and divided by the
+# count. A Steiner tree through n sinks at density d is about 0.7 n /
+# sqrt(d) long, so a leaf of n sinks loads its buffer with n (pin + 0.7
+# wire / sqrt(d)), and the cluster spans about sqrt(2 n / d).
+set pin_load  [get_property [lindex [get_lib_pins */[lindex [dict values $scan_swap] 0]/CLK] 0] capacitance]
+set wire_load [expr {1e9 * [est::layer_capacitance [[ord::get_db_tech] findLayer $cts_wire_layer] [sta::cmd_scene]]}]
+proc cluster_shape {density} {
+    global cts_leaf_load pin_load wire_load
+    set size [expr {int($cts_leaf_load / ($pin_load + 0.7 * $wire_load / sqrt($density)))}]
+    return [list $size [expr {sqrt(2.0 * $size / $density)}]]
+}
+
+# The gated nets are built by the region of most of their sinks, first,
+# and then the clock ports' own nets, each by the density of its own sinks.
+set groups [dict create scheduler {} grid_channels {} table_channels {} host_side {} lanes {}]
+foreach name $clock_nets {
+    if {[llength [[$block findNet $name] getBTerms]] > 0} {
+        continue
+    }
+    set home ""
+    set most 0
+    dict for {region count} $net_sinks($name) {
+        if {$count > $most} {
+            set home $region
+            set most $count
+        }
+    }
+    dict lappend groups $home $name
+}
+foreach name $clock_nets {
+    if {[llength [[$block findNet $name] getBTerms]] > 0} {
+        dict lappend groups $name $name
+    }
+}
+
+set report [open $reports/cts_clusters.txt w]
+puts $report [format "%-14s %6s %10s %12s %6s %9s %5s" group sinks "area um2" "sinks/um2" size "diam um" nets]
+foreach name $clock_nets {
+    dict for {region count} $net_sinks($name) {
+        dict incr region_sinks $region $count
+    }
+}
+dict for {group nets} $groups {
+    if {[llength $nets] == 0} {
+        continue
+    }
+    set sinks 0
+    set weighted 0.0
+    foreach name $nets {
+        dict for {region count} $net_sinks($name) {
+            incr sinks $count
+            set weighted [expr {$weighted + double($count) * $count / [dict get $region_area $region]}]
+        }
+    }
+    if {[dict exists $region_area $group]} {
+        set sinks [dict get $region_sinks $group]
+        set area [dict get $region_area $group]
+    } else {
+        set area [expr {$sinks * $sinks / $weighted}]
+    }
+    set density [expr {$sinks / double($area)}]
+    lassign [cluster_shape $density] size diameter
+    puts $report [format "%-14s %6d %10.0f %12.3f %6d %9.1f %5d" $group $sinks $area $density $size $diameter [llength $nets]]
+    dict set shapes $group [list $size $diameter]
+}
+close $report
+puts [exec cat $reports/cts_clusters.txt]
+
 # The tree builder's own balancing of gated branches left 140 ps between
 # them once timed, so the branches are balanced by timing further down.
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
-    -no_insertion_delay -dont_use_dummy_load
+# The builder keeps the wire unit that its first run computed, and a second
+# run then stops in its characterization (CTS-0065), so the unit is reset
+# before each run.
+dict for {group shape} $shapes {
+    lassign $shape size diameter
+    cts::reset_wire_segment_distance_unit
+    clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
+        -sink_clustering_size $size -sink_clustering_max_diameter [format %.1f $diameter] \
+        -no_insertion_delay -dont_use_dummy_load -clk_nets [join [dict get $groups $group] " "]
+}
 
 # A context register file is clocked through its clock gates, whose ICGx1
 # cannot drive the 25 fF of a macro clock pin (383 ps of slew at SS). Each
@@ -191,15 +366,158 @@ detailed_placement
 
 source flow/clock_balance.tcl
 set balance_count 0
-set balance_default_buffer $cts_root_buffer
+set balance_cells [dict create]
 estimate_parasitics -placement
 set report [open $reports/cts_balance.txt w]
 foreach {clock goal} $clock_skew_goal {
-    balance_clock $clock $goal $port_skew_goal $report
+    balance_clock $clock $goal [dict get $port_skew_goal $clock] $report
 }
-puts $report "clock delay buffers $balance_count"
 close $report
 puts [exec cat $reports/cts_balance.txt]
+
+# ----------------------------------------------------------------------------
+# Port register subtree
+# ----------------------------------------------------------------------------
+
+# The port registers hang on leaves of their own, each a run of registers
+# along the edge, under one trunk buffer at their centre. The trunk taps
+# the ungated core_clk tree where the tap's arrival and the subtree's delay
+# meet the mean arrival of all core_clk registers, and delay cells in front
+# of the trunk take up the rest.
+set rows {}
+foreach inst $port_registers {
+    lassign [$inst getLocation] x y
+    lappend rows [list $inst $x $y]
+}
+set rows [lsort -integer -index 2 $rows]
+set xs [lmap row $rows {lindex $row 1}]
+set ys [lmap row $rows {lindex $row 2}]
+set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + $dbu) * \
+    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + $dbu) / ($dbu * $dbu)}]
+lassign [cluster_shape [expr {[llength $rows] / $span}]] size diameter
+set leaf_count [expr {([llength $rows] + $size - 1) / $size}]
+
+set leaf_master [[ord::get_db] findMaster [lindex $cts_buffers 0]]
+set trunk [odb::dbInst_create $block $leaf_master port_clock_trunk]
+set trunk_net [odb::dbNet_create $block port_clock_trunk_net]
+$trunk_net setSigType CLOCK
+[$trunk findITerm Y] connect $trunk_net
+for {set leaf 0} {$leaf < $leaf_count} {incr leaf} {
+    set first [expr {$leaf * [llength $rows] / $leaf_count}]
+    set last  [expr {($leaf + 1) * [llength $rows] / $leaf_count - 1}]
+    set buffer [odb::dbInst_create $block $leaf_master port_clock_leaf_$leaf]
+    set net [odb::dbNet_create $block port_clock_leaf_net_$leaf]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $trunk_net
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach row [lrange $rows $first $last] {
+        lassign $row inst x y
+        [$inst findITerm CLK] connect $net
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [expr {$last - $first + 1}]
+    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $buffer setPlacementStatus PLACED
+}
+set trunk_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+set trunk_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+$trunk setLocation $trunk_x $trunk_y
+$trunk setPlacementStatus PLACED
+puts "cts: [llength $rows] port registers on $leaf_count leaves of up to $size"
+
+# Mean arrival of the core_clk registers, in ps. With both corners loaded,
+# the late arrival is the slow corner's and the early one the fast corner's.
+proc register_mean {side} {
+    global macro_masters
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} {
+            set sum [expr {$sum + [get_property $pin arrival_${side}_rise]}]
+            incr count
+        }
+    }
+    return [expr {$sum / $count}]
+}
+
+# The mean, the port registers' mean and the port register farthest from
+# the mean
+proc port_offset {side} {
+    global port_registers
+    set mean [register_mean $side]
+    set arrivals [lmap inst $port_registers {get_property [get_pins [$inst getName]/CLK] arrival_${side}_rise}]
+    set farthest [tcl::mathfunc::max {*}[lmap arrival $arrivals {expr {abs($arrival - $mean)}}]]
+    return [list $mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $farthest]
+}
+
+# Taps are the nets of ungated core_clk tree buffers within reach of the
+# trunk, with the arrival at their driver.
+set taps {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|clock_delay)} [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    lassign [$inst getLocation] x y
+    set distance [expr {double(abs($x - $trunk_x) + abs($y - $trunk_y)) / $dbu}]
+    if {$net ne "NULL" && $distance <= $port_tap_reach && [ungated_root $net] eq "core_clk"} {
+        set pin [get_pins [$inst getName]/Y]
+        lappend taps [list $net [get_property $pin arrival_max_rise]]
+    }
+}
+if {[llength $taps] == 0} {
+    error "cts: no ungated core_clk tree buffer within $port_tap_reach um of the port registers"
+}
+
+# The latest tap no later than the mean less the subtree's delay, first
+# guessed as two buffers, then measured.
+set subtree_delay 50.0
+set tap ""
+for {set pass 0} {$pass < 2} {incr pass} {
+    estimate_parasitics -placement
+    set mean [register_mean max]
+    set best ""
+    set best_arrival 1e9
+    foreach candidate [lsort -real -index 1 $taps] {
+        lassign $candidate net arrival
+        if {$best eq "" || $arrival + $subtree_delay <= $mean} {
+            set best $net
+            set best_arrival $arrival
+        }
+    }
+    if {$best ne $tap} {
+        [$trunk findITerm A] disconnect
+        [$trunk findITerm A] connect $best
+        set tap $best
+    }
+    estimate_parasitics -placement
+    lassign [port_offset max] mean port_mean
+    set subtree_delay [expr {$port_mean - $best_arrival}]
+}
+
+set trunk_input [get_pins port_clock_trunk/A]
+for {set cells 0} {$cells < 10} {incr cells} {
+    lassign [port_offset max] mean port_mean
+    if {$port_mean - $mean > -$port_delay_step / 2} {
+        break
+    }
+    insert_delay_cell $balance_delay_cell $trunk_input [get_cells port_clock_trunk]
+    estimate_parasitics -placement
+}
+
+set report [open $reports/cts_ports.txt w]
+puts $report "tap [$tap getName], subtree delay [format %.1f $subtree_delay] ps"
+foreach {side corner} {max slow min fast} {
+    lassign [port_offset $side] mean port_mean farthest
+    puts $report [format "%-5s mean %6.1f ps, port registers mean %6.1f ps, farthest %5.1f ps from the mean" \
+        $corner $mean $port_mean $farthest]
+}
+puts $report "clock delay cells $balance_count: $balance_cells"
+close $report
+puts [exec cat $reports/cts_ports.txt]
 detailed_placement
 
 write_db $build/4_1_tree.odb

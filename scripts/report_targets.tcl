@@ -5,7 +5,7 @@
 # Usage: openroad -no_init -exit scripts/report_targets.tcl with FLOW_BUILD
 # set. Inputs come from TARGETS_ODB, TARGETS_SPEF_SLOW and POWER_TSV, and
 # TARGETS_DAMAGE=<item> damages the loaded design first (slvt, clock,
-# keepout, power), to show that the item fails.
+# port, keepout, power), to show that the item fails.
 
 source flow/settings
 
@@ -18,6 +18,7 @@ set target(core_clk_insertion_ns)   0.450
 set target(core_clk_skew_ns)        0.120
 set target(host_clk_insertion_ns)   0.350
 set target(host_clk_skew_ns)        0.080
+set target(port_offset_ns)          0.017
 set target(m7_free_share_pct)       33.3
 set target(fakeram_256x64_mw)       6.0
 set target(fakeram7_256x32_mw)      6.0
@@ -39,11 +40,12 @@ set spef_slow  [input TARGETS_SPEF_SLOW build/flow/6_final.spef]
 set power_tsv  [input POWER_TSV         build/signoff/vega_engine/power/instances.tsv]
 set damage     [input TARGETS_DAMAGE    ""]
 
-# The clock targets hold at the slow corner, so only its views are read.
-# The report is light work and takes two threads.
-set timing_corners {slow}
+# The clock targets hold at the slow corner, and the port registers'
+# offset at both. The report is light work and takes two threads.
+set timing_corners {slow fast}
 set threads 2
 source flow/libraries.tcl
+source flow/port_registers.tcl
 
 set misses 0
 set passes 0
@@ -152,7 +154,12 @@ if {[file exists $spef_slow]} {
     read_spef $spef_slow
     puts "parasitics $spef_slow"
 } else {
+    # The clock nets are estimated as clock wires on their layer, as the
+    # tree stage does, only once the clocks are propagated; before, they
+    # were estimated as signal wires and read about 120 ps early.
     source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer $cts_wire_layer
+    set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     puts "parasitics estimated from placement, no SPEF at $spef_slow"
 }
@@ -187,6 +194,18 @@ if {$damage eq "clock"} {
     set leaf [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     $leaf swapMaster [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
     puts "damage    clock buffer [$leaf getName] before [get_full_name $latest] swapped to HB4xp67_ASAP7_75t_R"
+}
+
+if {$damage eq "port"} {
+    # The leaf buffer of one port register becomes a hold delay cell.
+    set inst [lindex [dict keys [pricer_port_registers]] 0]
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf [$iterm getInst]
+        }
+    }
+    $leaf swapMaster [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+    puts "damage    clock buffer [$leaf getName] before [$inst getName] swapped to HB4xp67_ASAP7_75t_R"
 }
 
 # ----------------------------------------------------------------------------
@@ -267,6 +286,40 @@ foreach clock_name {core_clk host_clk} {
         judge ${name}_insertion $high $target(${clock_name}_insertion_ns) ns <=
         judge ${name}_skew $spread $target(${clock_name}_skew_ns) ns <=
     }
+}
+
+# ----------------------------------------------------------------------------
+# Pricer port registers against the mean
+# ----------------------------------------------------------------------------
+
+# Each pricer port register must stay within the port offset of the mean
+# arrival of all core_clk registers at every corner, so that routing can
+# move it without breaking the port skew of sign-off. With both corners
+# loaded, the late arrival is the slow corner's and the early one the fast
+# corner's, each with its own derate.
+set port_pins [lmap inst [dict keys [pricer_port_registers]] {get_pins [$inst getName]/CLK}]
+set register_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {$pin ni $macro_pins} {
+        lappend register_pins $pin
+    }
+}
+foreach {side corner} {max slow min fast} {
+    set arrivals [lmap pin $register_pins {get_property $pin arrival_${side}_rise}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set offsets {}
+    foreach pin $port_pins {
+        lappend offsets [expr {[get_property $pin arrival_${side}_rise] - $mean}]
+    }
+    if {[llength $offsets] == 0} {
+        unmeasured port_offset_$corner "no pricer port register found"
+        continue
+    }
+    set low  [tcl::mathfunc::min {*}$offsets]
+    set high [tcl::mathfunc::max {*}$offsets]
+    puts [format "ports     %-9s %5d port registers %+.1f to %+.1f ps from the mean of %d registers (%.1f ps)" \
+        $corner [llength $offsets] $low $high [llength $register_pins] $mean]
+    judge port_offset_$corner [expr {max(abs($low), abs($high)) / 1000.0}] $target(port_offset_ns) ns <=
 }
 
 # ----------------------------------------------------------------------------
