@@ -5,6 +5,7 @@
 source flow/settings
 source flow/libraries.tcl
 source flow/port_registers.tcl
+source flow/clock_balance.tcl
 
 read_db $build/3_place.odb
 read_constraints $func_sdc
@@ -215,14 +216,16 @@ puts [exec cat $reports/cts_clusters.txt]
 
 # The tree builder's own balancing of gated branches left 140 ps between
 # them once timed, so the branches are balanced by timing further down.
-# The builder keeps the wire unit that its first run computed, and a second
-# run then stops in its characterization (CTS-0065), so the unit is reset
-# before each run.
+# The leaves take the smallest tree buffer, which the cluster sizes assume;
+# left to itself the builder chose BUFx8. It keeps the wire unit that its
+# first run computed, and a second run then stops in its characterization
+# (CTS-0065), so the unit is reset before each run.
 dict for {group shape} $shapes {
     lassign $shape size diameter
     cts::reset_wire_segment_distance_unit
     clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
         -sink_clustering_size $size -sink_clustering_max_diameter [format %.1f $diameter] \
+        -sink_clustering_buffer [lindex $cts_buffers 0] \
         -no_insertion_delay -dont_use_dummy_load -clk_nets [join [dict get $groups $group] " "]
 }
 
@@ -284,30 +287,6 @@ proc register_leaves {} {
     return $leaves
 }
 
-# The clock port above a tree net, through clock buffers only. A net
-# behind a clock gate has no such root.
-proc ungated_root {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
-            return ""
-        }
-        set net [[$driver findITerm A] getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-    }
-    return ""
-}
-
 # A macro takes the nearest ungated leaf of its own clock. The nearest leaf
 # of any clock put a list macro on a gated host FIFO leaf. Each macro is
 # driven by a buffer of its own beside the leaf driver, because the long
@@ -364,14 +343,15 @@ detailed_placement
 # Latency balancing
 # ----------------------------------------------------------------------------
 
-source flow/clock_balance.tcl
 set balance_count 0
 set balance_cells [dict create]
+set balance_moves 0
 estimate_parasitics -placement
 set report [open $reports/cts_balance.txt w]
 foreach {clock goal} $clock_skew_goal {
     balance_clock $clock $goal [dict get $port_skew_goal $clock] $report
 }
+puts $report "clock delay cells $balance_count ($balance_cells), branches moved $balance_moves"
 close $report
 puts [exec cat $reports/cts_balance.txt]
 
@@ -473,10 +453,10 @@ if {[llength $taps] == 0} {
 }
 
 # The latest tap no later than the mean less the subtree's delay, first
-# guessed as two buffers, then measured.
+# guessed as two buffers, then measured twice.
 set subtree_delay 50.0
 set tap ""
-for {set pass 0} {$pass < 2} {incr pass} {
+for {set pass 0} {$pass < 3} {incr pass} {
     estimate_parasitics -placement
     set mean [register_mean max]
     set best ""
@@ -515,7 +495,7 @@ foreach {side corner} {max slow min fast} {
     puts $report [format "%-5s mean %6.1f ps, port registers mean %6.1f ps, farthest %5.1f ps from the mean" \
         $corner $mean $port_mean $farthest]
 }
-puts $report "clock delay cells $balance_count: $balance_cells"
+puts $report "clock delay cells $balance_count ($balance_cells), branches moved $balance_moves"
 close $report
 puts [exec cat $reports/cts_ports.txt]
 detailed_placement
