@@ -82,6 +82,15 @@ grt-10    f67ffb9+     global rt.  -0.2      -0.2         +7.7      0         . 
 route-6   f67ffb9      detail rt.  .         .            .         0         0     .        .       release run, 12 threads, 94 minutes
 repair-8  f67ffb9      repair      +22.6     0.0          +4.7      .         0     .        .       201 nets routed again, 67 minutes
 signoff-6 f67ffb9      sign-off    +22.2     0.0          +6.0      0         0     67,782   9,112   release run of 1.1, SIGNOFF PASS
+place-14  13db011      placement   -18.0     -233         +0.9      .         .     67,356   8,890   baseline at 1,052 ps
+cts-13    13db011      clock tree  -3.4      -24.6        +8.0      .         .     70,094   9,374   port registers 48 ps before mean
+place-15  ccb71ba      placement   -22.2     -350         +1.2      .         .     67,551   8,904   port registers fixed at east edge
+cts-14    2a178b4      clock tree  -1.2      -3.5         +4.0      .         .     70,379   9,329   port subtree at mean, BUFx2 balance
+grt-11    2a178b4      global rt.  -259.5    -64,927      -36.0     0         .     .        .       before repair; repair stopped
+cts-15    feb7857+     clock tree  .         .            .         .         .     .        .       batched moves closed loops, stopped
+cts-16    feb7857      clock tree  -0.3      -0.4         +7.5      .         .     70,269   9,312   76 branches moved, 366 delay cells
+grt-12    feb7857      global rt.  -12.9     -22.9        +6.9      0         .     70,700   .       on cts-16; ports 5.1 ps before mean
+cts-17    feb7857+     clock tree  -2.3      -3.6         +7.8      .         .     70,588   9,211   small gated trees, 437 ps; not kept
 ========= ============ =========== ========= ============ ========= ========= ===== ======== ======= =====================================
 
 Area is the standard-cell area in um2, after placement for the placement
@@ -108,4 +117,5 @@ Run record: signoff-4, one clean make signoff                   ``signoff-4``, `
 Run record: signoff-5, the release run                          ``signoff-5``, ``revb-5``
 Run record: signoff-6, the release run of release 1.1           ``route-6``, ``repair-8``, ``signoff-6``
 Run record: area and power recovery at the clock tree           ``cts-8`` to ``cts-12``, ``grt-8`` to ``grt-10``, ``place-10`` to ``place-13``
+Run record: port registers and planned clock trees at 1,052 ps  ``place-14``, ``place-15``, ``cts-13`` to ``cts-17``, ``grt-11``, ``grt-12``
 ============================================================== =================================
