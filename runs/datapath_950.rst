@@ -17,7 +17,7 @@ endpoint-classes``. The scheduler's RTL is unchanged in all of them.
 ================
 
 The RTL of release 1.1 (13db011), synthesized and placed at 1,052 ps as
-``t1``, left 52 failing endpoints::
+``place-14``, left 52 failing endpoints::
 
     setup WNS slow       -18.0 ps
     setup TNS slow      -233.1 ps
@@ -75,9 +75,9 @@ L + 1, so the add at L + 2 has no select, and decodes the overflow from the
 written sum.
 
 Two trials were dropped. Two adders per bank with the select behind them
-(``t3``) removed the grid loop but added 2,523 synthesized cells, against
+(``place-19``) removed the grid loop but added 2,523 synthesized cells, against
 which the forwarding at L + 1 costs 253. Moving the carry-out select of the
-lane's add from t + 55 to t + 56 (``t3``) left t + 55 at +0.2 ps and took
+lane's add from t + 55 to t + 56 (``place-19``) left t + 55 at +0.2 ps and took
 about 70 ps from t + 56, so it was reverted.
 
 3 Results
@@ -86,19 +86,19 @@ about 70 ps from t + 56, so it was reverted.
 The runs are given below, with failing endpoints by unit, at SS with ideal
 clocks. Cells are synthesized and placed standard cells.
 
-===== ======= ========= ========= ================================= ====== ====== ======= ======
-Run   Commit  WNS (ps)  TNS (ps)  Failing endpoints                 Synth  Placed Area    Sweep
-===== ======= ========= ========= ================================= ====== ====== ======= ======
-t1    13db011 -18.0     -233.1    lane0 32, lane1 7, walker 10,     62,502 67,356 8,889.5 2,538
-                                  grid 3
-t2    94d6e80 -7.5      -7.5      grid 1                            62,796 65,162 8,727.1 2,540
-t3    5ab34c4 -12.1     -12.1     walker 1 (list macro address)     65,319 67,648 9,121.7 2,540
-t4    fa22009 +5.3      0         none                              63,049 65,075 8,762.8 2,540
-t5    a973b5a +2.9      0         none                              61,207 63,238 8,638.9 2,540
-t6    2fad3d5 +16.5     0         none                              61,459 63,723 8,759.7 2,540
-===== ======= ========= ========= ================================= ====== ====== ======= ======
+======== ======= ========= ========= ================================= ====== ====== ======= ======
+Run      Commit  WNS (ps)  TNS (ps)  Failing endpoints                 Synth  Placed Area    Sweep
+======== ======= ========= ========= ================================= ====== ====== ======= ======
+place-14 13db011 -18.0     -233.1    lane0 32, lane1 7, walker 10,     62,502 67,356 8,889.5 2,538
+                                     grid 3
+place-18 94d6e80 -7.5      -7.5      grid 1                            62,796 65,162 8,727.1 2,540
+place-19 5ab34c4 -12.1     -12.1     walker 1 (list macro address)     65,319 67,648 9,121.7 2,540
+place-20 fa22009 +5.3      0         none                              63,049 65,075 8,762.8 2,540
+place-21 a973b5a +2.9      0         none                              61,207 63,238 8,638.9 2,540
+place-22 2fad3d5 +16.5     0         none                              61,459 63,723 8,759.7 2,540
+======== ======= ========= ========= ================================= ====== ====== ======= ======
 
-In ``t6`` the closest path of the units changed here starts at a list
+In ``place-22`` the closest path of the units changed here starts at a list
 macro output, and every other class of the lanes, the walker, the grid
 banks, the crossbar, the request stage, the readout, the decoder and the
 FIFOs has at least 25 ps::
@@ -115,8 +115,8 @@ FIFOs has at least 25 ps::
 The ingress FIFO's paths from ``scan_en`` (+31.2 ps) come from the flow's
 constraints, which leave ``scan_en`` free, and are not changed here. A path
 that the RTL does not touch can move by tens of picoseconds from one
-placement to the next (``readout.arriving_bank`` had over 80 ps in ``t2``
-and +8.0 ps in ``t3``), so a single figure is read with that spread.
+placement to the next (``readout.arriving_bank`` had over 80 ps in ``place-18``
+and +8.0 ps in ``place-19``), so a single figure is read with that spread.
 
 4 Checks
 ========

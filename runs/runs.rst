@@ -87,6 +87,18 @@ cts-13    13db011      clock tree  -3.4      -24.6        +8.0      .         . 
 grt-11    13db011      global rt.  -10.1     -55.4        +8.0      0         .     .        .       detailed routing as a measurement
 place-15  13db011+     placement   -31.5     -1,566.9     -1.6      .         .     67,733   8,914   rev B RTL placed; loop +212.1 ps
 place-16  eca714d      placement   -18.0     -234.4       +0.9      .         .     67,264   8,816   scan enable tree, 6 levels
+place-17  ccb71ba      placement   -22.2     -350         +1.2      .         .     67,551   8,904   port registers fixed at east edge
+cts-14    2a178b4      clock tree  -1.2      -3.5         +4.0      .         .     70,379   9,329   port subtree at mean, BUFx2 balance
+grt-13    2a178b4      global rt.  -259.5    -64,927      -36.0     0         .     .        .       before repair; repair stopped
+cts-15    feb7857+     clock tree  .         .            .         .         .     .        .       batched moves closed loops, stopped
+cts-16    feb7857      clock tree  -0.3      -0.4         +7.5      .         .     70,269   9,312   76 branches moved, 366 delay cells
+grt-12    feb7857      global rt.  -12.9     -22.9        +6.9      0         .     70,700   .       on cts-16; ports 5.1 ps before mean
+cts-17    feb7857+     clock tree  -2.3      -3.6         +7.8      .         .     70,588   9,211   small gated trees, 437 ps; not kept
+place-18  94d6e80      placement   -7.5      -7.5         .         .         .     65,162   8,727   lanes L = 62, walker, grid bank
+place-19  5ab34c4      placement   -12.1     -12.1        .         .         .     67,648   9,122   two adders a bank; replaced
+place-20  fa22009      placement   +5.3      0.0          .         .         .     65,075   8,763   forwarding at L+1
+place-21  a973b5a      placement   +2.9      0.0          .         .         .     63,238   8,639   one-hot bank selects
+place-22  2fad3d5      placement   +16.5     0.0          .         .         .     63,723   8,760   book mask per list bank
 ========= ============ =========== ========= ============ ========= ========= ===== ======== ======= =====================================
 
 Area is the standard-cell area in um2, after placement for the placement
@@ -115,4 +127,6 @@ Run record: signoff-6, the release run of release 1.1           ``route-6``, ``r
 Run record: area and power recovery at the clock tree           ``cts-8`` to ``cts-12``, ``grt-8`` to ``grt-10``, ``place-10`` to ``place-13``
 Run record: first placement at 1,052 ps (place-14)              ``place-14``, ``cts-13``, ``grt-11``
 Run record: pick loop at 1,052 ps                               ``place-14``, ``place-15``
+Run record: non-loop datapath at 1,052 ps                       ``place-18`` to ``place-22``
+Run record: port registers and planned clock trees at 1,052 ps  ``place-14``, ``place-15``, ``cts-13`` to ``cts-17``, ``grt-11``, ``grt-12``
 ============================================================== =================================
