@@ -103,43 +103,70 @@ Clock gates                     Count Sinks each       Unit
 window slot entry               18    33               scheduler
 conflict registers              1     153              scheduler
 configuration                   1     296              decoder
-lane stages                     14    46 to 185        lanes
+lane stages                     18    46 to 185        lanes
 grid bank add, data, write      24    59 to 122        grid banks
 crossbar route                  8     57               crossbar
 readout FIFO storage            8     129              readout
 context memory read and write   4     1 (macro)        lanes
 =============================== ===== ================ =======================
 
-Each gate is placed by the placer at the centre of its own sinks, and the
-tree builder buffers the net behind it. The builder is told not to add
-dummy loads (``-dont_use_dummy_load``): in ``signoff-5`` it had hung 881
-``clkload*`` cells on its branches to even out their loads, 39% of the
-2,253 tree cells, each a load that switches with the clock on every
-cycle, while the branches are balanced by timing afterwards anyway. In
-``cts-10`` the tree without them has 1,372 cells and the balance below
-needed 461 buffers (458 before). On the workload the clock network drew
-5.00 mW in ``signoff-6`` against 5.6 mW in ``signoff-5``; the balance
-buffers draw 2.12 mW of it and the tree buffers 2.56 mW. The builder's
-own balancing of gated against ungated branches rests on its delay
-model, which missed the timed arrivals by up to 140 ps in ``signoff-3``,
-so it is switched off
-(``-no_insertion_delay``). The branches are then balanced by timing with
-placement estimates: every subtree whose latest sink arrives earlier than
-the latest sink of the clock less the skew goal is delayed by one buffer
-of its driver's strength at a time, at the highest net whose sinks are
-all early. A second pass does the same for the port registers against the
-latest port register. The goals below leave room for routing, which moved
-the groups of the tree by up to 35 ps against each other in ``signoff-3``.
+Each gate is placed by the placer at the centre of its own sinks. The
+trees are built by region, one run of the tree builder for each group of
+nets, with the sink clustering size and diameter derived from the sink
+density of the region: a ``BUFx4`` leaf reaches 40 ps of slew at TT into
+18 fF, and a leaf of n sinks at d sinks per um2 loads it with about
+n (0.448 + 0.120 / sqrt(d)) fF. The table below gives the groups as
+counted in ``place-17``.
+
+=============== ====== =========== ====== ========
+Group           Sinks  Sinks/um2   Size   Diameter
+=============== ====== =========== ====== ========
+scheduler       1,030  1.006       31     7.9 um
+grid channels   672    0.296       26     13.2 um
+host side       3,654  0.334       27     12.7 um
+lanes           3,646  0.337       27     12.7 um
+``core_clk``    1,778  0.114       22     19.7 um
+``host_clk``    178    0.016       12     38.4 um
+=============== ====== =========== ====== ========
+
+The builder adds no dummy loads (``-dont_use_dummy_load``) and does not
+balance (``-no_insertion_delay``), because its delay model missed the timed
+arrivals by up to 140 ps in ``signoff-3``. The branches are balanced by
+timing with placement estimates. An early subtree's driver is first moved
+to a later net of the ungated tree within 30 um, by at most what it
+needs; what remains is made up by ``BUFx2`` or ``BUFx4`` delay cells in
+front of the driver, never by copies of it. In ``cts-16`` this moved 76
+branches and took 366 delay cells, where ``cts-13`` took 458 copies of
+``BUFx8`` and ``BUFx12`` (which drew 2.12 of the clock network's 5.00 mW
+on the workload in ``signoff-6``).
+
+The 184 pricer port registers that the pricer pins reach through buffers
+and inverters are placed by script in up to four columns beside their
+pins on the east edge and fixed before global placement (section 7). They
+hang on six leaves of their own under one trunk, which taps the ungated
+tree at the mean arrival of all ``core_clk`` registers, so that their
+spread is set by construction. The six valid and credit ports go through
+logic, so their registers stay with the placer and the balance.
+
+The targets below are derived for 1,052 ps. About 826 ps of the period is
+left for logic and wire (section 8), so 5% OCV on the part of the tree
+that launch and capture do not share may take at most about 41 ps, or
+410 ps of unshared tree; with the 82.5 ps trunk that every register
+shares, the insertion could reach 492 ps, and the target of 450 ps is
+kept. The skew target keeps its share of the logic budget (120 ps x 830 /
+950, about 105 ps). Routing moved the groups of the tree by up to 35 ps
+against each other in ``signoff-3``, which the goals at the tree leave
+room for.
 
 ============================= ======== ========= ===========================
 Figure at SS                  Target   Goal at   Reason for the margin
                                        the tree
 ============================= ======== ========= ===========================
 ``core_clk`` insertion        450 ps   none      the tree without balancing
-                                                 reaches about 425 ps
-``core_clk`` skew             120 ps   90 ps     groups move up to 35 ps
-``core_clk`` port registers   58.8 ps  40 ps     ``clocks`` judges the
-                              of mean  window    distance from the mean
+                                                 reaches about 420 ps
+``core_clk`` skew             105 ps   90 ps     groups move up to 35 ps
+``core_clk`` port registers   52.6 ps  17 ps     ``clocks`` judges the
+                              of mean  of mean   distance from the mean
 ``host_clk`` insertion        350 ps   none
 ``host_clk`` skew             80 ps    50 ps
 ============================= ======== ========= ===========================
@@ -147,9 +174,7 @@ Figure at SS                  Target   Goal at   Reason for the margin
 The macro clock pins are taken off the tree while it is built and hung on
 the nearest ungated register leaf of their own clock through a ``BUFx12``
 of their own, and the context macros' gated clocks through a ``BUFx12``
-beside their gate (section 9). The pricer port registers are placed by the
-placer, not next to the east edge. Their clock arrivals are aligned by the
-second pass.
+beside their gate (section 9).
 
 2 Units
 =======
@@ -618,10 +643,11 @@ of the period of the mean clock arrival of its clock's registers, 52.6 ps
 for ``core_clk``.
 
 The clock trees are built from LVT buffers with M5 trunks. At SS the
-``core_clk`` registers see at most 450 ps of insertion delay and 120 ps of
-skew, and the ``host_clk`` registers at most 350 ps and 80 ps. With 5% OCV on
-each side, 450 ps of tree costs about 45 ps of a core period where launch and
-capture share little of it, which the 950 ps logic budget above allows for.
+``core_clk`` registers see at most 450 ps of insertion delay and 105 ps of
+skew (section 1.3, 120 ps at 1,176 ps), and the ``host_clk`` registers at
+most 350 ps and 80 ps. With 5% OCV on each side, 450 ps of tree costs about
+45 ps of a core period where launch and capture share little of it, which
+the 826 ps logic budget above allows for.
 The macro clock pins hang on ungated register leaves of their own clock, so
 that an SRAM is clocked with its registers.
 

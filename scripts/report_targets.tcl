@@ -15,7 +15,7 @@ source flow/settings
 
 set target(slvt_share_pct)          28.0
 set target(core_clk_insertion_ns)   0.450
-set target(core_clk_skew_ns)        0.120
+set target(core_clk_skew_ns)        0.105
 set target(host_clk_insertion_ns)   0.350
 set target(host_clk_skew_ns)        0.080
 set target(port_offset_ns)          0.017
