@@ -91,21 +91,38 @@ proc flop_domain {inst} {
     return [clock_root [[$inst findITerm CLK] getNet]]
 }
 
-# A flop whose data comes straight from a flop of the other domain is the
-# first stage of a synchronizer.
+# A register whose data comes from a register of the other clock through
+# at most a few gates. The synchronizer stages have a synchronous reset
+# gate in front of their data pin, which hid the first stage that ended
+# chain 2 in grt-11 (the sign-off crossings check failed).
 proc synchronizer_first_stage {inst} {
-    set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
+    set domain [flop_domain $inst]
+    set nets [list [[$inst findITerm D] getNet]]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set inputs {}
+        foreach net $nets {
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                set driver [$iterm getInst]
+                if {[regexp {^S?DFF|^SDF} [[$driver getMaster] getName]]} {
+                    if {[flop_domain $driver] ne $domain} {
+                        return 1
+                    }
+                    continue
+                }
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal]} {
+                        lappend inputs [$input getNet]
+                    }
+                }
+            }
         }
-        set driver [$iterm getInst]
-        if {[regexp {^S?DFF|^SDF} [[$driver getMaster] getName]] && [flop_domain $driver] ne [flop_domain $inst]} {
-            return 1
-        }
+        set nets $inputs
     }
     return 0
 }
