@@ -207,7 +207,7 @@ check-floorplan: place
 # Each damage must make the floorplan check fail.
 check-floorplan-damage: place
 	@mkdir -p $(CHECK_BUILD)
-	@for item in utilization orientation pin_side keepout channel chains layers; do \
+	@for item in utilization outline orientation pin_side keepout channel chains layers; do \
 		if CHECK_DAMAGE=$$item $(OPENROAD) scripts/check_floorplan.tcl > $(CHECK_BUILD)/damage_$$item.log 2>&1; then \
 			echo "check_floorplan passed with damage $$item"; \
 			exit 1; \

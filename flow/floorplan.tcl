@@ -34,14 +34,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The die is 3:2 and the core, inset by the margin, holds cells and macros
-# at the starting utilization.
-set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
+# The die is the frozen outline, and the core is inset by the margin.
 set margin $core_margin
-set height [expr {(2 * ($aspect_ratio + 1) * $margin + sqrt(pow(2 * ($aspect_ratio + 1) * $margin, 2) \
-    - 4 * $aspect_ratio * (4 * $margin * $margin - $core_target))) / (2 * $aspect_ratio)}]
-set height [expr {ceil($height / 0.27) * 0.27}]
-set width  [expr {ceil($aspect_ratio * $height / 0.054) * 0.054}]
+set width  $die_width
+set height $die_height
 
 initialize_floorplan \
     -die_area  [list 0 0 $width $height] \

@@ -127,6 +127,19 @@ proc synchronizer_first_stage {inst} {
     return 0
 }
 
+# The first stages of a synchronizer word sit together, so the register
+# nearest the end of a chain that is none moves to its end.
+proc end_off_synchronizer {strip} {
+    set end_index [expr {[llength $strip] - 1}]
+    while {$end_index >= 0 && [synchronizer_first_stage [lindex $strip $end_index]]} {
+        incr end_index -1
+    }
+    if {$end_index < 0} {
+        error "scan: a chain holds only synchronizer first stages"
+    }
+    return [concat [lreplace $strip $end_index $end_index] [list [lindex $strip $end_index]]]
+}
+
 proc output_net {iterm name} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -214,10 +227,7 @@ proc stitch_scan_chains {} {
             set strip [lsort -command compare_y [lrange $members $start [expr {$end - 1}]]]
             set start $end
 
-            set last [lindex $strip end]
-            if {[synchronizer_first_stage $last]} {
-                set strip [concat [lrange $strip 0 end-2] [list $last [lindex $strip end-1]]]
-            }
+            set strip [end_off_synchronizer $strip]
 
             set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
             if {$previous eq "NULL"} {

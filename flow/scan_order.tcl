@@ -248,13 +248,7 @@ proc restitch_scan_chains {} {
             }
             incr leaf_hops -1
 
-            set last [lindex $strip end]
-            if {[synchronizer_first_stage $last]} {
-                set strip [concat [lrange $strip 0 end-2] [list $last [lindex $strip end-1]]]
-                if {[synchronizer_first_stage [lindex $strip end]]} {
-                    error "scan: chain $chain ends on a synchronizer's first stage"
-                }
-            }
+            set strip [end_off_synchronizer $strip]
 
             # move each scan input to its new predecessor
             set previous [scan_port_net [$block findBTerm "scan_in\[$chain\]"]]

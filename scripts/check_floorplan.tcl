@@ -73,9 +73,13 @@ if {$damage eq "utilization"} {
 result utilization [expr {abs($utilization - $start_utilization) <= 0.01}] \
     [format "%.1f%% of the core at the floorplan (target %.0f%%)" [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
 
+if {$damage eq "outline"} {
+    set die_w [expr {$die_w + 0.378}]
+}
 set aspect [expr {$die_w / $die_h}]
-result outline [expr {abs($aspect - $aspect_ratio) <= 0.01}] \
-    [format "die %.3f x %.3f um, aspect %.3f (target %.2f)" $die_w $die_h $aspect $aspect_ratio]
+result outline [expr {abs($aspect - $aspect_ratio) <= 0.01 && abs($die_w - $die_width) < 0.001 && abs($die_h - $die_height) < 0.001}] \
+    [format "die %.3f x %.3f um, aspect %.3f (target %.2f, frozen %.3f x %.3f um)" \
+         $die_w $die_h $aspect $aspect_ratio $die_width $die_height]
 
 # ----------------------------------------------------------------------------
 # Placed database
