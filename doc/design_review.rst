@@ -220,34 +220,35 @@ run records that the last column names.
 ==== ======================================= ======== ============================= =========================
 Id   Failing case                            Severity Fix                           Covered by
 ==== ======================================= ======== ============================= =========================
-J1   Sign-off holds each pricer port         serious  The port registers are placed ``make targets`` port
-     register within 52.6 ps of the mean              next to their pins on the     offset at the tree;
-     arrival of all ``core_clk`` registers.           east edge and share one       ``clocks`` port skew in
-     In ``signoff-6`` they sat 49.3 ps                clock subtree whose arrival   the release run
-     early as a group, which leaves 3.3 ps            is built to within 17 ps of
+J1   Sign-off holds each pricer port         serious  The port registers are placed ``place-17``, ``cts-16``
+     register within 52.6 ps of the mean              next to their pins on the     (-5.4 to -4.0 ps at SS,
+     arrival of all ``core_clk`` registers.           east edge and share one       -2.6 to -1.8 ps at FF,
+     In ``signoff-6`` they sat 49.3 ps                clock subtree whose arrival   ``make targets``); open
+     early as a group, which leaves 3.3 ps            is built to within 17 ps of   until the release run
      against routing shifts of up to                  the mean at every corner
      35 ps and costs an input path the                (specification 1.3, 8).
      offset out of 451 ps.
-J2   At 1.052 ns the loop has about +5 ps    serious  The loop target stays 120 ps  ``make loop-slack`` at
-     at placement with its late cells in              at placement, lowered only by placement; the rev B
-     SLVT already, and the rev B ECO may              the measured guard cost       guard path's slack
-     not re-place cells, so the guard                 before any ECO swap plus the  before any swap
-     (40 to 70 ps) has no room.                       measured erosion. The loop's
-                                                      RTL is restructured and the
-                                                      region stays below the
-                                                      tile's density.
-J3   With k added request-stage cycles a     minor    At most 9 added cycles; the   workload run:
-     lane needs 7 + k credits in flight.              credit and the context bounds ``sweep_cycles``
-     At k = 10 the 16 credits allow 16                are both stated               at most 2,600
+J2   At 1.052 ns the loop has about +5 ps    serious  The loop target stays 120 ps  ``make loop-slack``:
+     at placement with its late cells in              at placement, lowered only by +241.0 ps in ``place-14``,
+     SLVT already, and the rev B ECO may              the measured guard cost       +212.1 ps for the rev B
+     not re-place cells, so the guard                 before any ECO swap plus the  RTL (``place-15``); the
+     (40 to 70 ps) has no room.                       measured erosion. The loop's  guard's slack in the rev
+                                                      RTL is restructured where     B ECO is open
+                                                      needed (it was not: +241 ps),
+                                                      and the region stays below
+                                                      the tile's density.
+J3   With k added request-stage cycles a     minor    At most 9 added cycles; the   no request-stage cycle
+     lane needs 7 + k credits in flight.              credit and the context bounds added; workload run:
+     At k = 10 the 16 credits allow 16                are both stated               ``sweep_cycles`` 2,540
      picks in 17 cycles, while the context            (specification 3).
      bound still allows it.
 J4   The sweep bound was stated at two       minor    The depth is 18 everywhere,   workload run:
-     depths, with a margin of a few cycles            and the bound is stated once  ``sweep_cycles``
+     depths, with a margin of a few cycles            and the bound is stated once  ``sweep_cycles`` 2,540
      at 16 and 62 at 18.                              (specification 10).
 J5   Context macro power was stated over     minor    Both figures are given, and   release run: per-macro
      budget: 3.7 mW ungated, 4.1 mW at                each macro type is listed at  power on the workload in
      950 MHz, against 3 mW, while the                 both speed grades             ``make targets``
-     gated macros drew 1.57 and 1.35 mW.              (specification 1.3).
+     gated macros drew 1.57 and 1.35 mW.              (specification 11).
 H1   The README named releases by tags,      minor    Each release is named by its  README
      which a clone of the repository does             commit: 1.0 b68eb14, 1.1
      not hold.                                        fa4feaa.

@@ -378,6 +378,12 @@ release 1.1, L was 60. Release 2.0 adds two cycles to each lane for the
 950 MHz grade (t + 56 and t + 59 in section 6.1), which lengthens the
 workload's sweep by two cycles and moves no request.
 
+No cycle is added between the pick and the request. Two bounds would
+limit one. A credit returns 7 cycles after its pick, so with k added
+cycles a lane needs 7 + k credits in flight, and the 16 credits allow at
+most k = 9. A lane holds at most 53 + k contexts, which must stay below
+64.
+
 4 Memories
 ==========
 
