@@ -83,7 +83,7 @@ both clock ports at 10 ns under the same names.
 Clock        Period (func)    Period       Setup uncertainty Hold uncertainty
                               (shift)
 ============ ================ ============ ================= ================
-``core_clk`` 1,176 ps         10,000 ps    35 ps             10 ps
+``core_clk`` 1,052 ps         10,000 ps    35 ps             10 ps
 ``host_clk`` 2,000 ps         10,000 ps    60 ps             10 ps
 ============ ================ ============ ================= ================
 
@@ -119,7 +119,7 @@ held inactive.
 ============================ ================================================
 Rule                         Value
 ============================ ================================================
-assertion of either reset    at least 16 ns (8 ``host_clk`` cycles, 13.6
+assertion of either reset    at least 16 ns (8 ``host_clk`` cycles, 15.2
                              ``core_clk`` cycles)
 clocks during reset          both clocks run while either reset is asserted
 clocks after release         both clocks run for at least 16 cycles of
@@ -156,12 +156,14 @@ has 0 to 4,000 ps outside the tile, against its own clock.
 
 The functional mode holds ``scan_en`` and ``test_mode`` at 0. The
 implementation flow leaves ``scan_en`` free and bounds it to two core
-periods (2,352 ps) with no hold check, because it changes only between shift
+periods (2,104 ps) with no hold check, because it changes only between shift
 and capture, with idle shift cycles around it. Both resets are bounded to
-one core period (1,176 ps) with no hold check.
+one core period (1,052 ps) with no hold check.
 
 The mean arrivals that the budgets count from, and the spread of the port
-registers around them, were measured in ``signoff-5`` as follows.
+registers around them, were measured in ``signoff-5`` at 1,176 ps as
+follows. The limit at 1,052 ps is 52.6 ps, and these figures are to be
+measured again on the routed tile of the 950 MHz grade.
 
 ============ ========= ========= ========= ================ =============
 Clock        SS (ps)   TT (ps)   FF (ps)   Port skew at SS  Limit
@@ -259,7 +261,7 @@ while ``scan_en`` is 1. The modes are set at the ports as below.
 ========= ============ ============= ============================ ===========
 Mode      ``scan_en``  ``test_mode`` Resets                       Clocks
 ========= ============ ============= ============================ ===========
-func      0            0             functional                   1,176 and
+func      0            0             functional                   1,052 and
                                                                   2,000 ps
 shift     1            1             both held at 1 (inactive)    10 ns each
 ========= ============ ============= ============================ ===========
@@ -285,7 +287,7 @@ all 16 chains, with no mismatch and no unknown value.
 
 No capture mode is timed. A capture at the shift period (``scan_en`` 0,
 ``test_mode`` 1, 10 ns clocks) runs the functional paths, which the
-functional mode times at 1,176 and 2,000 ps. The paths from the reset pins
+functional mode times at 1,052 and 2,000 ps. The paths from the reset pins
 straight to the flops, which ``test_mode`` opens, are timed in neither mode,
 so the top must hold both resets steady during a capture cycle.
 

@@ -26,7 +26,7 @@ the clock that times them.
 ============== ===== ========= ===============================================
 Port           Dir   Clock     Function
 ============== ===== ========= ===============================================
-``core_clk``   in    .         core clock, 850 MHz (1.176 ns)
+``core_clk``   in    .         core clock, 950 MHz (1.052 ns)
 ``core_rst_n`` in    async     core domain reset, active low
 ``host_clk``   in    .         host clock, 500 MHz (2.000 ns)
 ``host_rst_n`` in    async     host domain reset, active low
