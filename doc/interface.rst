@@ -93,7 +93,7 @@ the two stream FIFOs and through two-stage synchronizers.
 
 Each reset is asserted asynchronously and released through a synchronizer in
 each domain that it affects. The minimum assertion length of either reset is
-16 ns (8 cycles of ``host_clk`` and more than 13 cycles of ``core_clk``). This covers the
+16 ns (8 cycles of ``host_clk`` and more than 15 cycles of ``core_clk``). This covers the
 two synchronizer stages of both domains, the flush of both stream FIFOs and the
 release handshake, with one cycle of margin in the slower domain.
 
