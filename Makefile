@@ -82,7 +82,7 @@ extract: route
 	$(call run_stage,extract,flow/extract.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.extract $(FLOW_BUILD)/route.hash,5_2_route.spef,$(OPENROAD) flow/extract.tcl,Routed swap)
 
 repair: extract
-	$(call run_stage,repair,flow/repair.sh flow/repair.tcl flow/pin_cuts.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.route $(FUNC_SDC) $(FLOW_BUILD)/extract.hash,5_3_repair.odb,env OPENROAD='$(OPENROAD)' flow/repair.sh,Finishing)
+	$(call run_stage,repair,flow/repair.sh flow/repair.tcl flow/pin_cuts.tcl flow/vt_swap.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.repair $(FUNC_SDC) $(FLOW_BUILD)/extract.hash,5_3_repair.odb,env OPENROAD='$(OPENROAD)' flow/repair.sh,end of file)
 
 swap: repair
 	$(call run_stage,swap,flow/swap.sh flow/swap.tcl flow/extract.tcl flow/vt_swap.tcl flow/libraries.tcl $(FLOW_BUILD)/settings.swap $(FUNC_SDC) $(FLOW_BUILD)/repair.hash,5_4_swap.odb,env OPENROAD='$(OPENROAD)' flow/swap.sh,end of file)

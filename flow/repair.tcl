@@ -12,6 +12,7 @@
 
 source flow/settings
 source flow/libraries.tcl
+source flow/vt_swap.tcl
 set_thread_count $route_threads
 
 read_db $build/5_2_route.odb
@@ -25,14 +26,48 @@ set_dont_use $place_dont_use
 
 set block [ord::get_db_block]
 
+set setup_before [sta::worst_slack -max -corner slow]
+set hold_before  [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+# The timer's fanout count crashed on the routed database of grt-11
+# (signal 11 in CheckFanouts), so only slew and capacitance are counted
+# here. The finishing stage reports fanout.
+set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+
 set report [open $reports/repair.txt w]
-puts $report [format "before setup WNS slow  %10.1f ps" [sta::worst_slack -max -corner slow]]
+puts $report [format "before setup WNS slow  %10.1f ps" $setup_before]
 puts $report [format "before setup TNS slow  %10.1f ps" [sta::total_negative_slack -max -corner slow]]
 puts $report [format "before hold WNS fast   %10.1f ps" [sta::worst_slack -min -corner fast]]
 puts $report [format "before hold TNS fast   %10.1f ps" [sta::total_negative_slack -min -corner fast]]
+puts $report [format "before electrical      %8d" $electrical_before]
 close $report
 report_checks -path_delay max -corner slow -group_path_count 5 > $reports/repair_setup_before.txt
 report_checks -path_delay min -corner fast -group_path_count 5 > $reports/repair_hold_before.txt
+
+# Late paths first take their SLVT twins, as in the swap stage, which
+# keeps every wire. The routed tile of signoff-7 went from -52.0 to
+# +23.5 ps that way, with no router pass.
+if {$setup_before < 0 && $hold_before >= 0 && $electrical_before == 0 && ![info exists ::env(REPAIR_ALWAYS)]} {
+    set swapped [swap_late_cells $swap_margin $swap_hold_reserve 4]
+    set setup_before [sta::worst_slack -max -corner slow]
+    set hold_before  [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+    set report [open $reports/repair.txt a]
+    puts $report [format "cells swapped to SLVT  %8d" $swapped]
+    puts $report [format "swapped setup WNS slow %10.1f ps" $setup_before]
+    puts $report [format "swapped hold WNS       %10.1f ps" $hold_before]
+    close $report
+}
+
+# A routed tile with no setup, hold, slew or capacitance miss goes on
+# without a router pass, which covers the whole tile however small the
+# change. REPAIR_ALWAYS forces the repair.
+if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0 && ![info exists ::env(REPAIR_ALWAYS)]} {
+    set report [open $reports/repair.txt a]
+    puts $report "no miss, the routed database goes on with its wires unchanged"
+    close $report
+    write_db $build/5_3_repair.odb
+    puts [exec cat $reports/repair.txt]
+    exit 0
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -120,10 +155,11 @@ if {[catch {detailed_route -output_drc $reports/repair_drc.rpt -verbose 1} messa
 # Validation
 # ----------------------------------------------------------------------------
 
-set violations 0
-if {[file exists $reports/repair_drc.rpt]} {
-    set violations [llength [regexp -all -inline {violation type:} [exec cat $reports/repair_drc.rpt]]]
+# A missing report counts as a failed route.
+if {![file exists $reports/repair_drc.rpt]} {
+    error "repair: the router wrote no violation report"
 }
+set violations [llength [regexp -all -inline {violation type:} [exec cat $reports/repair_drc.rpt]]]
 set report [open $reports/repair.txt a]
 puts $report [format "nets routed again      %8d" $rerouted]
 puts $report [format "router violations      %8d" $violations]
