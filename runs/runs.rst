@@ -100,11 +100,15 @@ place-20  fa22009      placement   +5.3      0.0          .         .         . 
 place-21  a973b5a      placement   +2.9      0.0          .         .         .     63,238   8,639   one-hot bank selects
 place-22  2fad3d5      placement   +16.5     0.0          .         .         .     63,723   8,760   book mask per list bank
 route-7   13db011      detail rt.  -52.0     .            +1.0      .         0     .        .       grt-11 routed, 100 minutes, 12 threads
+repair-9  13db011      repair      -52.0     -70.7        +1.0      .         .     .        .       timer crashed in fanout count; passed on
 signoff-7 13db011+     sign-off    +23.5     0.0          +4.4      0         0     70,485   9,420   routed swap; 25 pass, 4 fail (record)
+repair-10 fa7dc25+     repair      -52.0     -70.7        +1.0      .         1,744 .        .       incremental pass, then whole tile again
+repair-11 074d45e      repair      +23.5     0.0          +1.0      .         .     .        .       SLVT first, no router pass, 3 minutes
 place-23  28268ea      placement   +3.8      0.0          -2.2      .         .     63,610   8,680   die 248.670 x 165.780 um; stopped
 cts-18    28268ea      clock tree  .         .            .         .         .     .        .       chain 2 ended on a first stage; stopped
 place-24  aaa63f9      placement   +14.7     0.0          -2.5      .         .     63,533   8,676   candidate, frozen die; loop +155.3 ps
 cts-19    aaa63f9      clock tree  +0.2      0.0          +8.1      .         .     66,121   9,077   port registers +3.8 to +5.2 ps from mean
+grt-14    aaa63f9      global rt.  +0.1      0.0          +6.7      0         .     .        .       candidate met at global route
 ========= ============ =========== ========= ============ ========= ========= ===== ======== ======= =====================================
 
 Area is the standard-cell area in um2, after placement for the placement
@@ -134,6 +138,7 @@ Run record: area and power recovery at the clock tree           ``cts-8`` to ``c
 Run record: first placement at 1,052 ps (place-14)              ``place-14``, ``cts-13``, ``grt-11``
 Run record: pick loop at 1,052 ps                               ``place-14``, ``place-15``
 Run record: non-loop datapath at 1,052 ps                       ``place-18`` to ``place-22``
-Run record: first routed tile at 1,052 ps (signoff-7)           ``route-7``, ``signoff-7``
+Run record: first routed tile at 1,052 ps (signoff-7)           ``route-7``, ``repair-9`` to ``repair-11``, ``signoff-7``
+Run record: candidate of the 950 MHz grade                      ``place-23``, ``place-24``, ``cts-18``, ``cts-19``, ``grt-14``
 Run record: port registers and planned clock trees at 1,052 ps  ``place-14``, ``place-15``, ``cts-13`` to ``cts-17``, ``grt-11``, ``grt-12``
 ============================================================== =================================
