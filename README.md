@@ -31,6 +31,42 @@ its figure until it closes. The period is set once, in
 `constraints/core_clock.tcl`, which both modes, the flow settings, the
 target report, `make loop-slack` and the rev B stages read.
 
+The figures of the grade so far are given below. `signoff-7` is the
+first routed tile at 1,052 ps, built from the placement of the RTL and flow
+of release 1.1 (`place-14`) and judged by `signoff run` with the
+configuration of a later commit: every setup and hold item was met, and it
+failed `rtl` (its layout holds the older RTL), `crossings` (a chain ended
+on a synchronizer, fixed in fa7dc25), `record` (figures of 1.176 ns) and
+`slack` only on a pending row with nothing left under it. The candidate
+(`place-24` to `grt-14`, commit aaa63f9) joins every change of the grade
+and has not been routed yet.
+
+| Figure | `signoff-7` (first routed tile) | candidate (`place-24`, `cts-19`, `grt-14`) |
+|---|---|---|
+| Placed setup WNS at SS, ideal clocks | -18.0 ps (`place-14`) | +14.7 ps |
+| Pick loop at placement (at least 120 ps) | +241.0 ps (`place-14`) | +155.3 ps |
+| Setup WNS at SS at the tree / global route | -3.4 / -10.1 ps | +0.2 / +0.1 ps |
+| Setup WNS func SS / TT / FF, routed | +23.5 / +224.0 / +309.0 ps | not routed |
+| Hold WNS SS / TT / FF, routed | +24.8 / +14.3 / +4.4 ps | not routed (+6.7 ps at FF, global route) |
+| Port registers from the mean at the tree, SS (at most 17 ps) | -48.2 to -21.4 ps (`cts-13`) | +3.8 to +5.2 ps |
+| Port skew at sign-off (at most 52.6 ps) | 47.4 ps | not routed |
+| `core_clk` insertion and skew at the tree (450 / 105 ps) | 417 / 88 ps (`cts-13`) | 431 / 83 ps |
+| Clock balance cells | 458 `BUFx8` and `BUFx12` | 294 `BUFx2` and `BUFx4`, 75 moved branches |
+| Placed cells, cell area | 70,485, 9,419.6 um2 (routed) | 66,121, 9,076.5 um2 (tree) |
+| SLVT share | 11.3% (`place-14`, before the routed swap) | 11.2% (tree) |
+| Power on the workload, of it clock network | 169.7 mW, 5.59 mW | not measured |
+| IR drop | 2.04% | not measured |
+| `sweep_cycles` | 2,538 | 2,540 |
+| DRC, LVS, router | 0, 7 of 7, 0 | not routed |
+
+The release run of 2.0 is one `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout with `build/` empty, then `make release`. The routed repair
+now swaps late paths to SLVT before it would route, which took the tile of
+`signoff-7` from -52.0 to +23.5 ps in 3 minutes with no router pass
+(`repair-11`), so the run should fit in one session: detailed routing took
+100 minutes for rev A in `signoff-7` and 71 minutes for rev B in
+`signoff-6`.
+
 The signed-off design is release 1.1 at 850 MHz: commit fa4feaa, release
 run `signoff-6`, SIGNOFF PASS with `--release` for rev A
 (`vega_engine`) and rev B (`vega_engine_revb`). Release 1.0 is commit
@@ -149,8 +185,10 @@ lock, as for release 1.1).
 
 ## Targets and results
 
-The table gives each target against its measurement in `signoff-6`, the
-release run of release 1.1, unless another run is named. The runs are
+The table gives each target of release 1.1 (850 MHz) against its
+measurement in `signoff-6`, the release run of release 1.1, unless another
+run is named. The figures of the 950 MHz grade stand in section "Status
+of main". The runs are
 recorded in `runs/`, and the record "Run record: signoff-6, the release
 run of release 1.1" holds the command's lines. The figures of release 1.0
 (`signoff-5`) stand in the before-and-after table above.
@@ -184,10 +222,17 @@ run of release 1.1" holds the command's lines. The figures of release 1.0
 
 ## Status
 
-RTL freeze holds. The RTL last changed in ce03af6, and every RTL change
-needs a reason from a report, a review or a failing test. The outline is
-frozen at die 248.292 x 165.510 um (41,095 um2) and core 243.972 x 161.190
-um (39,326 um2).
+RTL freeze holds again for the 950 MHz grade from commit 2fad3d5. The
+first placement at 1,052 ps (`place-14`, RTL of release 1.1) met both
+placement goals of the grade (WNS -18.0 ps against at least -53 ps, pick
+loop +241.0 ps against at least 120 ps). The RTL then changed after that
+freeze, each change with its reason from the failing paths of `place-14`
+and the trials after it: the difference lanes are two cycles longer (L =
+62, `sweep_cycles` 2,540), and the walker, the grid bank and the readout
+were restructured without added latency (run record "Run record:
+non-loop datapath at 1,052 ps"). The outline is frozen at die 248.292 x
+165.510 um (41,095 um2) and core 243.972 x 161.190 um (39,326 um2), and
+the floorplan now takes it from the settings.
 
 Closed: the specification, the interface datasheet, the review table, the
 reference model with its cases, the full RTL, the testbench, coverage and
@@ -197,10 +242,16 @@ and swap, fill, extraction, the integration views of both revisions, the
 rev B ECO with its own target check, `make signoff`, release 1.0 with
 SIGNOFF PASS for rev A and rev B in `signoff-5`, and the area and power
 recovery of release 1.1 with SIGNOFF PASS for rev A and rev B in
-`signoff-6`.
+`signoff-6`. For the 950 MHz grade: the single period setting, the
+datapath at 1,052 ps, the pricer port registers at the east edge with a
+clock subtree at the mean (J1), the trees clustered by region and balanced
+by moved branches and small delay cells (plan section 12.5), the scan
+enable tree, and the chain ends off synchronizer first stages.
 
-Open: nothing is on the pending list. Release 1.1 is closed (tag `v1.1`, run `signoff-6`); what it leaves open is listed in section "Release 1.1". The weaknesses below
-miss no target.
+Open: release 2.0. Its release run has not been made, rev B has not been
+built at 1.052 ns, and the figures recorded for the `record` check are
+those of 1.176 ns. `signoff/pending` lists each of these with its figure.
+What release 1.1 left open is listed in section "Release 1.1".
 
 Weaknesses:
 - Icarus 13 cannot elaborate the RTL (loop variables that index packed
@@ -215,14 +266,16 @@ Weaknesses:
 - The SRAM models have typical views only, so macro paths, macro power and
   the IR drop that rests on it are estimates.
 - The routed repair routes only the changed nets and those cut on their
-  pins, but its first router iteration still covers the whole tile, so it
-  takes about an hour, as a full reroute did.
-- The pricer port registers are placed by the placer, not next to the east
-  edge. Their clock arrivals are aligned by the balance instead.
-- The sink clustering of the tree builder keeps its defaults. The builder
-  no longer adds dummy loads (from release 1.1 on). The balance buffers
-  draw 2.12 of the clock network's 5.00 mW on the workload in
-  `signoff-6`.
+  pins, but the router's first iteration still covers the whole tile
+  (about 25 minutes). The stage now passes a routed tile with no miss on
+  unchanged, and otherwise ends after one incremental pass with passes
+  that work only at the router's markers.
+- Six pricer port registers (valid and credit) go through logic to their
+  pins, so they stay with the placer and the balance and not on the port
+  subtree (run record "Run record: port registers and planned clock trees
+  at 1,052 ps").
+- The hold buffers from registers into logic rose from 528 to 748 with
+  the trees of the grade (`cts-13` against `cts-16`), not traced.
 - The scheduler region fences the loop registers alone, which stand as a
   ring around an empty centre with a routing load of 90 to 100% on its
   inner west side; three region changes tried did not lower cells and
