@@ -709,8 +709,11 @@ slack, and a hop between leaves loses the difference of their arrivals
   earliest, so that every hop between leaves runs from a later clock to an
   earlier one and gains hold slack; within a leaf it goes to the nearest
   register next;
-- a chain that would end on a synchronizer's first stage swaps its last
-  two registers, and the stage stops if that does not help;
+- a chain must not end on a synchronizer's first stage, found as a
+  register with a register of the other clock within four gates in front
+  of its data pin; the register nearest the chain's end that is no first
+  stage moves to the end, because the first stages of a word sit
+  together;
 - the scan inputs move to their new predecessors, and the placement
   buffers that fed only scan inputs of the old order are removed; the port
   buffers of ``scan_in`` and ``scan_out`` stay.
@@ -719,6 +722,15 @@ In ``cts-10`` the rule gave chains of 564 to 599 registers (6.2% apart,
 the domains' own sizes) with 1,111 hops between leaves, and removed 89
 placement buffers. The chain report of the flow lists the final lengths,
 which the scan shift simulation reads.
+
+The scan enable reaches 9,505 loads (``place-24``). After global
+placement its buffers are taken out and it is rebuilt as a two-level tree
+from the placed loads, a ``BUFx6f`` for each compact group of at most 48
+loads and a ``BUFx12f`` for each group of at most 12 of those, before the
+slew repair. Left to the placer and the slew repair it had become a chain
+of up to 36 buffers (2.0 ns) in ``place-14``, against 6 levels and 536 ps
+in ``place-16``. The flow bounds it to two core periods, because it
+changes only between shift and capture, with idle shift cycles around it.
 
 Clock gates use ``ICGx1_ASAP7_75t_R`` through the ``clock_gate`` wrapper, with
 the test enable on ``scan_en``. They gate the window, the FIFO storage, the
