@@ -304,8 +304,10 @@ coverage and mutants, the flow through placement,
 damaged inputs, the four-state reset simulation with its damaged input, and
 the rev B starvation runs against the rev A RTL (`make starvation-reva`),
 with the rev B RTL as their damaged input. It took about 17 minutes on a
-clean clone of f3934e3, and 35 minutes on a clean clone of cde28e1 on a
-slower machine with a placement run beside it.
+clean clone of f3934e3, 35 minutes on a clean clone of cde28e1 on a
+slower machine with a placement run beside it, and 26 minutes (exit 0) on
+a clean clone of 1876b8a with an empty HOME, beside a tree and global
+route run.
 
 `make signoff` builds every stage from a clean checkout to GDS and the
 integration views, checks the committed feed points against the power grid,
