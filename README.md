@@ -276,6 +276,14 @@ Weaknesses:
   at 1,052 ps").
 - The hold buffers from registers into logic rose from 528 to 748 with
   the trees of the grade (`cts-13` against `cts-16`), not traced.
+- Hold at FF on the routed tile of `signoff-7` was +4.4 ps at sign-off
+  (+1.0 ps by the flow's own reading after the swap), against +6.0 ps in
+  `signoff-6`. The hold margin of 8 ps has not yet been set again from the
+  erosion measured at 1,052 ps.
+- The guard's cost at 1,052 ps was measured only between two placements
+  (`place-14` against `place-15`, 20 to 147 ps on the same start and end
+  points), not on the routed rev A tile before any ECO swap, as review J2
+  asks.
 - The scheduler region fences the loop registers alone, which stand as a
   ring around an empty centre with a routing load of 90 to 100% on its
   inner west side; three region changes tried did not lower cells and
