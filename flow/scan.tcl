@@ -92,9 +92,8 @@ proc flop_domain {inst} {
 }
 
 # A register whose data comes from a register of the other clock through
-# at most a few gates. The synchronizer stages have a synchronous reset
-# gate in front of their data pin, which hid the first stage that ended
-# chain 2 in grt-11 (the sign-off crossings check failed).
+# at most a few gates (the synchronizer stages have a synchronous reset gate
+# in front of their data pin), or straight from a reset synchronizer.
 proc synchronizer_first_stage {inst} {
     set domain [flop_domain $inst]
     set nets [list [[$inst findITerm D] getNet]]
@@ -109,6 +108,12 @@ proc synchronizer_first_stage {inst} {
                     continue
                 }
                 set driver [$iterm getInst]
+                # A reset synchronizer's output asserts off the clock, so the
+                # register right behind it is the first stage of the edge
+                # synchronizer of the other domain's reset.
+                if {$depth == 0 && [regexp {^ASYNC_DFF} [[$driver getMaster] getName]]} {
+                    return 1
+                }
                 if {[regexp {^S?DFF|^SDF} [[$driver getMaster] getName]]} {
                     if {[flop_domain $driver] ne $domain} {
                         return 1

@@ -25,6 +25,8 @@ module grid_readout (
   output logic             out_last,
   output logic             out_user,
   input  logic             out_ready,
+  input  logic [3:0]       fifo_write_pointer,
+  input  logic [3:0]       fifo_read_pointer,
 
   output logic             core_ready
 );
@@ -81,6 +83,7 @@ module grid_readout (
   logic [7:0] arriving_banks;
   logic       last_clear_active;
   logic       abort_pending;
+  logic       reply_open;
   logic [1:0] buffer_count;
   logic       buffer_pop;
   logic       issue;
@@ -127,12 +130,55 @@ module grid_readout (
 
       // The abort is reported once the host reset has ended, so that the
       // decoder is out of its own reset when it takes the flag.
-      if (host_in_core && (reading || read_active || arriving || last_clear_active)) begin
+      if (host_in_core && (reading || read_active || arriving || last_clear_active || reply_open)) begin
         abort_pending <= 1'b1;
       end else if (!host_in_core) begin
         abort_pending <= 1'b0;
       end
       readout_aborted_by_host <= abort_pending && !host_in_core;
+    end
+  end
+
+  // ==========================================================================
+  // Reply in flight
+  // ==========================================================================
+
+  // A readout's reply is open from its start until the readout FIFO's read
+  // pointer, as the core sees it, passes the reply's status beat. The host
+  // side takes that beat from the FIFO only once the host has taken the last
+  // grid beat, so a host reset in that time has lost entries read and
+  // cleared, and sets readout_aborted.
+  logic       grid_beat_written;
+  logic       tail_written;
+  logic       tail_recorded;
+  logic [3:0] tail_pointer;
+
+  always_ff @(posedge clk) begin
+    if (reset || host_in_core) begin
+      reply_open        <= 1'b0;
+      grid_beat_written <= 1'b0;
+      tail_written      <= 1'b0;
+      tail_recorded     <= 1'b0;
+      tail_pointer      <= 4'd0;
+    end else if (readout_start) begin
+      reply_open        <= 1'b1;
+      grid_beat_written <= 1'b0;
+      tail_written      <= 1'b0;
+      tail_recorded     <= 1'b0;
+    end else if (reply_open) begin
+      if (buffer_pop && !out_last) begin
+        grid_beat_written <= 1'b1;
+      end
+      if (buffer_pop && out_last && grid_beat_written) begin
+        tail_written <= 1'b1;
+      end
+      if (tail_written && !tail_recorded) begin
+        tail_pointer  <= fifo_write_pointer;
+        tail_recorded <= 1'b1;
+      end
+      if (tail_recorded && fifo_read_pointer == tail_pointer) begin
+        reply_open <= 1'b0;
+      end
     end
   end
 

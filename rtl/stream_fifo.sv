@@ -13,6 +13,8 @@ module stream_fifo #(
   input  logic             write_valid,
   input  logic [WIDTH-1:0] write_data,
   output logic             write_ready,
+  output logic [3:0]       write_pointer,
+  output logic [3:0]       write_side_read_pointer,
 
   // read side
   input  logic             read_clk,
@@ -40,6 +42,10 @@ module stream_fifo #(
   // --------------------------------------------------------------------------
   // Write side
   // --------------------------------------------------------------------------
+
+  // Both pointers in Gray code, as the write side sees them.
+  assign write_pointer           = write_gray;
+  assign write_side_read_pointer = read_gray_synced;
 
   // Full when the pointers differ only in the wrap bit, which in Gray code
   // flips the two upper bits.

@@ -60,8 +60,10 @@ module vega_engine #(
 
   // resets
   logic                   core_reset;
+  logic                   host_in_core_async;
   logic                   host_in_core;
   logic                   host_reset;
+  logic                   core_in_host_async;
   logic                   core_in_host;
   logic                   core_fifo_reset;
   logic                   host_fifo_reset;
@@ -82,6 +84,8 @@ module vega_engine #(
   logic                   readout_write_last;
   logic                   readout_write_user;
   logic                   readout_write_ready;
+  logic [3:0]             readout_fifo_write_pointer;
+  logic [3:0]             readout_fifo_read_pointer;
   logic                   readout_read_valid;
   logic [127:0]           readout_read_data;
   logic                   readout_read_last;
@@ -167,7 +171,7 @@ module vega_engine #(
     .clk       (core_clk),
     .rst_n_in  (host_rst_n),
     .test_mode (test_mode),
-    .reset_out (host_in_core)
+    .reset_out (host_in_core_async)
   );
 
   reset_synchronizer host_reset_sync (
@@ -181,11 +185,22 @@ module vega_engine #(
     .clk       (host_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
-    .reset_out (core_in_host)
+    .reset_out (core_in_host_async)
   );
 
-  // Either pin stops both halves of each FIFO, because both synchronized
-  // resets of a domain assert without a clock.
+  // The other domain's reset asserts off this domain's clock. Every use of
+  // it (both FIFO halves, the port guards, the decoder, the walker start and
+  // the readout) takes it through one register, so that all of them see one
+  // version that changes only at an edge of their own clock.
+  always_ff @(posedge core_clk) begin
+    host_in_core <= host_in_core_async;
+  end
+
+  always_ff @(posedge host_clk) begin
+    core_in_host <= core_in_host_async;
+  end
+
+  // Either pin stops both halves of each FIFO.
   assign core_fifo_reset = core_reset || host_in_core;
   assign host_fifo_reset = host_reset || core_in_host;
 
@@ -223,6 +238,8 @@ module vega_engine #(
     .write_valid (ingress_write_valid),
     .write_data  ({ingress_tlast, ingress_tdata}),
     .write_ready (ingress_write_ready),
+    .write_pointer           (),
+    .write_side_read_pointer (),
     .read_clk    (core_clk),
     .read_reset  (core_fifo_reset),
     .read_valid  (command_valid),
@@ -448,6 +465,8 @@ module vega_engine #(
     .out_last                (readout_write_last),
     .out_user                (readout_write_user),
     .out_ready               (readout_write_ready),
+    .fifo_write_pointer      (readout_fifo_write_pointer),
+    .fifo_read_pointer       (readout_fifo_read_pointer),
     .core_ready              (core_ready)
   );
 
@@ -464,6 +483,8 @@ module vega_engine #(
     .write_valid (readout_write_valid),
     .write_data  ({readout_write_user, readout_write_last, readout_write_data}),
     .write_ready (readout_write_ready),
+    .write_pointer           (readout_fifo_write_pointer),
+    .write_side_read_pointer (readout_fifo_read_pointer),
     .read_clk    (host_clk),
     .read_reset  (host_fifo_reset),
     .read_valid  (readout_read_valid),
