@@ -111,8 +111,12 @@ Clock        SS (ps)      TT (ps)      FF (ps)
 ----------
 
 ``core_rst_n`` and ``host_rst_n`` are active low, asserted asynchronously
-and released through a two-stage synchronizer in each domain. Their
-effects are given in the interface datasheet, section 2.2. The top must meet
+and released through a two-stage synchronizer in each domain. The other
+domain takes each pin through one more register: ``ingress_tready`` is low
+from the first ``host_clk`` edge after ``core_rst_n`` falls (the second, if
+it falls within that edge's setup time), and the host side is in reset from
+the next edge. A beat taken at that edge is dropped. Their effects are given
+in the interface datasheet, section 2.2. The top must meet
 the lengths below in the functional mode. In the shift mode both resets are
 held inactive.
 
@@ -124,7 +128,7 @@ assertion of either reset    at least 16 ns (8 ``host_clk`` cycles, 15.2
 clocks during reset          both clocks run while either reset is asserted
 clocks after release         both clocks run for at least 16 cycles of
                              ``host_clk`` (32 ns)
-grid clear after core reset  256 ``core_clk`` cycles (301 ns) before
+grid clear after core reset  256 ``core_clk`` cycles (269 ns) before
                              ``ingress_tready`` can rise
 pricer reset                 the pricer takes ``core_rst_n``, because both
                              sides restart the request credits at 16
@@ -149,7 +153,7 @@ Ports                          Clock      Input delay  Output delay Driver     L
 ``scan_in``/``scan_out`` 14-15 host_clk   0 to 10      0 to 10      BUFx4      10 fF
 ============================== ========== ============ ============ ========== =======
 
-Inside the tile this leaves 575 ps on a pricer port and 744 ps on a host
+Inside the tile this leaves 451 ps on a pricer port and 744 ps on a host
 port after uncertainty and clock to output (specification, section 8). The
 scan ports are static in the functional mode. In the shift mode every port
 has 0 to 4,000 ps outside the tile, against its own clock.
@@ -267,8 +271,10 @@ shift     1            1             both held at 1 (inactive)    10 ns each
 ========= ============ ============= ============================ ===========
 
 ``test_mode`` bypasses the reset synchronizers, so that each reset pin
-reaches its flops directly. The synchronizers and the macros are on no
-chain, and every chain stays in one clock domain. Chain i runs from
+reaches its flops directly. The reset synchronizers and the macros are on
+no chain. The bit synchronizers (FIFO pointers, ``core_ready``) and the
+registers behind the reset synchronizers are on the chains, and no chain
+ends on a synchronizer's first stage. Every chain stays in one clock domain. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``. Every stage takes its scan input from
 the inverting output of the stage before it, so a chain with an odd number
 of flops returns its input inverted. The chains of ``signoff-5`` are listed
@@ -327,10 +333,10 @@ total                          .         164.2
 The static IR drop of the tile counts from the 320 feed points as ideal
 sources, at TT (0.70 V) with the total power of the table above. The limit
 of 3% of the supply on each rail covers the drop from the bumps to every
-cell, and the drops of the top's grid and of the tile add. The tile uses
-2.0% on VDD and 1.9% on VSS, so the top's grid from the bumps to the feed
-points of each tile must stay within 1.0% (7 mV) on VDD and 1.1% on VSS.
-The drops of ``signoff-5`` are listed below.
+cell, and the drops of the top's grid and of the tile add. The tile's share
+is 2.0% on each rail (specification, section 11), so the top's grid from the
+bumps to the feed points of each tile must stay within 1.0% (7 mV) on VDD
+and on VSS. The drops of ``signoff-5`` are listed below.
 
 ====== ============ ========= ================ ==================================
 Rail   Drop         Limit     Share used       Worst place
@@ -403,8 +409,9 @@ Rev B adds the starvation guard of the specification, section 5.4, as an ECO
 on the routed rev A database. The outline, pins, macros, power grid and clock
 tree are frozen, so the abstract and the pin and power data of this
 datasheet hold for both revisions. The ports and their protocol are
-unchanged. Only the order of requests on the pricer lanes can differ, and
-the grid is the same in any order (interface datasheet, section 5).
+unchanged. Only the order of requests on the pricer lanes and the
+``sum_overflow`` flag can differ, and the grid is the same in any order
+(interface datasheet, section 5).
 
 The differences are listed below. The figures come from the routed rev B
 database of ``signoff-5``, which the sign-off command passed with

@@ -86,7 +86,8 @@ Port                           Dir   Width Function
 ``core_clk`` and ``host_clk`` are asynchronous to each other. Both clocks must
 run while either reset is asserted and for at least 16 cycles of the slower
 clock after it is released. Every transfer between the domains goes through
-the two stream FIFOs and through two-stage synchronizers.
+the two stream FIFOs and through two-stage synchronizers. A reset pin reaches
+the other domain through its synchronizer and one register (section 2.2).
 
 2.2 Reset effects
 -----------------
@@ -97,10 +98,13 @@ each domain that it affects. The minimum assertion length of either reset is
 two synchronizer stages of both domains, the flush of both stream FIFOs and the
 release handshake, with one cycle of margin in the slower domain.
 
-Either reset empties both stream FIFOs. Both halves of a FIFO enter reset
-together, because each half has a synchronizer for each of the two reset pins
-and these assert without a clock. A pointer of a FIFO half that is in reset is
-therefore never seen by a half that is running.
+Either reset empties both stream FIFOs. Each domain sees its own reset pin at
+once, and the other domain's pin at the first edge of its own clock after the
+pin falls (the second, if the pin falls within that edge's setup time).
+Every use of the other domain's reset (FIFO half, port gate, decoder, walker
+start, readout) takes that one registered version, so all of them act at the
+same edge. A FIFO half therefore enters reset at least one edge before the
+other half's reset pointer can reach it through the pointer synchronizer.
 
 The table below gives the effect of each reset.
 
@@ -114,32 +118,60 @@ both resets together             every register of the tile returns to its
 ``core_rst_n`` alone             the core domain is reset, the grid is cleared
                                  again and the position table is marked stale.
                                  Credits restart at 16 on both lanes (the
-                                 pricer shares ``core_rst_n``). Ingress: if a
-                                 packet was open when the reset came, the host
-                                 side discards the rest of it, through the next
-                                 beat with tlast, once the core is ready again.
-                                 Readout: a beat already offered on
+                                 pricer shares ``core_rst_n``). A table load
+                                 cut by the reset leaves a prefix of its
+                                 entries written, in load order.
+                                 ``readout_aborted`` is cleared. Ingress:
+                                 ``ingress_tready`` is low from the first
+                                 ``host_clk`` edge after ``core_rst_n`` falls
+                                 (the second, if it falls within that edge's
+                                 setup time), and the host side is in reset
+                                 from the next edge. A beat taken at that edge
+                                 is dropped. If a packet was open after that
+                                 edge, the host side discards the rest of it,
+                                 through the next beat with tlast, once the
+                                 core is ready again. No reply follows to a
+                                 packet taken before the reset or at that
+                                 edge, other than the beat on offer and its
+                                 abort beat. Readout: a beat already offered on
                                  ``readout_tvalid`` stays offered, unchanged,
                                  until it is accepted. If that beat did not
                                  close its packet, one abort beat follows it
                                  (status ``ABORTED``, tlast and tuser high).
 ``host_rst_n`` alone             the host side of both streams is reset and the
                                  ingress and readout ports go idle at once. The
-                                 command decoder returns to its header state. A
-                                 table load that was open is left partly
-                                 written, and an open position-table load also
-                                 marks the table stale. A readout in progress
-                                 stops at a grid entry boundary. Entries
-                                 already read are cleared and lost, the others
-                                 keep their sums, and the next status beat has
-                                 the flag ``readout_aborted`` set. A running
+                                 core domain sees the reset at the first
+                                 ``core_clk`` edge after ``host_rst_n`` falls
+                                 (the second, if it falls within that edge's
+                                 setup time). The command decoder returns to
+                                 its header state. A table load that was open
+                                 leaves a prefix of its entries written, in
+                                 load order, and an open position-table load
+                                 also marks the table stale. A ``READOUT``
+                                 counts as cut if the core sees the reset from
+                                 the cycle in which it starts until the core
+                                 sees the readout FIFO's read pointer pass the
+                                 ``READOUT``'s status beat, 3 ``core_clk``
+                                 edges after the host side takes that beat
+                                 from the FIFO (which it does no earlier than
+                                 the ``host_clk`` edge at which the host takes
+                                 the last grid beat). A cut readout stops at a
+                                 grid entry boundary. Entries already read are
+                                 cleared and lost, up to 11 grid beats past
+                                 the last one the host took (8 in the readout
+                                 FIFO, 2 in the readout buffer and 1 in the
+                                 port register), the others keep their sums,
+                                 and the next status beat has the flag
+                                 ``readout_aborted`` set. The cut ``READOUT``
+                                 sends no status beat of its own. A running
                                  sweep is not stopped, and its completion beat
                                  follows once the host side is out of reset.
 ================================ =============================================
 
 No port accepts a transfer while the logic behind it is in reset or clearing
-the grid. ``ingress_tready`` is low while either domain is in reset and until
-the grid clear after a core reset has finished. ``pricer_requestN_valid`` is
+the grid. ``ingress_tready`` is low while the host domain is in reset, from
+the edge given above while the core domain is in reset, and until the grid
+clear after a core reset has finished. ``pricer_requestN_valid`` is
 low and ``pricer_resultN_valid`` is ignored while the core domain is in reset.
 ``readout_tvalid`` is low while the host domain is in reset.
 
@@ -203,8 +235,9 @@ Command             Bits         Content of beat k (k from 0)
 
 A list word holds four list entries, entry 4w + i in bits [16i+15:16i]. A list
 entry is {reserved [15:13], book [12:10], position [9:0]}. A directory entry
-is {reserved [31:25], entry count [24:12], list start [11:0]}. The list of a
-node is the entry count entries from list start onward, modulo 4,096. The
+is {reserved [31:25], entry count [24:12], list start [11:0]}. Reserved bits
+of list and directory entries are ignored. The list of a node is the entry
+count entries from list start onward, modulo 4,096. The
 scale of a position is its quantity divided by the bump size, and is computed
 by the host.
 
@@ -298,7 +331,9 @@ Bits      Field               Content
 [47:32]   requests            sweep only: requests sent, saturating at 65,535
 ========= =================== ================================================
 
-The flags in bits [18:16] and [21] are cleared when a sweep starts. The abort beat of a
+The sweep-only fields are zero on the status beat of any packet other than a
+``SWEEP`` that runs. The flags in bits [18:16] and [21] are cleared when a
+sweep starts. The abort beat of a
 core reset has opcode 0x06, status ``ABORTED`` and all other bits zero.
 
 5 Sweep
@@ -382,3 +417,6 @@ bump change and position table     the table is marked stale, and sweeps are
                                    refused until it is loaded again
 two writes of one table entry      the later beat wins
 ================================== ===========================================
+
+Replies waiting on the readout stream can hold ``ingress_tready`` low, so the
+host must take replies while it sends.

@@ -48,25 +48,31 @@ Name           Kind       Value             Use
 Every register has a synchronous reset or none, except the reset
 synchronizers, because no ASAP7 scan flop has an asynchronous reset. Four
 ``reset_synchronizer`` instances (two stages, asynchronous assertion,
-synchronous release, bypassed by ``test_mode``) give the internal resets below.
+synchronous release, bypassed by ``test_mode``) synchronize the two reset
+pins. A domain uses its own pin's synchronizer output directly. It takes the
+other pin's through one more register on its own clock, so that every use of
+the other domain's reset changes only at an edge of its own clock.
 
 ================= ============ ================ ===============================
 Internal reset    Clock        Pin              Resets
 ================= ============ ================ ===============================
 ``core_reset``    ``core_clk`` ``core_rst_n``   core logic, core FIFO halves
-``host_in_core``  ``core_clk`` ``host_rst_n``   core FIFO halves; returns the
-                                                decoder to its header state and
+``host_in_core``  ``core_clk`` ``host_rst_n``,  core FIFO halves; returns the
+                               registered       decoder to its header state and
                                                 stops a readout
 ``host_reset``    ``host_clk`` ``host_rst_n``   host FIFO halves, the readout
                                                 output register, the packet
                                                 flags
-``core_in_host``  ``host_clk`` ``core_rst_n``   host FIFO halves
+``core_in_host``  ``host_clk`` ``core_rst_n``,  host FIFO halves, the port
+                               registered       gates of both streams
 ================= ============ ================ ===============================
 
-Each FIFO half is reset by the OR of the two synchronized resets of its
-domain. Both assert without a clock, so a reset of either pin stops both
-halves of each FIFO at once, before either pointer moves. The halves leave
-reset in their own domains with both pointers at zero.
+Each FIFO half is reset by the OR of the two internal resets of its domain.
+A half enters reset at once for its own domain's pin, and at the first edge
+of its clock after the other pin falls, which is at least one edge before the
+other half's reset pointer can reach it through the two-stage pointer
+synchronizer. The halves leave reset in their own domains with both pointers
+at zero.
 
 The host side of the ingress FIFO keeps a packet-open flag (set by a beat
 without tlast, cleared by one with tlast), reset only by ``host_reset``. If
@@ -78,8 +84,12 @@ if the packet is still open, one abort beat closes it.
 
 ``core_ready`` is high when ``core_reset`` is low and the grid clear after
 reset has finished. It crosses to ``host_clk`` through a ``bit_synchronizer``
-and enables ``ingress_tready``. The ports are gated combinationally by the
-synchronized resets, so that they go idle without waiting for a clock edge.
+and enables ``ingress_tready``. ``host_reset`` gates both stream ports
+combinationally, so that they go idle without a clock edge when
+``host_rst_n`` falls. ``core_in_host`` gates ``ingress_tready`` from the
+first ``host_clk`` edge after ``core_rst_n`` falls (the second, if it falls
+within that edge's setup time), and the host FIFO halves are in reset from
+the next edge.
 
 1.3 Clock trees
 ---------------
@@ -213,10 +223,10 @@ wrappers             both     ``sram_256x64``, ``sram_256x32``,
                               ``bit_synchronizer``, ``reset_synchronizer``
 ==================== ======== ================================================
 
-``WINDOW_DEPTH`` is the size parameter, 12 to 24. It is 18. With the list
-word registered before the fill (section 5.1) and the lanes of section 6.1
-(L = 62), 16 slots give 2,576 cycles on the workload in the reference model,
-which leaves too little of the 2,600 bound, and 18 slots give 2,518.
+``WINDOW_DEPTH`` is the size parameter. It is 18, the only depth at which
+the tile is specified: the bound of 2,600 ``sweep_cycles`` (section 10.1)
+holds at 18, and not at 12, where workloads of the shape of section 10.1 take
+2,814 to 2,879 cycles.
 
 2.1 Cell count
 --------------
@@ -496,8 +506,9 @@ In each cycle:
    made, has a grid bank and a position-table bank other than A's.
 #. ptr becomes ptr + 1 (modulo W), whether or not a pick was made.
 
-ptr and both slot counters are 0 in sweep cycle 0. The credit counts and the
-bank history carry over from the cycles before the sweep.
+ptr and both slot counters are 0 in sweep cycle 0. Head and tail carry over
+from the previous sweep (slot 0 after a core reset). The credit counts and
+the bank history carry over from the cycles before the sweep.
 
 A pick uses one credit and one context of its lane. The context slot is the
 lane's slot counter, which then counts up by one. A cycle with the registered
@@ -519,12 +530,13 @@ Rev B adds a 4-bit starvation count s, zero after reset. The oldest entry is
 the valid entry at the head. It is eligible for the guard when it is eligible
 (5.3, step 1) and lane 0 can issue.
 
-#. If s = 15 and the oldest entry is eligible, pick A is the oldest entry.
+#. If s = 15 and the oldest entry is eligible for the guard, pick A is the
+   oldest entry.
    Pick B follows as in 5.3 against that A.
 #. Otherwise the picks are those of rev A.
 #. At the end of the cycle, s becomes 0 if the oldest entry was picked or the
-   window has no oldest entry. Otherwise, if the oldest entry was eligible and
-   not picked, s becomes min(s + 1, 15). Otherwise s holds.
+   window has no oldest entry. Otherwise, if the oldest entry was eligible
+   for the guard and not picked, s becomes min(s + 1, 15). Otherwise s holds.
 
 The forced pick keeps every eligibility rule, because a pick on a bank picked
 three cycles earlier would meet that bank's write.
@@ -759,8 +771,8 @@ its completion beat, with ``readout_tready`` held high and a credit delay of
 2 cycles. It must be at most 2,600. The requirement sets that bound for a
 planned window of 16 entries and lets it scale with the window depth. The
 tile keeps 2,600 at its depth of 18, which is the stricter reading, and the
-bound is stated here alone. The workload gives 2,538 cycles in the model and
-on the bench.
+bound is stated here alone. On the bench (run ``case=workload``, counted as
+above) the workload takes 2,540 cycles.
 
 11 Power
 ========
@@ -788,5 +800,11 @@ list, position table)                   mW
 
 The standard cells drew 11.38 mW on the workload at TT in ``signoff-6``,
 5.00 mW of it in the clock network, and about 12.7 mW are expected at
-950 MHz before any cell that the grade adds. The static IR drop was 1.98%
-on VDD and 1.83% on VSS against 3% per rail, and about 2.2% is expected.
+950 MHz before any cell that the grade adds.
+
+The static IR drop limit is 3% of the supply per rail, from the bumps to
+every cell, and the drops of the top's grid and of the tile add. The tile's
+share is 2.0% on VDD and 2.0% on VSS, counted from the feed points of the
+integration notes (section 5) as ideal sources, at TT with the workload's
+power. The top's grid from the bumps to those feed points has the other
+1.0% on each rail. ``make targets`` holds the tile to its share.

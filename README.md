@@ -24,6 +24,26 @@ scheduler in the center. The M7 keep-out stripes are drawn as outlines.
 
 ## Status of main: the 950 MHz speed grade, in closure
 
+Main holds two RTL repairs that releases 1.0 and 1.1 lack, so both earlier
+releases carry these defects:
+- A core reset that fell shortly before a `host_clk` edge dropped
+  `ingress_tready` between edges, through the combinational gate of the
+  core reset in the host domain. Host and tile could then disagree on a
+  tlast beat, and the tile dropped the next packet without a reply. Each
+  domain now takes the other domain's reset through one register, and
+  every use of it changes only at its own clock's edge (specification 1.2,
+  interface datasheet 2.2).
+- A host reset after a readout's last read and clear, with grid beats
+  still on their way to the host, lost those entries without setting
+  `readout_aborted`. A readout now counts as cut until the host side takes
+  its status beat (interface datasheet 2.2).
+
+The bench runs `test=core_reset` and `test=host_reset` fail on the RTL of
+the releases and pass on main (`make bench`, 16 of 16, commit 2b3d4d2).
+The tile's share of the 3% IR-drop limit is 2.0% on each rail
+(specification 11), held by `make targets`; the top's grid has the other
+1.0%.
+
 Main is the 950 MHz speed grade in closure, with `core_clk` at 1.052 ns
 and function, ports, outline, macros and every other target unchanged. It
 is not signed off. Every miss at 1.052 ns stands in `signoff/pending` with
