@@ -69,6 +69,28 @@ proc judge {name figure limit unit relation} {
     }
 }
 
+# Runs a script that prints its own PASS, MISS or FAIL lines, prints them,
+# counts their verdicts, and counts the item as not measured if the script
+# failed without a miss.
+proc run_judging_script {command item} {
+    global misses passes
+    set failed [catch {exec {*}$command 2>@1} text]
+    set text [string trimright [regsub {\n?child process exited abnormally$} $text ""]]
+    puts $text
+    foreach line [split $text "\n"] {
+        if {[regexp {\s(PASS|MISS|FAIL)\M} $line -> verdict]} {
+            if {$verdict eq "PASS"} {
+                incr passes
+            } else {
+                incr misses
+            }
+        }
+    }
+    if {$failed && ![regexp {\s(MISS|FAIL)\M} $text]} {
+        unmeasured $item "[lindex $command 1] failed"
+    }
+}
+
 proc unmeasured {name reason} {
     global misses
     puts [format "%-40s %12s %14s  FAIL (%s)" $name "-" "" $reason]
@@ -511,21 +533,7 @@ set command [list python3 scripts/report_macro_power.py --tsv $power_tsv --libra
 if {$damage eq "power"} {
     lappend command --tamper
 }
-set failed [catch {exec {*}$command 2>@1} text]
-set text [string trimright [regsub {\n?child process exited abnormally$} $text ""]]
-puts $text
-foreach line [split $text "\n"] {
-    if {[regexp {\s(PASS|MISS|FAIL)\M} $line -> verdict]} {
-        if {$verdict eq "PASS"} {
-            incr passes
-        } else {
-            incr misses
-        }
-    }
-}
-if {$failed && ![regexp {\s(MISS|FAIL)\M} $text]} {
-    unmeasured macro_power "report_macro_power.py failed"
-}
+run_judging_script $command macro_power
 
 # ----------------------------------------------------------------------------
 # Static IR drop against the tile's share of the limit
@@ -539,21 +547,7 @@ set command [list python3 scripts/report_ir_share.py --report $ir_report \
 if {$damage eq "ir"} {
     lappend command --tamper
 }
-set failed [catch {exec {*}$command 2>@1} text]
-set text [string trimright [regsub {\n?child process exited abnormally$} $text ""]]
-puts $text
-foreach line [split $text "\n"] {
-    if {[regexp {\s(PASS|MISS|FAIL)\M} $line -> verdict]} {
-        if {$verdict eq "PASS"} {
-            incr passes
-        } else {
-            incr misses
-        }
-    }
-}
-if {$failed && ![regexp {\s(MISS|FAIL)\M} $text]} {
-    unmeasured ir_share "report_ir_share.py failed"
-}
+run_judging_script $command ir_share
 
 # ----------------------------------------------------------------------------
 # Verdict
