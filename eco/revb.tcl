@@ -482,6 +482,26 @@ foreach corner $timing_corners {
 # take their SLVT twins, which keep every placement and wire, and each
 # swapped cell counts against the 300 cells that the ECO may change.
 set guard_setup [sta::worst_slack -max -corner slow]
+# The guard's own paths before any swap: the worst path through an output
+# of an added gate (design review J2). Every path of the added flops runs
+# through one.
+set guard_outputs {}
+foreach inst $new_cells {
+    if {[regexp {^S?DFF|^SDF} [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend guard_outputs [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+}
+set guard_paths [find_timing_paths -path_delay max -corner slow -through [get_pins $guard_outputs] \
+                     -group_path_count 1 -endpoint_path_count 1]
+if {[llength $guard_paths] == 0} {
+    error "revb: no timed path through the added cells"
+}
+set guard_path_setup [get_property [lindex $guard_paths 0] slack]
 set late {}
 foreach path [find_timing_paths -path_delay max -corner slow -slack_max $swap_margin \
                   -group_path_count 1000 -endpoint_path_count 1] {
@@ -508,6 +528,7 @@ puts $report [format "nets cut on a pin      %8d" [dict size $cut_nets]]
 puts $report [format "nets estimated         %8d" [dict size $estimated]]
 puts $report [format "rev A nets replaced    %8d" $dropped]
 puts $report [format "guard setup WNS slow   %10.1f ps" $guard_setup]
+puts $report [format "guard paths WNS slow   %10.1f ps" $guard_path_setup]
 puts $report [format "cells swapped to SLVT  %8d" $swapped]
 puts $report [format "cells added or swapped %8d" $eco_cells]
 puts $report [format "placed setup WNS slow  %10.1f ps" [sta::worst_slack -max -corner slow]]
