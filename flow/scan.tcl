@@ -91,13 +91,14 @@ proc flop_domain {inst} {
     return [clock_root [[$inst findITerm CLK] getNet]]
 }
 
-# A register whose data comes from a register of the other clock through
-# at most a few gates (the synchronizer stages have a synchronous reset gate
-# in front of their data pin), or straight from a reset synchronizer.
+# A register whose data comes, through at most scan_first_stage_depth
+# gates, from a register of the other clock or from the synchronizer of the
+# other domain's reset pin. The synchronizer stages have a synchronous reset
+# gate and placement buffers in front of their data pin.
 proc synchronizer_first_stage {inst} {
     set domain [flop_domain $inst]
     set nets [list [[$inst findITerm D] getNet]]
-    for {set depth 0} {$depth < 4} {incr depth} {
+    for {set depth 0} {$depth < $::scan_first_stage_depth} {incr depth} {
         set inputs {}
         foreach net $nets {
             if {$net eq "NULL"} {
@@ -108,11 +109,13 @@ proc synchronizer_first_stage {inst} {
                     continue
                 }
                 set driver [$iterm getInst]
-                # A reset synchronizer's output asserts off the clock, so the
-                # register right behind it is the first stage of the edge
-                # synchronizer of the other domain's reset.
-                if {$depth == 0 && [regexp {^ASYNC_DFF} [[$driver getMaster] getName]]} {
-                    return 1
+                # The synchronizer of the other domain's reset pin asserts
+                # off this clock, so a register behind it samples an
+                # asynchronous edge.
+                foreach pattern $::scan_foreign_reset_synchronizers {
+                    if {[string match $pattern [$driver getName]]} {
+                        return 1
+                    }
                 }
                 if {[regexp {^S?DFF|^SDF} [[$driver getMaster] getName]]} {
                     if {[flop_domain $driver] ne $domain} {
