@@ -109,6 +109,12 @@ cts-18    28268ea      clock tree  .         .            .         .         . 
 place-24  aaa63f9      placement   +14.7     0.0          -2.5      .         .     63,533   8,676   candidate, frozen die; loop +155.3 ps
 cts-19    aaa63f9      clock tree  +0.2      0.0          +8.1      .         .     66,121   9,077   port registers +3.8 to +5.2 ps from mean
 grt-14    aaa63f9      global rt.  +0.1      0.0          +6.7      0         .     .        .       candidate met at global route
+place-25  2b3d4d2      placement   +20.5     0.0          -2.8      .         .     63,590   8,682   reset-crossing RTL; loop +258.8 ps
+cts-20    2b3d4d2      clock tree  +10.4     0.0          +8.0      .         .     66,118   9,073   chain 15 ended on core_in_host
+grt-15    2b3d4d2      global rt.  -14.4     -18.1        -3.1      0         .     .        .       route stopped: chain-end rule fixed
+place-26  4b27f18      placement   +20.5     0.0          -2.8      .         .     63,590   8,682   as place-25 (signoff-8)
+cts-21    4b27f18      clock tree  +10.4     0.0          +8.0      .         .     66,118   9,073   port registers 2.3 to 4.2 ps from mean
+grt-16    4b27f18      global rt.  +0.3      0.0          +7.4      0         .     .        .       met, no overflow; routed (route-8)
 ========= ============ =========== ========= ============ ========= ========= ===== ======== ======= =====================================
 
 Area is the standard-cell area in um2, after placement for the placement
@@ -141,4 +147,5 @@ Run record: non-loop datapath at 1,052 ps                       ``place-18`` to 
 Run record: first routed tile at 1,052 ps (signoff-7)           ``route-7``, ``repair-9`` to ``repair-11``, ``signoff-7``
 Run record: candidate of the 950 MHz grade                      ``place-23``, ``place-24``, ``cts-18``, ``cts-19``, ``grt-14``
 Run record: port registers and planned clock trees at 1,052 ps  ``place-14``, ``place-15``, ``cts-13`` to ``cts-17``, ``grt-11``, ``grt-12``
+Run record: reset crossings and the layout of the repaired RTL  ``place-25`` to ``grt-16``, ``signoff-8``
 ============================================================== =================================
