@@ -722,10 +722,10 @@ slack, and a hop between leaves loses the difference of their arrivals
   earlier one and gains hold slack; within a leaf it goes to the nearest
   register next;
 - a chain must not end on a synchronizer's first stage, found as a
-  register with a register of the other clock within four gates in front
-  of its data pin; the register nearest the chain's end that is no first
-  stage moves to the end, because the first stages of a word sit
-  together;
+  register with a register of the other clock, or the synchronizer of the
+  other domain's reset pin, within six gates in front of its data pin; the
+  register nearest the chain's end that is no first stage moves to the
+  end, because the first stages of a word sit together;
 - the scan inputs move to their new predecessors, and the placement
   buffers that fed only scan inputs of the old order are removed; the port
   buffers of ``scan_in`` and ``scan_out`` stay.
