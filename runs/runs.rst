@@ -115,6 +115,8 @@ grt-15    2b3d4d2      global rt.  -14.4     -18.1        -3.1      0         . 
 place-26  4b27f18      placement   +20.5     0.0          -2.8      .         .     63,590   8,682   as place-25 (signoff-8)
 cts-21    4b27f18      clock tree  +10.4     0.0          +8.0      .         .     66,118   9,073   port registers 2.3 to 4.2 ps from mean
 grt-16    4b27f18      global rt.  +0.3      0.0          +7.4      0         .     .        .       met, no overflow; routed (route-8)
+route-8   4b27f18      detail rt.  -16.5     -87.4        +1.7      .         0     .        .       38 min at 12 threads, 540,966 um
+repair-12 4b27f18      routed rep. +27.0     0.0          +1.7      .         0     66,291   9,093   147 cells to SLVT, no router pass
 ========= ============ =========== ========= ============ ========= ========= ===== ======== ======= =====================================
 
 Area is the standard-cell area in um2, after placement for the placement

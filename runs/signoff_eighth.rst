@@ -73,6 +73,16 @@ grt-16           225        +0.3         +7.4      .        no overflow, 666,524
                                                             um; ``grt-15`` read
                                                             -14.4 ps on the other
                                                             chain order
+route-8          2,426      -16.5        +1.7      .        0 violations, 12
+                                                            threads, 540,966 um;
+                                                            figures extracted,
+                                                            before the repair
+repair-12        72         +27.0        +1.7      .        147 cells to their
+                                                            SLVT twins, no miss
+                                                            left, no router pass
+swap             117        +27.0        +1.7      66,291   nothing swapped
+finish           107        +27.0        +1.7      66,291   967 hold buffers,
+                                                            9,093.2 um2
 ================ ========== ============ ========= ======== =====================
 
 Setup is at SS and hold at FF, as the flow reports them. Placement and the
