@@ -231,8 +231,8 @@ holds at 18, and not at 12, where workloads of the shape of section 10.1 take
 2.1 Cell count
 --------------
 
-At ``WINDOW_DEPTH`` 18 the tile has 62,444 standard cells after synthesis
-and 67,782 placed standard cells in the final database of run ``signoff-6``,
+At ``WINDOW_DEPTH`` 18 the tile has 61,500 standard cells after synthesis
+and 66,291 placed standard cells in the final database of run ``signoff-8``,
 besides its 19 macros. These measured counts are the planned size of the
 tile from now on. They replace the estimate of 39,000 synthesized and 49,000
 to 52,000 placed cells that the units were first planned with, and the
@@ -257,19 +257,19 @@ synthesized cells that are still in the final database.
 ===================================== ======== =========== ========= ======
 Unit                                  Estimate Synthesized Registers   Kept
 ===================================== ======== =========== ========= ======
-``stream_fifo`` (x2)                     3,500       6,507     2,124  6,099
+``stream_fifo`` (x2)                     3,500       6,515     2,124  6,107
 ``ingress_guard``, ``readout_guard``         .         713       134    674
-``command_decoder``                      2,500       3,187       737  2,983
-``node_walker``                          2,500       6,343       372  5,599
-``scheduler``                            4,000      13,153     1,011 12,135
+``command_decoder``                      2,500       3,123       737  2,901
+``node_walker``                          2,500       7,781       435  6,933
+``scheduler``                            4,000      13,154     1,011 12,131
 ``request_stage``                        1,500       1,550       274  1,466
-``difference_lane`` (x2)                13,000      15,732     1,582 14,802
-``grid_crossbar``, ``grid_bank`` (x8)   10,100      11,170     2,520 10,834
-``grid_readout``                         1,500       3,954       347  3,615
-wrappers at the top level                  300          29        10     17
+``difference_lane`` (x2)                13,000      15,397     1,830 14,397
+``grid_crossbar``, ``grid_bank`` (x8)   10,100      10,442     2,520 10,130
+``grid_readout``                         1,500       2,680       360  2,425
+synchronizers at the top level             300          38        12     22
 port logic at the top level                  .          35         0      3
-shared by several units                      .          71         0     22
-total                                   39,000      62,444     9,111 58,249
+shared by several units                      .          72         0     17
+total                                   39,000      61,500     9,437 57,206
 ===================================== ======== =========== ========= ======
 
 The cells that the flow removed and added after synthesis are given
@@ -279,20 +279,22 @@ left out.
 ============================= ==================== ==================================================== ======
 Cells                         Stage                Instance names                                        Count
 ============================= ==================== ==================================================== ======
-synthesized                   synthesis            .                                                    62,444
-synthesized buffers removed   placement            .                                                    -4,035
+synthesized                   synthesis            .                                                    61,500
+synthesized buffers removed   placement            .                                                    -4,134
 synthesized tie cells removed placement            .                                                      -160
-port buffers                  placement            ``input*``, ``output*``                                 535
-placement buffers             placement            ``place*``                                            5,490
+port buffers                  placement            ``input*``, ``output*``                                 536
+placement buffers             placement            ``place*``                                            5,321
 tie cells                     placement            named after the load                                    144
-repair buffers                placement to repair  ``wire*``, ``load_slew*``, ``rebuffer*``, ``clone*``    538
-clock tree cells              clock tree           ``clkbuf_*``, ``clkload*``, ``delaybuf_*``            1,372
+scan enable tree              placement            ``scan_enable_leaf_*``, ``scan_enable_trunk_*``         288
+repair buffers                placement to repair  ``wire*``, ``load_slew*``, ``rebuffer*``, ``clone*``    296
+clock tree cells              clock tree           ``clkbuf_*``, ``clkload*``, ``delaybuf_*``            1,167
 macro clock buffers           clock tree           ``macro_clock_buffer_*``                                 21
-clock balance buffers         clock tree           ``clock_delay_*``                                       461
+clock balance buffers         clock tree           ``clock_delay_*``                                       338
+port clock subtree            clock tree           ``port_clock_trunk``, ``port_clock_leaf_*``               7
 hold buffers at macro inputs  clock tree to repair ``hold*``                                                 0
-hold buffers at scan inputs   clock tree to repair ``hold*``                                                29
-hold buffers at other pins    clock tree to repair ``hold*``                                               943
-placed cells                  final database       .                                                    67,782
+hold buffers at scan inputs   clock tree to repair ``hold*``                                                28
+hold buffers at other pins    clock tree to repair ``hold*``                                               939
+placed cells                  final database       .                                                    66,291
 ============================= ==================== ==================================================== ======
 
 The causes of the excess over the estimate are given below, unit by unit.
@@ -316,7 +318,7 @@ The causes of the excess over the estimate are given below, unit by unit.
   position-table banks one-hot, and the pointer mask is held in four
   copies. The two rotating picks over 18 slots make up most of the logic.
 - ``request_stage``: within 4% of the estimate.
-- ``difference_lane``: each lane registers about 790 bits over its seven
+- ``difference_lane``: each lane registers about 915 bits over its nine
   stages, the partial-product rows of the multiplier among them. The
   delay-driven mapping keeps the multiplier's adder tree and the alignment
   adders in their fast forms, with about 2,000 XOR and MAJ cells a lane.
@@ -327,38 +329,29 @@ The causes of the excess over the estimate are given below, unit by unit.
 - ``grid_readout``: the estimate left out the select of two 64-bit entries
   from the eight bank outputs and the two-entry output buffer of 130 bits
   in which status beats are merged.
-- wrappers: the estimate of 300 covered every wrapper. The 86 clock gates
+- synchronizers: the estimate of 300 covered every wrapper. The clock gates
   and the FIFO pointer synchronizers are counted in the units that hold
-  them, so the row keeps only the five synchronizers at the top level.
+  them, so the row keeps the five synchronizers and the two registers of
+  the other domain's reset at the top level.
 
-Synthesis puts 4,035 buffers into the rows. Placement removes them and
+Synthesis puts 4,134 buffers into the rows. Placement removes them and
 buffers the nets again.
 
-The tables above are those of ``signoff-6`` (release 1.1). From release
-1.1 on, the chains are stitched again by clock leaf after the tree
-(section 9), the tree is built without dummy loads (section 1.3), and hold
-is repaired with a margin of 8 ps in place of 15, from the measured
-erosion of hold slack by routing (3.2 ps from the tree to the routed tile,
-1.2 ps by the swap, in ``signoff-5``). Against ``signoff-5`` (release 1.0)
-this took the hold buffers at scan inputs from 3,233 to 29, those at other
-pins from 1,001 to 943, the clock tree cells from 2,253 to 1,372 and the
-placed cells from 71,995 to 67,782.
-
-The tables are not yet regenerated for release 2.0. At 1,052 ps its RTL
-with the nine-stage lanes of section 6.1 synthesizes to 61,459 cells and
-places to 63,723 in the trial placement ``t6`` (run record "Run record:
-non-loop datapath at 1,052 ps"), before the clock tree and hold repair.
+The tables above are those of ``signoff-8``. The chains are stitched
+again by clock leaf after the tree (section 9), the tree is built without
+dummy loads (section 1.3), and hold is repaired with a margin of 8 ps.
 
 The estimate allowed about 7,000 hold buffers, five for each of the 1,510
 macro inputs, and about 3,000 cells for scan, the clock trees and repair.
-Scan adds no cells, because every register is swapped for its scan twin in
-place. No hold buffer stands at a macro input, since the macro clock pins
-arrive before most registers, and three quarters stand at scan inputs. A chain joins its registers from output to scan input with no
-logic between, and hold is repaired in shift mode as well (finding R13 of
-the design review), so a link whose capture clock arrives later than its
-launch clock needs buffers. Placement buffers the nets that synthesis had
-buffered and the ports, and the clock trees add 2,732 cells with the macro
-clock buffers and the 458 buffers of the latency balance (section 1.3).
+Scan adds no cells of its own, because every register is swapped for its
+scan twin in place; its enable tree adds 288 buffers. No hold buffer
+stands at a macro input, since the macro clock pins arrive before most
+registers. Of the 967 hold buffers, 28 stand at scan inputs and 939 at
+other pins (``make buffer-classes``: 712 from registers and 237 from input
+ports into logic, 18 from registers to scan inputs). Placement buffers the
+nets that synthesis had buffered and the ports, and the clock trees add
+1,533 cells: 1,167 tree cells, 21 macro clock buffers, 338 cells of the
+latency balance and the 7 cells of the port subtree (section 1.3).
 
 3 Pipeline
 ==========

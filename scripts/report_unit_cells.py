@@ -25,7 +25,7 @@ UNIT_ROWS = [
     ("``difference_lane`` (x2)",             r"lane[0-9]+", 13000),
     ("``grid_crossbar``, ``grid_bank`` (x8)", r"crossbar|grid\[[0-9]+\]", 10100),
     ("``grid_readout``",                     r"readout", 1500),
-    ("wrappers at the top level",            r"[a-z_]+_sync", 300),
+    ("synchronizers at the top level",      r"[a-z_]+_sync|core_in_host|host_in_core", 300),
     ("port logic at the top level",          r"<port>", None),
     ("shared by several units",              r"<shared>", None),
 ]
@@ -37,12 +37,16 @@ ADDED_ROWS = [
     ("port buffers",            "placement",          r"(input|output)[0-9]+", "``input*``, ``output*``"),
     ("placement buffers",       "placement",          r"place[0-9]+", "``place*``"),
     ("tie cells",               "placement",          None, "named after the load"),
+    ("scan enable tree",        "placement",          r"scan_enable_(leaf|trunk)_[0-9]+",
+     "``scan_enable_leaf_*``, ``scan_enable_trunk_*``"),
     ("repair buffers",          "placement to repair", r"(wire|load_slew|rebuffer|clone)[0-9]+",
      "``wire*``, ``load_slew*``, ``rebuffer*``, ``clone*``"),
     ("clock tree cells",        "clock tree",         r"clkbuf_.+|clkload[0-9]+|delaybuf_.+",
      "``clkbuf_*``, ``clkload*``, ``delaybuf_*``"),
     ("macro clock buffers",     "clock tree",         r"macro_clock_buffer_[0-9]+", "``macro_clock_buffer_*``"),
     ("clock balance buffers",   "clock tree",         r"clock_delay_[0-9]+", "``clock_delay_*``"),
+    ("port clock subtree",      "clock tree",         r"port_clock_(trunk|leaf_[0-9]+)",
+     "``port_clock_trunk``, ``port_clock_leaf_*``"),
     ("hold buffers",            "clock tree to repair", r"hold[0-9]+", "``hold*``"),
 ]
 HOLD_ROW = len(ADDED_ROWS) - 1
@@ -229,7 +233,8 @@ def connect(instances, ports, outputs, path):
 def unit_of(name):
     if ANONYMOUS.fullmatch(name):
         return None
-    return name.split(".")[0]
+    # A register at the top level keeps the suffix that synthesis gives it.
+    return name.split(".")[0].split("$")[0]
 
 
 def attribute(instances, ports, outputs, drivers, sinks):
