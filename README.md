@@ -12,9 +12,9 @@ main, and ran at 850 MHz (1.176 ns) in releases 1.0 and 1.1. The tile is
 implemented flat with 19 SRAM macros. Rev A is the main design. Rev B adds a starvation guard
 to the scheduler as an ECO script on the routed rev A database.
 
-![Routed tile of run signoff-6, cells by unit](runs/tile.png)
+![Routed tile of run signoff-8, cells by unit](runs/tile.png)
 
-The picture is the routed tile of run `signoff-6` (248.3 x 165.5 um),
+The picture is the routed tile of run `signoff-8` (248.3 x 165.5 um),
 drawn by `make pictures`. The list, directory and position-table macros
 stand in the west half of the north and south rows and the grid macros in
 the east half, the context register files near the east edge, and the
