@@ -96,15 +96,15 @@ that driver.
 Both clock trees of the tile are balanced by timing (specification,
 section 1.3). The insertion delay from each clock pin to the tile's
 registers is carried by the timing models as clock tree path arcs. The
-values of ``signoff-5`` over both edges, as ``make view-arcs`` prints them,
+values of ``signoff-8`` over both edges, as ``make view-arcs`` prints them,
 are given below. The top must balance its tree to the tile's clock pins
 against them.
 
 ============ ============ ============ ============
 Clock        SS (ps)      TT (ps)      FF (ps)
 ============ ============ ============ ============
-``core_clk`` 259 to 393   198 to 295   161 to 239
-``host_clk`` 178 to 238   135 to 172   110 to 137
+``core_clk`` 266 to 387   199 to 288   160 to 232
+``host_clk`` 148 to 199   110 to 147   88 to 118
 ============ ============ ============ ============
 
 2.2 Resets
@@ -199,45 +199,45 @@ typical      TT      0.70 V  25 C        power, clock slew
 fast         FF      0.77 V  0 C         hold
 ============ ======= ======= =========== ==========================
 
-The worst input arcs of ``signoff-5`` (``make view-arcs``) are listed
+The worst input arcs of ``signoff-8`` (``make view-arcs``) are listed
 below in ps, taken over the bits of each group and over rise and fall,
 relative to the tile's clock pin.
 
 ================================ ========== ============ =========== ===========
 Inputs                           Clock      Setup SS     Hold SS     Hold FF
 ================================ ========== ============ =========== ===========
-``pricer_resultN_price``         core_clk   -85.7        173.4       130.0
-``pricer_resultN_tag``           core_clk   -74.2        174.8       130.4
-``pricer_resultN_valid``         core_clk   -123.0       175.9       118.8
-``pricer_requestN_credit``       core_clk   -72.3        134.2       98.1
-``ingress_tdata``                host_clk   29.5         85.7        65.3
-``ingress_tvalid``               host_clk   312.1        91.1        70.7
-``ingress_tlast``                host_clk   127.1        27.6        42.2
-``readout_tready``               host_clk   395.0        110.6       78.1
-``scan_in`` 0-13                 core_clk   -86.2        224.9       137.0
-``scan_in`` 14-15                host_clk   -15.3        76.0        54.1
-``scan_en``                      host_clk   705.2        .           .
+``pricer_resultN_price``         core_clk   -118.9       198.7       131.6
+``pricer_resultN_tag``           core_clk   -128.7       200.0       132.0
+``pricer_resultN_valid``         core_clk   -121.4       184.8       117.4
+``pricer_requestN_credit``       core_clk   -97.9        172.1       110.7
+``ingress_tdata``                host_clk   58.2         56.1        47.9
+``ingress_tvalid``               host_clk   307.7        58.5        46.8
+``ingress_tlast``                host_clk   155.4        9.9         28.3
+``readout_tready``               host_clk   392.5        74.9        52.5
+``scan_in`` 0-13                 core_clk   -24.7        209.2       130.6
+``scan_in`` 14-15                host_clk   -11.4        101.5       55.4
+``scan_en``                      host_clk   438.4        .           .
 ================================ ========== ============ =========== ===========
 
-The output arcs of ``signoff-5`` (``make view-arcs``) are listed below in
+The output arcs of ``signoff-8`` (``make view-arcs``) are listed below in
 ps at the budget's load (4 fF on the pricer ports, 10 fF on the others), as
 the latest clock to output at SS and the earliest at FF over rise and fall.
 
 ================================ ========== ============ ============
 Outputs                          Clock      Latest SS    Earliest FF
 ================================ ========== ============ ============
-``pricer_requestN_valid``        core_clk   841.5        442.9
-``pricer_requestN_position``     core_clk   704.8        249.6
-``pricer_requestN_node``         core_clk   600.4        292.0
-``pricer_requestN_bump``         core_clk   821.0        365.0
-``pricer_requestN_tag``          core_clk   697.5        292.0
-``ingress_tready``               host_clk   717.1        365.4
-``readout_tdata``                host_clk   600.6        197.6
-``readout_tvalid``               host_clk   529.8        280.5
-``readout_tlast``                host_clk   424.1        222.5
-``readout_tuser``                host_clk   451.3        236.4
-``scan_out`` 0-13                core_clk   693.5        287.3
-``scan_out`` 14-15               host_clk   564.5        292.8
+``pricer_requestN_valid``        core_clk   786.7        386.1
+``pricer_requestN_position``     core_clk   488.7        250.0
+``pricer_requestN_node``         core_clk   496.8        254.5
+``pricer_requestN_bump``         core_clk   540.4        258.6
+``pricer_requestN_tag``          core_clk   653.4        253.1
+``ingress_tready``               host_clk   607.0        304.9
+``readout_tdata``                host_clk   445.7        185.9
+``readout_tvalid``               host_clk   419.1        215.5
+``readout_tlast``                host_clk   381.4        195.8
+``readout_tuser``                host_clk   406.1        208.6
+``scan_out`` 0-13                core_clk   679.5        284.2
+``scan_out`` 14-15               host_clk   498.4        251.6
 ================================ ========== ============ ============
 
 ``scan_en`` has setup arcs to both clocks, and the larger one is given
