@@ -240,14 +240,28 @@ proc ungated_root {net} {
     return ""
 }
 
+# A leaf drives sinks only: no buffer or clock gate of the tree hangs on it,
+# such as a delay cell of the latency balance.
+proc sinks_only {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc distance {inst x y} {
     lassign [$inst getLocation] inst_x inst_y
     return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
 }
 
 # The count flops join the chain after the nearest scheduler flop on an
-# ungated core_clk leaf, and take that flop's leaf, so that their shift
-# paths see no skew of their own.
+# ungated core_clk leaf that drives sinks only, and take that flop's leaf,
+# so that their shift paths see no skew of their own.
 set chain_flop NULL
 set chain_next NULL
 set best 1e18
@@ -255,7 +269,8 @@ foreach inst [$block getInsts] {
     if {![string match "scheduler.*" [$inst getName]] || ![string match "SDFH*" [[$inst getMaster] getName]]} {
         continue
     }
-    if {[ungated_root [[$inst findITerm CLK] getNet]] ne "core_clk" || [distance $inst $centre_x $centre_y] >= $best} {
+    if {[ungated_root [[$inst findITerm CLK] getNet]] ne "core_clk" || [distance $inst $centre_x $centre_y] >= $best
+        || ![sinks_only [[$inst findITerm CLK] getNet]]} {
         continue
     }
     foreach sink [[[$inst findITerm QN] getNet] getITerms] {
@@ -393,86 +408,91 @@ global_route -end_incremental
 # routing changed take estimates. Estimates for every net, the clock tree
 # included, read -44.3 ps of hold at FF on an untouched rev A path
 # (scan_in[12]) that has +32.4 ps extracted.
-estimate_parasitics -global_routing -spef_file $eco_dir/estimate.spef
+# The parasitics are made again after the guard's launch is split below.
+proc read_eco_parasitics {} {
+    global eco_dir touched_nets reva timing_corners dropped estimated
+    estimate_parasitics -global_routing -spef_file $eco_dir/estimate.spef
 
-set estimated {}
-set stream [open $eco_dir/estimate_[lindex $timing_corners 0].spef]
-while {[gets $stream line] >= 0} {
-    if {[string match {\*D_NET *} $line]} {
-        dict set estimated [string map {\\ {}} [lindex [split $line] 1]] 1
+    set estimated {}
+    set stream [open $eco_dir/estimate_[lindex $timing_corners 0].spef]
+    while {[gets $stream line] >= 0} {
+        if {[string match {\*D_NET *} $line]} {
+            dict set estimated [string map {\\ {}} [lindex [split $line] 1]] 1
+        }
     }
-}
-close $stream
-dict for {name net} $touched_nets {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-        && ![dict exists $estimated [string map {\\ {}} $name]]} {
-        error "revb: touched net $name has no estimate"
+    close $stream
+    dict for {name net} $touched_nets {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+            && ![dict exists $estimated [string map {\\ {}} $name]]} {
+            error "revb: touched net $name has no estimate"
+        }
     }
-}
 
-# rev A nets kept, in the units and name map of its SPEF
-set source [open $reva/6_final.spef]
-set target [open $eco_dir/reva_kept.spef w]
-set names {}
-set keep 1
-set dropped 0
-while {[gets $source line] >= 0} {
-    if {[string match {\*D_NET *} $line]} {
-        set key [lindex [split $line] 1]
-        set name [string map {\\ {}} [expr {[dict exists $names $key] ? [dict get $names $key] : $key}]]
-        set keep [expr {![dict exists $estimated $name]}]
-        incr dropped [expr {!$keep}]
-    } elseif {[regexp {^(\*[0-9]+) (\S+)$} $line match key name]} {
-        dict set names $key $name
-    }
-    if {$keep} {
-        puts $target $line
-    }
-    if {$line eq "*END"} {
-        set keep 1
-    }
-}
-close $source
-close $target
-
-# The estimates are written in fF and kohm, and the rev A SPEF counts in
-# pF and ohm.
-if {![regexp -line {^\*C_UNIT 1 PF$} [exec head -20 $reva/6_final.spef]]
-    || ![regexp -line {^\*R_UNIT 1 OHM$} [exec head -20 $reva/6_final.spef]]} {
-    error "revb: units of $reva/6_final.spef are not pF and ohm"
-}
-foreach corner $timing_corners {
-    set estimate $eco_dir/estimate_$corner.spef
-    if {![regexp -line {^\*C_UNIT 1 FF$} [exec head -20 $estimate]]
-        || ![regexp -line {^\*R_UNIT 1 KOHM$} [exec head -20 $estimate]]} {
-        error "revb: units of $estimate are not fF and kohm"
-    }
-    file copy -force $eco_dir/reva_kept.spef $eco_dir/parasitics_$corner.spef
-    set source [open $estimate]
-    set target [open $eco_dir/parasitics_$corner.spef a]
-    set keep 0
-    set section ""
+    # rev A nets kept, in the units and name map of its SPEF
+    set source [open $reva/6_final.spef]
+    set target [open $eco_dir/reva_kept.spef w]
+    set names {}
+    set keep 1
+    set dropped 0
     while {[gets $source line] >= 0} {
         if {[string match {\*D_NET *} $line]} {
-            lassign [split $line] word name cap
-            set keep 1
-            set section ""
-            set line [format "*D_NET %s %g" $name [expr {$cap * 1e-3}]]
-        } elseif {$line in {*CONN *CAP *RES *END}} {
-            set section $line
-        } elseif {$keep && $section in {*CAP *RES}} {
-            set fields [split $line]
-            set scale [expr {$section eq "*CAP" ? 1e-3 : 1e3}]
-            set line [join [lreplace $fields end end [format %g [expr {[lindex $fields end] * $scale}]]]]
+            set key [lindex [split $line] 1]
+            set name [string map {\\ {}} [expr {[dict exists $names $key] ? [dict get $names $key] : $key}]]
+            set keep [expr {![dict exists $estimated $name]}]
+            incr dropped [expr {!$keep}]
+        } elseif {[regexp {^(\*[0-9]+) (\S+)$} $line match key name]} {
+            dict set names $key $name
         }
         if {$keep} {
             puts $target $line
         }
+        if {$line eq "*END"} {
+            set keep 1
+        }
     }
     close $source
     close $target
-    read_spef -corner $corner $eco_dir/parasitics_$corner.spef
+
+    # The estimates are written in fF and kohm, and the rev A SPEF counts in
+    # pF and ohm.
+    if {![regexp -line {^\*C_UNIT 1 PF$} [exec head -20 $reva/6_final.spef]]
+        || ![regexp -line {^\*R_UNIT 1 OHM$} [exec head -20 $reva/6_final.spef]]} {
+        error "revb: units of $reva/6_final.spef are not pF and ohm"
+    }
+    foreach corner $timing_corners {
+        set estimate $eco_dir/estimate_$corner.spef
+        if {![regexp -line {^\*C_UNIT 1 FF$} [exec head -20 $estimate]]
+            || ![regexp -line {^\*R_UNIT 1 KOHM$} [exec head -20 $estimate]]} {
+            error "revb: units of $estimate are not fF and kohm"
+        }
+        file copy -force $eco_dir/reva_kept.spef $eco_dir/parasitics_$corner.spef
+        set source [open $estimate]
+        set target [open $eco_dir/parasitics_$corner.spef a]
+        set keep 0
+        set section ""
+        while {[gets $source line] >= 0} {
+            if {[string match {\*D_NET *} $line]} {
+                lassign [split $line] word name cap
+                set keep 1
+                set section ""
+                set line [format "*D_NET %s %g" $name [expr {$cap * 1e-3}]]
+            } elseif {$line in {*CONN *CAP *RES *END}} {
+                set section $line
+            } elseif {$keep && $section in {*CAP *RES}} {
+                set fields [split $line]
+                set scale [expr {$section eq "*CAP" ? 1e-3 : 1e3}]
+                set line [join [lreplace $fields end end [format %g [expr {[lindex $fields end] * $scale}]]]]
+            }
+            if {$keep} {
+                puts $target $line
+            }
+        }
+        close $source
+        close $target
+        read_spef -corner $corner $eco_dir/parasitics_$corner.spef
+    }
 }
+read_eco_parasitics
 
 # ----------------------------------------------------------------------------
 # Setup repair
@@ -502,6 +522,104 @@ if {[llength $guard_paths] == 0} {
     error "revb: no timed path through the added cells"
 }
 set guard_path_setup [get_property [lindex $guard_paths 0] slack]
+# ----------------------------------------------------------------------------
+# Guard launch
+# ----------------------------------------------------------------------------
+
+# The guard's paths start at window registers whose outputs also drive rev A
+# loads, and at a chain's end a scan port far away. A register that starts a
+# guard path below split_start_margin keeps its loads with less than split_margin
+# of slack, and a buffer beside it takes the others, so that the guard starts
+# from a light output (the driver's sinks are split, as in "Post-route
+# Agentic Checkpoint Tuning", section "Eighteen actions", fanout_opt). The
+# moved loads each keep at least split_margin less the buffer's delay.
+set split_margin       60
+set split_start_margin 40
+set split_buffer [$db findMaster [fastest BUFx4f_ASAP7_75t_SL]]
+set split_count  0
+set split_nets   {}
+# Up to eight rounds, each from the timing of the one before, over the paths
+# through the added gates. The loads to move are chosen from the timing
+# before any edit of the round.
+for {set round 0} {$round < 8} {incr round} {
+    set splits {}
+    set starts {}
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max $split_start_margin \
+                      -through [get_pins $guard_outputs] -group_path_count 1000 -endpoint_path_count 1] {
+        lappend starts [sta::sta_to_db_inst [[get_property $path startpoint] instance]]
+    }
+    foreach start [lsort -unique $starts] {
+        if {$start eq "NULL" || [dict exists $new_names [$start getName]]
+            || ![regexp {^SDF} [[$start getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$start getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [dict exists $split_nets [$net getName]]} {
+                continue
+            }
+            dict set split_nets [$net getName] 1
+            set moved {}
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                set pin [get_pins -quiet [[$load getInst] getName]/[[$load getMTerm] getName]]
+                set slack [expr {$pin eq "" ? "" : [get_property $pin slack_max]}]
+                if {$slack eq "" || $slack >= $split_margin} {
+                    lappend moved $load
+                }
+            }
+            if {[llength $moved] > 0} {
+                lappend splits [list $start $net $moved]
+            }
+        }
+    }
+    if {[llength $splits] == 0} {
+        break
+    }
+    global_route -start_incremental
+    foreach split $splits {
+        lassign $split start net moved
+        set buffer [odb::dbInst_create $block $split_buffer guard_split_$split_count]
+        set output [eco_net guard_split_net_$split_count]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        foreach load $moved {
+            $load disconnect
+            $load connect $output
+        }
+        dict set touched_nets [$net getName] $net
+        lappend new_cells $buffer
+        dict set new_names [$buffer getName] 1
+        lassign [$start getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "revb: [$start getName] keeps [expr {[llength [$net getITerms]] - 2}] loads, guard_split_$split_count takes [llength $moved]"
+        incr split_count
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst isPlaced] && ![string match guard_split_* [$inst getName]]} {
+            lappend held [list $inst [$inst getPlacementStatus]]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach pair $held {
+        lassign $pair inst status
+        $inst setPlacementStatus $status
+    }
+    check_placement -verbose
+    global_route -end_incremental
+    read_eco_parasitics
+}
+puts [format "revb: %d guard launches split, setup WNS slow %.1f ps" $split_count [sta::worst_slack -max -corner slow]]
+
+
 set late {}
 foreach path [find_timing_paths -path_delay max -corner slow -slack_max $swap_margin \
                   -group_path_count 1000 -endpoint_path_count 1] {
@@ -522,6 +640,7 @@ if {$eco_cells > 300} {
 
 set report [open $reports/revb.txt a]
 puts $report [format "cells added            %8d" [llength $new_cells]]
+puts $report [format "guard launches split   %8d" $split_count]
 puts $report [format "load pins moved        %8d" $moved_pins]
 puts $report [format "nets touched           %8d" [dict size $touched_nets]]
 puts $report [format "nets cut on a pin      %8d" [dict size $cut_nets]]
