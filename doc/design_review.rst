@@ -220,11 +220,11 @@ run records that the last column names.
 ==== ======================================= ======== ============================= =========================
 Id   Failing case                            Severity Fix                           Covered by
 ==== ======================================= ======== ============================= =========================
-J1   Sign-off holds each pricer port         serious  The port registers are placed ``place-17``, ``cts-16``
-     register within 52.6 ps of the mean              next to their pins on the     (-5.4 to -4.0 ps at SS,
-     arrival of all ``core_clk`` registers.           east edge and share one       -2.6 to -1.8 ps at FF,
-     In ``signoff-6`` they sat 49.3 ps                clock subtree whose arrival   ``make targets``); open
-     early as a group, which leaves 3.3 ps            is built to within 17 ps of   until the release run
+J1   Sign-off holds each pricer port         serious  The port registers are placed ``signoff-8``: -10.2 to
+     register within 52.6 ps of the mean              next to their pins on the     -7.5 ps at SS, -5.8 to
+     arrival of all ``core_clk`` registers.           east edge and share one       -5.4 ps at FF (``make
+     In ``signoff-6`` they sat 49.3 ps                clock subtree whose arrival   targets``), port skew
+     early as a group, which leaves 3.3 ps            is built to within 17 ps of   46.8 ps (``clocks``)
      against routing shifts of up to                  the mean at every corner
      35 ps and costs an input path the                (specification 1.3, 8).
      offset out of 451 ps.
@@ -232,11 +232,11 @@ J2   At 1.052 ns the loop has about +5 ps    serious  The loop target stays 120 
      at placement with its late cells in              at placement, lowered only by +241.0 ps in ``place-14``,
      SLVT already, and the rev B ECO may              the measured guard cost       +212.1 ps for the rev B
      not re-place cells, so the guard                 before any ECO swap plus the  RTL (``place-15``); the
-     (40 to 70 ps) has no room.                       measured erosion. The loop's  guard's slack in the rev
-                                                      RTL is restructured where     B ECO is open
-                                                      needed (it was not: +241 ps),
-                                                      and the region stays below
-                                                      the tile's density.
+     (40 to 70 ps) has no room.                       measured erosion. The loop's  guard's paths in the
+                                                      RTL is restructured where     ECO of ``signoff-8``:
+                                                      needed (it was not: +241 ps), -27.6 ps before any
+                                                      and the region stays below    swap; rev B misses
+                                                      the tile's density.           setup, open
 J3   With k added request-stage cycles a     minor    At most 9 added cycles; the   no request-stage cycle
      lane needs 7 + k credits in flight.              credit and the context bounds added; workload run:
      At k = 10 the 16 credits allow 16                are both stated               ``sweep_cycles`` 2,540
@@ -245,15 +245,16 @@ J3   With k added request-stage cycles a     minor    At most 9 added cycles; th
 J4   The sweep bound was stated at two       minor    The depth is 18 everywhere,   workload run:
      depths, with a margin of a few cycles            and the bound is stated once  ``sweep_cycles`` 2,540
      at 16 and 62 at 18.                              (specification 10).
-J5   Context macro power was stated over     minor    Both figures are given, and   release run: per-macro
-     budget: 3.7 mW ungated, 4.1 mW at                each macro type is listed at  power on the workload in
-     950 MHz, against 3 mW, while the                 both speed grades             ``make targets``
+J5   Context macro power was stated over     minor    Both figures are given, and   ``signoff-8``: 1.69 and
+     budget: 3.7 mW ungated, 4.1 mW at                each macro type is listed at  1.45 mW on the workload
+     950 MHz, against 3 mW, while the                 both speed grades             (``make targets``)
      gated macros drew 1.57 and 1.35 mW.              (specification 11).
 H1   The README named releases by tags,      minor    Each release is named by its  README
      which a clone of the repository does             commit: 1.0 b68eb14, 1.1
      not hold.                                        fa4feaa.
 H2   The README's status named only rev      minor    The status names both         README
      A's SIGNOFF PASS for release 1.1.                revisions.
-H3   ``make release`` was not itself run     minor    The release of the speed      open until the release
-     for release 1.1.                                 grade runs ``make release``.  run
+H3   ``make release`` was not itself run     minor    The release of the speed      open: no release of the
+     for release 1.1.                                 grade runs ``make release``.  grade while rev B misses
+                                                                                    setup
 ==== ======================================= ======== ============================= =========================

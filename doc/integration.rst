@@ -318,16 +318,16 @@ VSS    y = 15.0 um 20.0 um     x = 7.552 to 241.024  160 (20 straps x 8 crossing
 Sign-off adds the specification's budget of each macro (6 mW for each
 256x64 and 256x32 macro, 3 mW for each 64x64 macro) to the power that the
 macro's Liberty model gives, so the macro part of the total is not a
-measurement. The parts of the power of ``signoff-5`` at TT (0.70 V), with
+measurement. The parts of the power of ``signoff-8`` at TT (0.70 V), with
 the activity of the throughput workload, are listed below.
 
 ============================== ========= ============
 Part                           Instances Power (mW)
 ============================== ========= ============
-standard cells                 71,995    12.1
-macro Liberty models           19        44.1
+standard cells                 66,291    10.2
+macro Liberty models           19        48.9
 macro budgets (17 x 6, 2 x 3)  19        108.0
-total                          .         164.2
+total                          .         167.1
 ============================== ========= ============
 
 The static IR drop of the tile counts from the 320 feed points as ideal
@@ -336,18 +336,20 @@ of 3% of the supply on each rail covers the drop from the bumps to every
 cell, and the drops of the top's grid and of the tile add. The tile's share
 is 2.0% on each rail (specification, section 11), so the top's grid from the
 bumps to the feed points of each tile must stay within 1.0% (7 mV) on VDD
-and on VSS. The drops of ``signoff-5`` are listed below.
+and on VSS. The drops of ``signoff-8`` are listed below. The tile is over
+its share on VDD by 0.027 points (0.2 mV); until a layout meets the share,
+the top's grid must stay within 0.97% on VDD.
 
 ====== ============ ========= ================ ==================================
-Rail   Drop         Limit     Share used       Worst place
+Rail   Drop         Limit     Tile's share     Worst place
 ====== ============ ========= ================ ==================================
-VDD    13.9 mV      3%        1.98% (66%)      ``lane0.context_memory``
-                                               (x 213.592, y 82.800 um)
-VSS    12.9 mV      3%        1.84% (61%)      ``lane0.context_memory``
-                                               (x 213.592, y 82.800 um)
+VDD    14.2 mV      3%        2.0%: 2.027%     ``lane0.context_memory``
+                              used             (x 213.592, y 82.800 um)
+VSS    13.2 mV      3%        2.0%: 1.880%     ``lane0.context_memory``
+                              used             (x 213.592, y 82.800 um)
 ====== ============ ========= ================ ==================================
 
-Of the 164.2 mW, 152.1 mW is macro power (models and budgets), so both
+Of the 167.1 mW, 156.9 mW is macro power (models and budgets), so both
 drops are estimates (section 7).
 
 6 M7 keep-out for the broadcast

@@ -773,27 +773,25 @@ above) the workload takes 2,540 cycles.
 The budget is 6 mW for each 256x64 and 256x32 macro and 3 mW for each 64x64
 context macro, on the workload. The macro views are typical only, so every
 macro figure is an estimate. The table below gives the worst instance of each
-type at 850 MHz, measured in ``signoff-6`` by ``make targets``, and the same
-figures scaled by 950 / 850 for the present grade until a run at 1,052 ps
-measures them. The context macro's Liberty gives 1.345 pJ a clock edge,
-about 4.7 mW at 850 MHz with free-running clocks, which is over its budget,
-so both of its clocks are gated by their enables (section 9). Gated, the
-two context macros drew 1.57 and 1.35 mW on the workload.
+type, measured by ``make targets`` at 850 MHz in ``signoff-6`` and at
+950 MHz in ``signoff-8``. The context macro's Liberty gives 1.345 pJ a clock
+edge, about 4.7 mW at 850 MHz with free-running clocks, which is over its
+budget, so both of its clocks are gated by their enables (section 9).
 
 ============================== ======== ============== ================
-Macro                          Budget   850 MHz        950 MHz, scaled
+Macro                          Budget   850 MHz        950 MHz
 ============================== ======== ============== ================
-``fakeram_256x64`` (grid,      6 mW     2.42 to 2.43   about 2.72 mW
+``fakeram_256x64`` (grid,      6 mW     2.42 to 2.43   2.69 to 2.70 mW
 list, position table)                   mW
-``fakeram7_256x32``            6 mW     2.42 mW        about 2.70 mW
+``fakeram7_256x32``            6 mW     2.42 mW        2.69 mW
 (directory)
-``fakeregfile_64x64``          3 mW     1.57 and       about 1.75 and
-(context, gated)                        1.35 mW        1.51 mW
+``fakeregfile_64x64``          3 mW     1.57 and       1.69 and 1.45 mW
+(context, gated)                        1.35 mW
 ============================== ======== ============== ================
 
-The standard cells drew 11.38 mW on the workload at TT in ``signoff-6``,
-5.00 mW of it in the clock network, and about 12.7 mW are expected at
-950 MHz before any cell that the grade adds.
+On the workload at TT the standard cells drew 10.17 mW in ``signoff-8``
+(11.38 mW at 850 MHz in ``signoff-6``), 3.00 mW of it in the clock network
+(5.00 mW), with the trees of section 1.3.
 
 The static IR drop limit is 3% of the supply per rail, from the bumps to
 every cell, and the drops of the top's grid and of the tile add. The tile's
