@@ -22,7 +22,35 @@ scheduler in the center. The M7 keep-out stripes are drawn as outlines.
 `runs/clock_tree.png` shows the clock trees by level and
 `runs/congestion.png` the global-route load.
 
-## Status of main: the 950 MHz speed grade, in closure
+## Status of main: the 950 MHz speed grade, rev A signed off
+
+Main is the 950 MHz speed grade, with `core_clk` at 1.052 ns and function,
+ports, outline and macros unchanged. The period is set once, in
+`constraints/core_clock.tcl`, which both modes, the flow settings, the
+target report, `make loop-slack` and the rev B stages read. Its run of
+record is `signoff-8` (run record "Run record: reset crossings and the
+layout of the repaired RTL (signoff-8)"): one `make signoff
+SIGNOFF_FLAGS=--record` on main at 4b27f18 with `build/` an empty folder
+under `/var/cache`, whose flow inputs are those of every later commit up to
+the rev B ECO change in 535ac3e.
+
+- Rev A (`vega_engine`): SIGNOFF PASS, 28 checks passed, with `bench`,
+  `gatesim`, `mutants`, `equiv`, `rtl` and `crossings` on the repaired RTL.
+- Rev B (`vega_engine_revb`): not signed off. In `signoff-8` its sign-off
+  run failed `slack` alone: setup -21.5 ps at SS on 6 endpoints, all paths
+  through the starvation guard; every other check passed. The ECO script
+  changed after that run (535ac3e: the guard's launch registers are split
+  from their slack-rich loads, and the count flops go on a leaf that
+  drives sinks only); its rev B has not been signed off.
+- Own checks: every one passes except `make targets`, which misses the
+  tile's share of the IR-drop limit on VDD (2.027% against 2.0%), and
+  `make revb-targets` on the rev B of `signoff-8`, whose count flops sat
+  on a leaf that also drives a delay cell (fixed in 535ac3e, not yet
+  signed off).
+
+Both misses stand in `signoff/pending` with their figures and causes.
+Release 2.0 is not made: `make release` needs SIGNOFF PASS of both
+revisions.
 
 Main holds two RTL repairs that releases 1.0 and 1.1 lack, so both earlier
 releases carry these defects:
@@ -35,67 +63,58 @@ releases carry these defects:
   interface datasheet 2.2).
 - A host reset after a readout's last read and clear, with grid beats
   still on their way to the host, lost those entries without setting
-  `readout_aborted`. A readout now counts as cut until the host side takes
-  its status beat (interface datasheet 2.2).
+  `readout_aborted`. A readout now counts as cut until the core sees its
+  status beat leave the readout FIFO (interface datasheet 2.2).
 
 The bench runs `test=core_reset` and `test=host_reset` fail on the RTL of
-the releases and pass on main (`make bench`, 16 of 16, commit 2b3d4d2).
+the releases and pass on main (`make bench`, 16 of 16, and `signoff-8`).
 The tile's share of the 3% IR-drop limit is 2.0% on each rail
 (specification 11), held by `make targets`; the top's grid has the other
-1.0%.
+1.0% (integration notes 5).
 
-Main is the 950 MHz speed grade in closure, with `core_clk` at 1.052 ns
-and function, ports, outline, macros and every other target unchanged. It
-is not signed off. Every miss at 1.052 ns stands in `signoff/pending` with
-its figure until it closes. The period is set once, in
-`constraints/core_clock.tcl`, which both modes, the flow settings, the
-target report, `make loop-slack` and the rev B stages read.
+Figures of `signoff-8`, against `signoff-6` (release 1.1 at 1.176 ns), rev
+A unless named (the sign-off command's figures unless a make target is
+named):
 
-The figures of the grade so far are given below. `signoff-7` is the
-first routed tile at 1,052 ps, built from the placement of the RTL and flow
-of release 1.1 (`place-14`) and judged by `signoff run` with the
-configuration of a later commit: every setup and hold item was met, and it
-failed `rtl` (its layout holds the older RTL), `crossings` (a chain ended
-on a synchronizer, fixed in fa7dc25), `record` (figures of 1.176 ns) and
-`slack` only on a pending row with nothing left under it. The candidate
-(`place-24` to `grt-14`, commit aaa63f9) joins every change of the grade
-and has not been routed yet.
-
-| Figure | `signoff-7` (first routed tile) | candidate (`place-24`, `cts-19`, `grt-14`) |
+| Figure | `signoff-6` (1.176 ns) | `signoff-8` (1.052 ns) |
 |---|---|---|
-| Placed setup WNS at SS, ideal clocks | -18.0 ps (`place-14`) | +14.7 ps |
-| Pick loop at placement (at least 120 ps) | +241.0 ps (`place-14`) | +155.3 ps |
-| Setup WNS at SS at the tree / global route | -3.4 / -10.1 ps | +0.2 / +0.1 ps |
-| Setup WNS func SS / TT / FF, routed | +23.5 / +224.0 / +309.0 ps | not routed |
-| Hold WNS SS / TT / FF, routed | +24.8 / +14.3 / +4.4 ps | not routed (+6.7 ps at FF, global route) |
-| Port registers from the mean at the tree, SS (at most 17 ps) | -48.2 to -21.4 ps (`cts-13`) | +3.8 to +5.2 ps |
-| Port skew at sign-off (at most 52.6 ps) | 47.4 ps | not routed |
-| `core_clk` insertion and skew at the tree (450 / 105 ps) | 417 / 88 ps (`cts-13`) | 431 / 83 ps |
-| Clock balance cells | 458 `BUFx8` and `BUFx12` | 294 `BUFx2` and `BUFx4`, 75 moved branches |
-| Placed cells, cell area | 70,485, 9,419.6 um2 (routed) | 66,121, 9,076.5 um2 (tree) |
-| SLVT share | 11.3% (`place-14`, before the routed swap) | 11.2% (tree) |
-| Power on the workload, of it clock network | 169.7 mW, 5.59 mW | not measured |
-| IR drop | 2.04% | not measured |
-| `sweep_cycles` | 2,538 | 2,540 |
-| DRC, LVS, router | 0, 7 of 7, 0 | not routed |
+| Setup WNS func SS / TT / FF (TNS 0) | +22.2 / +298.4 / +391.9 ps | +27.0 / +212.7 / +302.5 ps |
+| Setup WNS shift SS / TT / FF | +673.7 / +850.8 / +948.3 ps | +575.4 / +743.3 / +834.8 ps |
+| Hold WNS, func SS / TT / FF (shift alike) | +24.2 / +13.8 / +6.0 ps | +22.5 / +13.2 / +1.7 ps (shift SS +23.5 ps) |
+| Pick loop at placement (`make loop-slack`, at least 120 ps) | +129.2 ps | +258.8 ps |
+| Port skew at SS, `core_clk` (at most 5% of the period) | 49.3 ps (of 58.8) | 46.8 ps (of 52.6) |
+| Port registers from the mean, SS / FF (`make targets`, at most 17 ps) | -91.6 to -63.3 ps at the tree (`cts-10`) | -10.2 to -7.5 / -5.8 to -5.4 ps |
+| `core_clk` registers insertion and skew at SS (`make targets`, 450 / 105 ps) | 403 / 103 ps | 421 / 104 ps |
+| `core_clk` macro pins, `host_clk` (`make targets`) | 341 / 34 ps, 252 / 39 ps | 347 / 26 ps, 220 / 34 ps |
+| Clock slew at TT (at most 60 ps) | 23.4 ps | 42.0 ps |
+| Clock balance cells (`make unit-cells`) | 461 `BUFx8` and `BUFx12` | 338 `BUFx2` and `BUFx4`, 78 moved branches |
+| Placed cells, standard-cell area | 67,782, 9,111.9 um2 | 66,291, 9,093.2 um2 |
+| Hold buffers at scan inputs / other pins (`make unit-cells`) | 29 / 943 | 28 / 939 |
+| SLVT share (`make targets`, at most 28%) | 8.1% | 11.6% (7,572 pick-loop cells at placement, 147 late cells after routing) |
+| Power on the workload, with the macros | 163.5 mW | 167.1 mW |
+| of it standard cells / clock network | 11.38 / 5.00 mW | 10.17 / 3.00 mW |
+| Macro power, worst of each type (`make targets`) | 2.43 / 2.42 / 1.57 mW | 2.70 / 2.69 / 1.69 mW (budgets 6 / 6 / 3 mW) |
+| IR drop VDD / VSS (tile's share 2.0%) | 1.98% / 1.83% | 2.03% / 1.88% |
+| Signal wire length | 531,640 um | 540,967 um |
+| `sweep_cycles` on the workload (at most 2,600) | 2,538 | 2,540 |
+| DRC, LVS, router | 0, 7 of 7, 0 | 0, 7 of 7, 0 |
+| Rev B: cells added or moved (`make revb-targets`, at most 300) | 132 | 123 (`signoff-8`) |
+| Rev B: guard paths at SS before any swap (review J2) | not measured | -27.6 ps (ECO placement of `signoff-8`) |
+| Rev B: setup / hold func SS, hold FF | +22.7 / +25.0 ps, +5.4 ps | -21.5 / +23.4 ps, +1.7 ps (`signoff-8`) |
 
-The release run of 2.0 is one `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout with `build/` empty, then `make release`. The routed repair
-now swaps late paths to SLVT before it would route, which took the tile of
-`signoff-7` from -52.0 to +23.5 ps in 3 minutes with no router pass
-(`repair-11`), so the run should fit in one session: detailed routing took
-100 minutes for rev A in `signoff-7` and 71 minutes for rev B in
-`signoff-6`.
+The standard cells' power is the command's total less its macro power.
+The clock network fell from 5.00 to 3.00 mW with the trees of plan section
+12.5 (balance by moved branches and small delay cells).
 
-The signed-off design is release 1.1 at 850 MHz: commit fa4feaa, release
-run `signoff-6`, SIGNOFF PASS with `--release` for rev A
-(`vega_engine`) and rev B (`vega_engine_revb`). Release 1.0 is commit
-b68eb14 (run `signoff-5`). To rebuild release 1.1, clone the repository,
-`git checkout fa4feaa`, make `build/` an empty folder, then run `make
-signoff` and `make release`. Its sign-off compares with the locked limits
-of the speed grade that the machine holds now, so the `lock` check fails
-at fa4feaa (period 1.176 ns against the locked 1.052 ns), as it must; every
-other check judges the 850 MHz design against its own commit's limits.
+Release 1.1 (fa4feaa, `signoff-6`, both revisions SIGNOFF PASS with
+`--release`) stays the signed-off design at 850 MHz. Release 1.0 is
+commit b68eb14 (`signoff-5`). To rebuild release 1.1, clone the
+repository, `git checkout fa4feaa`, make `build/` an empty folder, then run
+`make signoff` and `make release`. Its sign-off compares with the locked
+limits of the speed grade that the machine holds now, so the `lock` check
+fails at fa4feaa (period 1.176 ns against the locked 1.052 ns), as it
+must; every other check judges the 850 MHz design against its own commit's
+limits.
 
 ## Release 1.0
 
@@ -242,17 +261,12 @@ run of release 1.1" holds the command's lines. The figures of release 1.0
 
 ## Status
 
-RTL freeze holds again for the 950 MHz grade from commit 2fad3d5. The
-first placement at 1,052 ps (`place-14`, RTL of release 1.1) met both
-placement goals of the grade (WNS -18.0 ps against at least -53 ps, pick
-loop +241.0 ps against at least 120 ps). The RTL then changed after that
-freeze, each change with its reason from the failing paths of `place-14`
-and the trials after it: the difference lanes are two cycles longer (L =
-62, `sweep_cycles` 2,540), and the walker, the grid bank and the readout
-were restructured without added latency (run record "Run record:
-non-loop datapath at 1,052 ps"). The outline is frozen at die 248.292 x
-165.510 um (41,095 um2) and core 243.972 x 161.190 um (39,326 um2), and
-the floorplan now takes it from the settings.
+RTL freeze holds for the 950 MHz grade from commit 2fad3d5. The RTL then
+changed with a failing test as its reason: the reset crossings and the
+readout abort flag (commit 2b3d4d2, bench runs `test=core_reset` and
+`test=host_reset`). The outline is frozen at die 248.292 x 165.510 um
+(41,095 um2) and core 243.972 x 161.190 um (39,326 um2), and the floorplan
+takes it from the settings.
 
 Closed: the specification, the interface datasheet, the review table, the
 reference model with its cases, the full RTL, the testbench, coverage and
@@ -260,20 +274,47 @@ mutants in CI, the constraints of both modes, the flow from synthesis to
 GDS with scan, a clock tree balanced by timing, routing, a routed repair
 and swap, fill, extraction, the integration views of both revisions, the
 rev B ECO with its own target check, `make signoff`, release 1.0 with
-SIGNOFF PASS for rev A and rev B in `signoff-5`, and the area and power
-recovery of release 1.1 with SIGNOFF PASS for rev A and rev B in
-`signoff-6`. For the 950 MHz grade: the single period setting, the
-datapath at 1,052 ps, the pricer port registers at the east edge with a
-clock subtree at the mean (J1), the trees clustered by region and balanced
-by moved branches and small delay cells (plan section 12.5), the scan
-enable tree, and the chain ends off synchronizer first stages.
+SIGNOFF PASS for rev A and rev B in `signoff-5`, release 1.1 with SIGNOFF
+PASS for rev A and rev B in `signoff-6`, and for the 950 MHz grade rev A
+with SIGNOFF PASS in `signoff-8`, on the repaired RTL.
 
-Open: release 2.0. Its release run has not been made, rev B has not been
-built at 1.052 ns, and the figures recorded for the `record` check are
-those of 1.176 ns. `signoff/pending` lists each of these with its figure.
-What release 1.1 left open is listed in section "Release 1.1".
+Open (each in `signoff/pending` with its figure):
+- Rev B at 1.052 ns: setup -21.5 ps at SS in `signoff-8`. The guard
+  adds about 240 ps of logic in front of the search of pick A; its paths
+  measured -27.6 ps before any swap (review J2), their launch registers
+  drive slack-rich loads (one a scan port 95 um away), and the capture
+  registers see the clock up to 53 ps early. Trials of a split of the
+  launch registers' loads reached -4.0 ps at the ECO's placement (run
+  record of `signoff-8`).
+- The tile's IR-drop share on VDD: 2.027% (14.2 mV, at
+  `lane0.context_memory`) against 2.0% in `signoff-8`. The drop sits at
+  the context, directory and list macros, whose current reaches their M4
+  pins through the core grid's M5 straps at a pitch of 5.4 um. Trials on
+  the database of `signoff-8`, with the grid rebuilt and the sign-off
+  run's instance powers and feed points, gave 1.88% (VDD) and 1.60% (VSS)
+  with M5 straps at 2.16 um over the macros, and 1.80% (VDD) at 1.62 um.
+  That needs a new layout (the grid is an input of placement) and a new
+  rev B, which this commit does not hold.
+- Release 2.0: `make release` waits for SIGNOFF PASS of rev B.
 
 Weaknesses:
+- The register that carries the other domain's reset into each domain is
+  one stage behind the reset synchronizer, which asserts off its clock, so
+  it can go metastable when a reset falls at its edge, and it has the rest
+  of a cycle to resolve (2 ns in the host domain, 1.052 ns in the core).
+  A second stage made the port close one edge later, and the bench's core
+  reset run then lost the packet behind the cut one (run record of
+  `signoff-8`). The FIFO halves also take their other-domain reset from
+  that register.
+- Hold at FF on the routed tile is +1.7 ps at sign-off in `signoff-8`
+  (+6.0 ps in `signoff-6`). The hold margin of 8 ps has not been set again
+  from the erosion at 1,052 ps.
+- The clock tree does not favour the pick loop: in `signoff-8` the window
+  registers that end the rev B guard paths see the clock up to 53 ps
+  before the registers that start them, which the guard pays out of its
+  cycle.
+- The chain-end rule names the two reset synchronizers of the other
+  domains in the flow settings.
 - Icarus 13 cannot elaborate the RTL (loop variables that index packed
   arrays in the scheduler, the walker and the request stage), so the
   four-state reset simulation runs on the synthesized netlist with the kit's
@@ -286,36 +327,21 @@ Weaknesses:
 - The SRAM models have typical views only, so macro paths, macro power and
   the IR drop that rests on it are estimates.
 - The routed repair routes only the changed nets and those cut on their
-  pins, but the router's first iteration still covers the whole tile
-  (about 25 minutes). The stage now passes a routed tile with no miss on
-  unchanged, and otherwise ends after one incremental pass with passes
-  that work only at the router's markers.
+  pins, but its router's first iteration still covers the whole tile. In
+  `signoff-8` the SLVT swap left no miss, so the router did not run.
 - Six pricer port registers (valid and credit) go through logic to their
   pins, so they stay with the placer and the balance and not on the port
-  subtree (run record "Run record: port registers and planned clock trees
-  at 1,052 ps").
-- The hold buffers from registers into logic rose from 528 to 748 with
-  the trees of the grade (`cts-13` against `cts-16`), not traced.
-- Hold at FF on the routed tile of `signoff-7` was +4.4 ps at sign-off
-  (+1.0 ps by the flow's own reading after the swap), against +6.0 ps in
-  `signoff-6`. The hold margin of 8 ps has not yet been set again from the
-  erosion measured at 1,052 ps.
-- The guard's cost at 1,052 ps was measured only between two placements
-  (`place-14` against `place-15`, 20 to 147 ps on the same start and end
-  points), not on the routed rev A tile before any ECO swap, as review J2
-  asks.
+  subtree.
+- 712 hold buffers stand between registers and logic (`make
+  buffer-classes` on `signoff-8`), not traced further.
 - The scheduler region fences the loop registers alone, which stand as a
-  ring around an empty centre with a routing load of 90 to 100% on its
-  inner west side; three region changes tried did not lower cells and
-  area together.
+  ring around an empty centre (picture above); three region changes tried
+  in release 1.1 did not lower cells and area together.
 - The rev B ECO script repeats parts of the rev A clock-tree and scan
   scripts (the ungated leaf and the chain stitching), because the rev A
   scripts stay as they are for rev A to rebuild.
 - The kit's technology view has no antenna rules, so no antenna check has
   anything to judge (integration notes, section 1).
-- The register counts of specification 1.3 (7,907 on `core_clk` and 1,202
-  on `host_clk`) are 2 short of the 9,111 registers that the sign-off
-  command counts in `signoff-5`, and the difference is not traced.
 
 The tile is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -331,11 +357,9 @@ coverage and mutants, the flow through placement,
 `signoff run --early` on the placed database, the floorplan check with its
 damaged inputs, the four-state reset simulation with its damaged input, and
 the rev B starvation runs against the rev A RTL (`make starvation-reva`),
-with the rev B RTL as their damaged input. It took about 17 minutes on a
-clean clone of f3934e3, 35 minutes on a clean clone of cde28e1 on a
-slower machine with a placement run beside it, and 26 minutes (exit 0) on
-a clean clone of 1876b8a with an empty HOME, beside a tree and global
-route run.
+with the rev B RTL as their damaged input. It took 21 minutes (exit 0) on
+a clean clone of a4a06af with an empty HOME, beside a placement run, and
+26 minutes on a clean clone of 1876b8a.
 
 `make signoff` builds every stage from a clean checkout to GDS and the
 integration views, checks the committed feed points against the power grid,
@@ -351,13 +375,11 @@ which renews `runs/signoff.csv`. The command refuses `--record` together
 with `--release`, so a release is `make signoff` followed by `make
 release`, which makes `signoff run signoff/vega_engine.toml --release` and
 `signoff run signoff/vega_engine_revb.toml --release -D revb=build/revb -D
-reva=build/flow` on the finished build. In `signoff-5`, `make signoff` took 3 hours 47 minutes
-without its sign-off runs, most of it in detailed routing and the routed
-repair, and each release run took about half an hour. In `signoff-6`, on
-a slower machine, `make signoff` took 6 hours 4 minutes with its two
-recording runs (detailed routing 94 minutes, the routed repair 67, rev B's
-routing 71), so a release run must start at the beginning of a working
-session.
+reva=build/flow` on the finished build. In `signoff-8`, `make signoff` took 1 hour 50 minutes after the flow
+(which took 1 hour 15 minutes to the finished tile: detailed routing 40
+minutes at 12 threads, the routed repair 72 seconds with no router pass),
+rev B's routing 36 minutes and each sign-off run 15 to 17 minutes. In
+`signoff-6`, on a slower machine, `make signoff` took 6 hours 4 minutes.
 
 Flow stages, each redone only when the content of its inputs changes:
 `synth`, `floorplan`, `pdn`, `place`, `cts` (the tree in one session, the
