@@ -117,6 +117,9 @@ cts-21    4b27f18      clock tree  +10.4     0.0          +8.0      .         . 
 grt-16    4b27f18      global rt.  +0.3      0.0          +7.4      0         .     .        .       met, no overflow; routed (route-8)
 route-8   4b27f18      detail rt.  -16.5     -87.4        +1.7      .         0     .        .       38 min at 12 threads, 540,966 um
 repair-12 4b27f18      routed rep. +27.0     0.0          +1.7      .         0     66,291   9,093   147 cells to SLVT, no router pass
+signoff-8 4b27f18      sign-off    +27.0     0.0          +1.7      0         0     66,291   9,093   rev A SIGNOFF PASS; IR 2.027% VDD
+revb-8    4b27f18      rev B ECO   -21.5     -54.3        +1.7      .         0     66,408   9,108   signoff FAIL on setup alone
+revb-9    535ac3e      rev B ECO   -37.1     -77.6        +1.7      .         0     .        .       launch split; revb-targets pass
 ========= ============ =========== ========= ============ ========= ========= ===== ======== ======= =====================================
 
 Area is the standard-cell area in um2, after placement for the placement
@@ -149,5 +152,5 @@ Run record: non-loop datapath at 1,052 ps                       ``place-18`` to 
 Run record: first routed tile at 1,052 ps (signoff-7)           ``route-7``, ``repair-9`` to ``repair-11``, ``signoff-7``
 Run record: candidate of the 950 MHz grade                      ``place-23``, ``place-24``, ``cts-18``, ``cts-19``, ``grt-14``
 Run record: port registers and planned clock trees at 1,052 ps  ``place-14``, ``place-15``, ``cts-13`` to ``cts-17``, ``grt-11``, ``grt-12``
-Run record: reset crossings and the layout of the repaired RTL  ``place-25`` to ``grt-16``, ``signoff-8``
+Run record: reset crossings and the layout of the repaired RTL  ``place-25`` to ``grt-16``, ``signoff-8``, ``revb-8``, ``revb-9``
 ============================================================== =================================

@@ -196,3 +196,17 @@ replaced the extracted ones, and lost. A sizing of the added cells alone by
 the resizer stopped with EST-0104 (parasitics read from SPEF after an
 estimate), and was dropped. Commit 535ac3e holds t4 with eight rounds over
 the guard paths, margins 60 and 40 ps, and the sinks-only leaf.
+
+``revb-9`` is the rev B of commit 535ac3e on the same rev A build (``make
+revb-gds views-revb``): 4 guard launches split, the count flops on
+``clknet_leaf_66_core_clk`` (sinks only), 122 cells added or swapped. The
+guard's paths measured -33.0 ps before any swap, the placed ECO -13.2 ps,
+and after routing (44 min, 0 violations) and the swap (7 cells) -37.1 ps.
+``make revb-targets`` passed all 5 items (129 cells added or moved,
+``count_flops_off_leaf`` 0). Its sign-off run failed ``slack`` on setup
+at SS: -37.1 ps on 3 endpoints (``slot_eligible[16]`` to
+``slot_eligible[1]``), with ``frozen`` 7 of 7, ``equiv`` 6 of 6, ``bench``
+16 of 16 and ``gatesim`` 24 of 24. So the split held at placement and not
+after routing: the moved count flops and the guard cells took other
+places, and routing lengthened the guard's own wires. Rev B at 1.052 ns
+stays open with its best routed figure, -21.5 ps in ``signoff-8``.

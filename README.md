@@ -41,12 +41,14 @@ the rev B ECO change in 535ac3e.
   through the starvation guard; every other check passed. The ECO script
   changed after that run (535ac3e: the guard's launch registers are split
   from their slack-rich loads, and the count flops go on a leaf that
-  drives sinks only); its rev B has not been signed off.
+  drives sinks only). Its rev B (`revb-9`, same rev A build) passes `make
+  revb-targets` but misses setup by 37.1 ps at SS on 3 endpoints, so the
+  best routed figure stays that of `signoff-8`.
 - Own checks: every one passes except `make targets`, which misses the
   tile's share of the IR-drop limit on VDD (2.027% against 2.0%), and
   `make revb-targets` on the rev B of `signoff-8`, whose count flops sat
-  on a leaf that also drives a delay cell (fixed in 535ac3e, not yet
-  signed off).
+  on a leaf that also drives a delay cell (passes on `revb-9` with the ECO
+  script of 535ac3e).
 
 Both misses stand in `signoff/pending` with their figures and causes.
 Release 2.0 is not made: `make release` needs SIGNOFF PASS of both
@@ -283,9 +285,13 @@ Open (each in `signoff/pending` with its figure):
   adds about 240 ps of logic in front of the search of pick A; its paths
   measured -27.6 ps before any swap (review J2), their launch registers
   drive slack-rich loads (one a scan port 95 um away), and the capture
-  registers see the clock up to 53 ps early. Trials of a split of the
-  launch registers' loads reached -4.0 ps at the ECO's placement (run
-  record of `signoff-8`).
+  registers see the clock up to 53 ps early. Three attempts missed: the
+  ECO as in release 1.1 (-21.5 ps routed, `signoff-8`), trials of a split
+  of the launch registers' loads (best -4.0 ps at the ECO's placement),
+  and that split with the count flops on a sinks-only leaf (-37.1 ps
+  routed, `revb-9`). What is left for a next layout: a tree that clocks
+  the window registers together, or a guard that selects pick A at the
+  end of the search (run record of `signoff-8`).
 - The tile's IR-drop share on VDD: 2.027% (14.2 mV, at
   `lane0.context_memory`) against 2.0% in `signoff-8`. The drop sits at
   the context, directory and list macros, whose current reaches their M4
