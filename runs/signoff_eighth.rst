@@ -206,7 +206,12 @@ and after routing (44 min, 0 violations) and the swap (7 cells) -37.1 ps.
 ``count_flops_off_leaf`` 0). Its sign-off run failed ``slack`` on setup
 at SS: -37.1 ps on 3 endpoints (``slot_eligible[16]`` to
 ``slot_eligible[1]``), with ``frozen`` 7 of 7, ``equiv`` 6 of 6, ``bench``
-16 of 16 and ``gatesim`` 24 of 24. So the split held at placement and not
+16 of 16 and ``gatesim`` 24 of 24; its verdict, with the setup miss on
+the pending list, was::
+
+    SIGNOFF OPEN vega_engine_revb (not signed off): 29 passed; open: slack
+
+So the split held at placement and not
 after routing: the moved count flops and the guard cells took other
 places, and routing lengthened the guard's own wires. Rev B at 1.052 ns
 stays open with its best routed figure, -21.5 ps in ``signoff-8``.
