@@ -158,6 +158,16 @@ tree at the mean arrival of all ``core_clk`` registers, so that their
 spread is set by construction. The six valid and credit ports go through
 logic, so their registers stay with the placer and the balance.
 
+The 218 ungated registers of the pick loop (section 5.3) are treated the
+same way. The first split of the tree runs through the scheduler region, so
+on the shared tree two of them met only at the root and were clocked up to
+50 ps apart, with 5% OCV on each side's unshared 300 ps as well
+(``signoff-8``). They hang on nine leaves of their own in a grid over the
+region, under one trunk that taps the ungated tree at the mean arrival of
+all ``core_clk`` registers, so that the loop's launch and capture share
+the tree down to that trunk. The loop's gated registers (window slot
+entries and conflicts) stay on their gates.
+
 The targets below are derived for 1,052 ps. About 826 ps of the period is
 left for logic and wire (section 8), so 5% OCV on the part of the tree
 that launch and capture do not share may take at most about 41 ps, or
@@ -629,8 +639,9 @@ are 14 um wide. The outline is frozen with the RTL: the die is 248.292 x
 
 Routing uses M1 to M7. A third of the M7 tracks is kept free for the top's
 result broadcast, as vertical keep-out stripes over the whole tile height. The
-power grid has M1 and M2 rails, M5 and M6 straps that cross the macros (which
-block M1 to M4), and M7 straps outside the keep-outs. The tile is fed at the
+power grid has M1 and M2 rails, M5 and M6 straps at 5.4 um that cross the
+macros (which block M1 to M4), M5 straps at 1.62 um over each macro that tie
+its M4 supply pins to the M6 straps, and M7 straps outside the keep-outs. The tile is fed at the
 crossings of its M7 straps with the top's M8 straps.
 
 8 Timing budgets
@@ -694,7 +705,7 @@ balanced within 10%. Flops are swapped to scan flops by a script after the
 floorplan and stitched by location after global placement, so that the
 placement checks and the early sign-off see whole chains. The reset
 synchronizers are bypassed by ``test_mode`` and are not in a chain. No chain
-ends on a synchronizer's first stage.
+ends on a synchronizer's first stage or on a scheduler register.
 
 Once the clock tree is built and balanced, the chains are stitched again by
 clock leaf, before any timing repair. A shift hop needs hold buffers when
@@ -716,9 +727,12 @@ slack, and a hop between leaves loses the difference of their arrivals
   register next;
 - a chain must not end on a synchronizer's first stage, found as a
   register with a register of the other clock, or the synchronizer of the
-  other domain's reset pin, within six gates in front of its data pin; the
-  register nearest the chain's end that is no first stage moves to the
-  end, because the first stages of a word sit together;
+  other domain's reset pin, within six gates in front of its data pin, nor
+  on a scheduler register, since the last register also drives the wire to
+  its ``scan_out`` port (in ``signoff-8`` that wire loaded the pick loop's
+  ``slot_eligible[1]`` from 95 um away); the register nearest the chain's
+  end that may end it moves to the end, because the first stages of a word
+  sit together;
 - the scan inputs move to their new predecessors, and the placement
   buffers that fed only scan inputs of the old order are removed; the port
   buffers of ``scan_in`` and ``scan_out`` stay.

@@ -6,6 +6,7 @@ source flow/settings
 source flow/libraries.tcl
 source flow/port_registers.tcl
 source flow/clock_balance.tcl
+source flow/register_subtree.tcl
 
 read_db $build/3_place.odb
 read_constraints $func_sdc
@@ -65,6 +66,30 @@ foreach inst $port_registers {
     $clock disconnect
 }
 puts "cts: [llength $port_registers] port register clock pins held off the tree"
+
+# ----------------------------------------------------------------------------
+# Pick loop registers off the tree
+# ----------------------------------------------------------------------------
+
+# The first split of the tree runs through the scheduler region, so two
+# registers of the pick loop shared only the root and were clocked up to
+# 50 ps apart, which the loop pays in full. The loop's ungated registers
+# get a subtree of their own, built like the port registers' below.
+set loop_clock_registers {}
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [llength [[$clock getNet] getBTerms]] == 0} {
+        continue
+    }
+    foreach name $loop_registers {
+        if {[string match "scheduler.${name}*" [$inst getName]]} {
+            lappend loop_clock_registers $inst
+            $clock disconnect
+            break
+        }
+    }
+}
+puts "cts: [llength $loop_clock_registers] pick loop register clock pins held off the tree"
 
 # ----------------------------------------------------------------------------
 # Sink clustering by region
@@ -356,144 +381,30 @@ close $report
 puts [exec cat $reports/cts_balance.txt]
 
 # ----------------------------------------------------------------------------
+# Pick loop subtree
+# ----------------------------------------------------------------------------
+
+set loop_trunk [register_subtree loop_clock $loop_clock_registers shape]
+set loop_tap [tap_subtree $loop_trunk $loop_clock_registers $loop_tap_reach]
+
+# ----------------------------------------------------------------------------
 # Port register subtree
 # ----------------------------------------------------------------------------
 
-# The port registers hang on leaves of their own, each a run of registers
-# along the edge, under one trunk buffer at their centre. The trunk taps
-# the ungated core_clk tree where the tap's arrival and the subtree's delay
-# meet the mean arrival of all core_clk registers, and delay cells in front
-# of the trunk take up the rest.
-set rows {}
-foreach inst $port_registers {
-    lassign [$inst getLocation] x y
-    lappend rows [list $inst $x $y]
-}
-set rows [lsort -integer -index 2 $rows]
-set xs [lmap row $rows {lindex $row 1}]
-set ys [lmap row $rows {lindex $row 2}]
-set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + $dbu) * \
-    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + $dbu) / ($dbu * $dbu)}]
-lassign [cluster_shape [expr {[llength $rows] / $span}]] size diameter
-set leaf_count [expr {([llength $rows] + $size - 1) / $size}]
-
-set leaf_master [[ord::get_db] findMaster [lindex $cts_buffers 0]]
-set trunk [odb::dbInst_create $block $leaf_master port_clock_trunk]
-set trunk_net [odb::dbNet_create $block port_clock_trunk_net]
-$trunk_net setSigType CLOCK
-[$trunk findITerm Y] connect $trunk_net
-for {set leaf 0} {$leaf < $leaf_count} {incr leaf} {
-    set first [expr {$leaf * [llength $rows] / $leaf_count}]
-    set last  [expr {($leaf + 1) * [llength $rows] / $leaf_count - 1}]
-    set buffer [odb::dbInst_create $block $leaf_master port_clock_leaf_$leaf]
-    set net [odb::dbNet_create $block port_clock_leaf_net_$leaf]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $trunk_net
-    [$buffer findITerm Y] connect $net
-    set sum_x 0
-    set sum_y 0
-    foreach row [lrange $rows $first $last] {
-        lassign $row inst x y
-        [$inst findITerm CLK] connect $net
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set count [expr {$last - $first + 1}]
-    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    $buffer setPlacementStatus PLACED
-}
-set trunk_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-set trunk_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-$trunk setLocation $trunk_x $trunk_y
-$trunk setPlacementStatus PLACED
-puts "cts: [llength $rows] port registers on $leaf_count leaves of up to $size"
-
-# Mean arrival of the core_clk registers, in ps. With both corners loaded,
-# the late arrival is the slow corner's and the early one the fast corner's.
-proc register_mean {side} {
-    global macro_masters
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -clock core_clk -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} {
-            set sum [expr {$sum + [get_property $pin arrival_${side}_rise]}]
-            incr count
-        }
-    }
-    return [expr {$sum / $count}]
-}
-
-# The mean, the port registers' mean and the port register farthest from
-# the mean
-proc port_offset {side} {
-    global port_registers
-    set mean [register_mean $side]
-    set arrivals [lmap inst $port_registers {get_property [get_pins [$inst getName]/CLK] arrival_${side}_rise}]
-    set farthest [tcl::mathfunc::max {*}[lmap arrival $arrivals {expr {abs($arrival - $mean)}}]]
-    return [list $mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $farthest]
-}
-
-# Taps are the nets of ungated core_clk tree buffers within reach of the
-# trunk, with the arrival at their driver.
-set taps {}
-foreach inst [$block getInsts] {
-    if {![regexp {^(clkbuf|clock_delay)} [$inst getName]]} {
-        continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    lassign [$inst getLocation] x y
-    set distance [expr {double(abs($x - $trunk_x) + abs($y - $trunk_y)) / $dbu}]
-    if {$net ne "NULL" && $distance <= $port_tap_reach && [ungated_root $net] eq "core_clk"} {
-        set pin [get_pins [$inst getName]/Y]
-        lappend taps [list $net [get_property $pin arrival_max_rise]]
-    }
-}
-if {[llength $taps] == 0} {
-    error "cts: no ungated core_clk tree buffer within $port_tap_reach um of the port registers"
-}
-
-# The latest tap no later than the mean less the subtree's delay, first
-# guessed as two buffers, then measured twice.
-set subtree_delay 50.0
-set tap ""
-for {set pass 0} {$pass < 3} {incr pass} {
-    estimate_parasitics -placement
-    set mean [register_mean max]
-    set best ""
-    set best_arrival 1e9
-    foreach candidate [lsort -real -index 1 $taps] {
-        lassign $candidate net arrival
-        if {$best eq "" || $arrival + $subtree_delay <= $mean} {
-            set best $net
-            set best_arrival $arrival
-        }
-    }
-    if {$best ne $tap} {
-        [$trunk findITerm A] disconnect
-        [$trunk findITerm A] connect $best
-        set tap $best
-    }
-    estimate_parasitics -placement
-    lassign [port_offset max] mean port_mean
-    set subtree_delay [expr {$port_mean - $best_arrival}]
-}
-
-set trunk_input [get_pins port_clock_trunk/A]
-for {set cells 0} {$cells < 10} {incr cells} {
-    lassign [port_offset max] mean port_mean
-    if {$port_mean - $mean > -$port_delay_step / 2} {
-        break
-    }
-    insert_delay_cell $balance_delay_cell $trunk_input [get_cells port_clock_trunk]
-    estimate_parasitics -placement
-}
+# One column of leaves, each a run of registers along the edge
+set port_trunk [register_subtree port_clock $port_registers 1]
+set port_tap [tap_subtree $port_trunk $port_registers $port_tap_reach]
 
 set report [open $reports/cts_ports.txt w]
-puts $report "tap [$tap getName], subtree delay [format %.1f $subtree_delay] ps"
-foreach {side corner} {max slow min fast} {
-    lassign [port_offset $side] mean port_mean farthest
-    puts $report [format "%-5s mean %6.1f ps, port registers mean %6.1f ps, farthest %5.1f ps from the mean" \
-        $corner $mean $port_mean $farthest]
+foreach {name trunk tap registers} [list "pick loop" $loop_trunk $loop_tap $loop_clock_registers \
+        "port" $port_trunk $port_tap $port_registers] {
+    puts $report [format "%-9s tap %s, %d registers on %d leaves" $name [lindex $tap 0] [llength $registers] \
+        [expr {[llength [[[$trunk findITerm Y] getNet] getITerms]] - 1}]]
+    foreach {side corner} {max slow min fast} {
+        lassign [subtree_offset $registers $side] mean subtree_mean farthest
+        puts $report [format "%-9s %-5s mean %6.1f ps, registers mean %6.1f ps, farthest %5.1f ps from the mean" \
+            $name $corner $mean $subtree_mean $farthest]
+    }
 }
 puts $report "clock delay cells $balance_count ($balance_cells), branches moved $balance_moves"
 close $report

@@ -57,10 +57,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # ----------------------------------------------------------------------------
 
 # The macros block M1 to M4 and have their supply pins on M4. The core
-# grid's M5 and M6 straps cross them, and this grid adds the M4 to M5 vias.
+# grid's M5 straps at 5.4 um reached a context macro's pins through one or
+# two straps and dropped 2.03% on VDD (signoff-8), so this grid adds M5
+# straps of its own over each macro, tied to the M6 straps, and the M4 to
+# M5 vias.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing $m5_spacing -pitch $macro_m5_pitch -offset 0.300
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

@@ -135,15 +135,26 @@ proc synchronizer_first_stage {inst} {
     return 0
 }
 
-# The first stages of a synchronizer word sit together, so the register
-# nearest the end of a chain that is none moves to its end.
-proc end_off_synchronizer {strip} {
+# A chain may end on no synchronizer first stage, and on no scheduler
+# register, since the last register also drives the wire to the scan output
+# port. The first stages of a synchronizer word sit together, so the
+# register nearest the end of a chain that may end it moves to its end.
+proc chain_end_allowed {inst} {
+    foreach pattern $::scan_end_avoid {
+        if {[string match $pattern [$inst getName]]} {
+            return 0
+        }
+    }
+    return [expr {![synchronizer_first_stage $inst]}]
+}
+
+proc move_chain_end {strip} {
     set end_index [expr {[llength $strip] - 1}]
-    while {$end_index >= 0 && [synchronizer_first_stage [lindex $strip $end_index]]} {
+    while {$end_index >= 0 && ![chain_end_allowed [lindex $strip $end_index]]} {
         incr end_index -1
     }
     if {$end_index < 0} {
-        error "scan: a chain holds only synchronizer first stages"
+        error "scan: no register of a chain may end it"
     }
     return [concat [lreplace $strip $end_index $end_index] [list [lindex $strip $end_index]]]
 }
@@ -235,7 +246,7 @@ proc stitch_scan_chains {} {
             set strip [lsort -command compare_y [lrange $members $start [expr {$end - 1}]]]
             set start $end
 
-            set strip [end_off_synchronizer $strip]
+            set strip [move_chain_end $strip]
 
             set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
             if {$previous eq "NULL"} {

@@ -47,6 +47,8 @@ ADDED_ROWS = [
     ("clock balance buffers",   "clock tree",         r"clock_delay_[0-9]+", "``clock_delay_*``"),
     ("port clock subtree",      "clock tree",         r"port_clock_(trunk|leaf_[0-9]+)",
      "``port_clock_trunk``, ``port_clock_leaf_*``"),
+    ("pick loop clock subtree", "clock tree",         r"loop_clock_(trunk|leaf_[0-9]+)",
+     "``loop_clock_trunk``, ``loop_clock_leaf_*``"),
     ("hold buffers",            "clock tree to repair", r"hold[0-9]+", "``hold*``"),
 ]
 HOLD_ROW = len(ADDED_ROWS) - 1
