@@ -274,7 +274,7 @@ shift     1            1             both held at 1 (inactive)    10 ns each
 reaches its flops directly. The reset synchronizers and the macros are on
 no chain. The bit synchronizers (FIFO pointers, ``core_ready``) and the
 registers behind the reset synchronizers are on the chains, and no chain
-ends on a synchronizer's first stage or a scheduler register. Every chain stays in one clock
+ends on a synchronizer's first stage or a pick loop register. Every chain stays in one clock
 domain. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Every stage takes its scan input from
 the inverting output of the stage before it, so a chain with an odd number
 of flops returns its input inverted. The chains of ``signoff-5`` are listed

@@ -705,7 +705,7 @@ balanced within 10%. Flops are swapped to scan flops by a script after the
 floorplan and stitched by location after global placement, so that the
 placement checks and the early sign-off see whole chains. The reset
 synchronizers are bypassed by ``test_mode`` and are not in a chain. No chain
-ends on a synchronizer's first stage or on a scheduler register.
+ends on a synchronizer's first stage or on a pick loop register.
 
 Once the clock tree is built and balanced, the chains are stitched again by
 clock leaf, before any timing repair. A shift hop needs hold buffers when
@@ -728,7 +728,7 @@ slack, and a hop between leaves loses the difference of their arrivals
 - a chain must not end on a synchronizer's first stage, found as a
   register with a register of the other clock, or the synchronizer of the
   other domain's reset pin, within six gates in front of its data pin, nor
-  on a scheduler register, since the last register also drives the wire to
+  on a pick loop register, since the last register also drives the wire to
   its ``scan_out`` port (in ``signoff-8`` that wire loaded the pick loop's
   ``slot_eligible[1]`` from 95 um away); the register nearest the chain's
   end that may end it moves to the end, because the first stages of a word

@@ -185,16 +185,16 @@ puts "floorplan: [llength $macros] macros placed and legal"
 # The pick loop's registers stay in one region at the core center, sized at
 # a density below the tile's, so that the rev B guard later finds room beside
 # them. Other cells may share the region.
-set loop_registers {}
+set scheduler_registers {}
 set loop_area 0.0
 foreach inst [$block getInsts] {
     if {[string match $scheduler_pattern [$inst getName]]} {
         set master [$inst getMaster]
-        lappend loop_registers $inst
+        lappend scheduler_registers $inst
         set loop_area [expr {$loop_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     }
 }
-if {[llength $loop_registers] == 0} {
+if {[llength $scheduler_registers] == 0} {
     error "floorplan: no register matches $scheduler_pattern"
 }
 set loop_side   [expr {sqrt($loop_area / $scheduler_density)}]
@@ -208,11 +208,11 @@ $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round($loop_left * $dbu)}] [expr {round($loop_bottom * $dbu)}] \
     [expr {round($loop_right * $dbu)}] [expr {round($loop_top * $dbu)}]
 set group [odb::dbGroup_create $region scheduler_loop]
-foreach inst $loop_registers {
+foreach inst $scheduler_registers {
     $group addInst $inst
 }
 puts [format "floorplan: %d scheduler registers in a region of %.1f x %.1f um" \
-    [llength $loop_registers] [expr {$loop_right - $loop_left}] [expr {$loop_top - $loop_bottom}]]
+    [llength $scheduler_registers] [expr {$loop_right - $loop_left}] [expr {$loop_top - $loop_bottom}]]
 
 # ----------------------------------------------------------------------------
 # Rows and taps

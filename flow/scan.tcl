@@ -135,7 +135,7 @@ proc synchronizer_first_stage {inst} {
     return 0
 }
 
-# A chain may end on no synchronizer first stage, and on no scheduler
+# A chain may end on no synchronizer first stage, and on no pick loop
 # register, since the last register also drives the wire to the scan output
 # port. The first stages of a synchronizer word sit together, so the
 # register nearest the end of a chain that may end it moves to its end.

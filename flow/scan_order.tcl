@@ -18,7 +18,7 @@
 # - each chain runs through its leaves from the latest arrival to the
 #   earliest, so that a hop between leaves runs from a later clock to an
 #   earlier one, and through each leaf by place, nearest flop next;
-# - no chain ends on a synchronizer's first stage or a scheduler register.
+# - no chain ends on a synchronizer's first stage or a pick loop register.
 # The SI pins are moved to their new predecessors, and the buffers that fed
 # only scan inputs of the old order are removed. The port buffers of
 # scan_in and scan_out stay. The arrival of a leaf is the mean late arrival
