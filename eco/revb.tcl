@@ -619,6 +619,126 @@ for {set round 0} {$round < 8} {incr round} {
 }
 puts [format "revb: %d guard launches split, setup WNS slow %.1f ps" $split_count [sta::worst_slack -max -corner slow]]
 
+# ----------------------------------------------------------------------------
+# Guard sizing
+# ----------------------------------------------------------------------------
+
+# The guard's gates come from synthesis at small drive strengths. Each added
+# gate on a guard path below the swap margin takes the drive strength of its
+# function and flavor that gives the worst guard path the most slack, judged
+# one gate at a time from the worst path's start. The gates are new cells,
+# so sizing them adds nothing to the count of changed cells.
+proc guard_worst {} {
+    global guard_outputs
+    set paths [find_timing_paths -path_delay max -corner slow -through [get_pins $guard_outputs] \
+                   -group_path_count 1 -endpoint_path_count 1]
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc drive_variants {master} {
+    global db synth_dont_use
+    if {![regexp {^(.*?)x[0-9p]+f?(_ASAP7_75t_[RLS]+)$} $master match stem flavor]} {
+        return {}
+    }
+    set variants {}
+    foreach lib [$db getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            set drive [string range $name [string length $stem] end-[string length $flavor]]
+            if {$name eq $master || ![string match ${stem}*$flavor $name] || ![regexp {^x[0-9]+f?$} $drive]} {
+                continue
+            }
+            set barred 0
+            foreach pattern $synth_dont_use {
+                set barred [expr {$barred || [string match $pattern $name]}]
+            }
+            if {!$barred} {
+                lappend variants $name
+            }
+        }
+    }
+    return $variants
+}
+
+set sizing_start [guard_worst]
+set sized {}
+for {set round 0} {$round < 3} {incr round} {
+    set paths [find_timing_paths -path_delay max -corner slow -slack_max $swap_margin \
+                   -through [get_pins $guard_outputs] -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+        break
+    }
+    # A path's points do not outlive a cell change, so the gates are named
+    # first.
+    set gates {}
+    foreach point [get_property [lindex $paths 0] points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+            lappend gates [get_full_name [get_cells -of_objects $pin]]
+        }
+    }
+    set paths {}
+    set changed 0
+    foreach name $gates {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![dict exists $new_names $name] || [regexp {^S?DFF|^SDF} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set start_master [[$inst getMaster] getName]
+        set best_master $start_master
+        set best_slack [guard_worst]
+        foreach variant [drive_variants $start_master] {
+            replace_cell [$inst getName] $variant
+            set slack [guard_worst]
+            if {$slack > $best_slack + 0.5} {
+                set best_master $variant
+                set best_slack $slack
+            }
+        }
+        replace_cell [$inst getName] $best_master
+        if {$best_master ne $start_master} {
+            dict set sized [$inst getName] $best_master
+            incr changed
+        }
+    }
+    if {$changed == 0} {
+        break
+    }
+}
+if {[dict size $sized] > 0} {
+    global_route -start_incremental
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst isPlaced] && ![dict exists $sized [$inst getName]]} {
+            lappend held [list $inst [$inst getPlacementStatus]]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    dict for {name master} $sized {
+        set inst [$block findInst $name]
+        $inst setPlacementStatus PLACED
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched_nets [$net getName] $net
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+    }
+    detailed_placement
+    foreach pair $held {
+        lassign $pair inst status
+        $inst setPlacementStatus $status
+    }
+    check_placement -verbose
+    global_route -end_incremental
+    read_eco_parasitics
+}
+set sizing_end [guard_worst]
+puts [format "revb: %d guard gates sized, guard paths %.1f -> %.1f ps" [dict size $sized] $sizing_start $sizing_end]
+
 
 set late {}
 foreach path [find_timing_paths -path_delay max -corner slow -slack_max $swap_margin \
@@ -648,6 +768,8 @@ puts $report [format "nets estimated         %8d" [dict size $estimated]]
 puts $report [format "rev A nets replaced    %8d" $dropped]
 puts $report [format "guard setup WNS slow   %10.1f ps" $guard_setup]
 puts $report [format "guard paths WNS slow   %10.1f ps" $guard_path_setup]
+puts $report [format "guard gates sized      %8d" [dict size $sized]]
+puts $report [format "guard paths sized      %10.1f ps" $sizing_end]
 puts $report [format "cells swapped to SLVT  %8d" $swapped]
 puts $report [format "cells added or swapped %8d" $eco_cells]
 puts $report [format "placed setup WNS slow  %10.1f ps" [sta::worst_slack -max -corner slow]]
