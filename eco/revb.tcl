@@ -538,6 +538,25 @@ set split_start_margin 40
 set split_buffer [$db findMaster [fastest BUFx4f_ASAP7_75t_SL]]
 set split_count  0
 set split_nets   {}
+set split_names  {}
+
+# Only the named cells move, every other cell is locked meanwhile.
+proc legalize_alone {movable} {
+    global block
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst isPlaced] && ![dict exists $movable [$inst getName]]} {
+            lappend held [list $inst [$inst getPlacementStatus]]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach pair $held {
+        lassign $pair inst status
+        $inst setPlacementStatus $status
+    }
+    check_placement -verbose
+}
 # Up to eight rounds, each from the timing of the one before, over the paths
 # through the added gates. The loads to move are chosen from the timing
 # before any edit of the round.
@@ -592,6 +611,7 @@ for {set round 0} {$round < 8} {incr round} {
         dict set touched_nets [$net getName] $net
         lappend new_cells $buffer
         dict set new_names [$buffer getName] 1
+        dict set split_names [$buffer getName] 1
         lassign [$start getLocation] x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
@@ -601,19 +621,7 @@ for {set round 0} {$round < 8} {incr round} {
         puts "revb: [$start getName] keeps [expr {[llength [$net getITerms]] - 2}] loads, guard_split_$split_count takes [llength $moved]"
         incr split_count
     }
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[$inst isPlaced] && ![string match guard_split_* [$inst getName]]} {
-            lappend held [list $inst [$inst getPlacementStatus]]
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach pair $held {
-        lassign $pair inst status
-        $inst setPlacementStatus $status
-    }
-    check_placement -verbose
+    legalize_alone $split_names
     global_route -end_incremental
     read_eco_parasitics
 }
@@ -707,16 +715,8 @@ for {set round 0} {$round < 3} {incr round} {
 }
 if {[dict size $sized] > 0} {
     global_route -start_incremental
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[$inst isPlaced] && ![dict exists $sized [$inst getName]]} {
-            lappend held [list $inst [$inst getPlacementStatus]]
-            $inst setPlacementStatus LOCKED
-        }
-    }
     dict for {name master} $sized {
         set inst [$block findInst $name]
-        $inst setPlacementStatus PLACED
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -727,18 +727,12 @@ if {[dict size $sized] > 0} {
             }
         }
     }
-    detailed_placement
-    foreach pair $held {
-        lassign $pair inst status
-        $inst setPlacementStatus $status
-    }
-    check_placement -verbose
+    legalize_alone $sized
     global_route -end_incremental
     read_eco_parasitics
 }
 set sizing_end [guard_worst]
 puts [format "revb: %d guard gates sized, guard paths %.1f -> %.1f ps" [dict size $sized] $sizing_start $sizing_end]
-
 
 set late {}
 foreach path [find_timing_paths -path_delay max -corner slow -slack_max $swap_margin \
