@@ -96,15 +96,15 @@ that driver.
 Both clock trees of the tile are balanced by timing (specification,
 section 1.3). The insertion delay from each clock pin to the tile's
 registers is carried by the timing models as clock tree path arcs. The
-values of ``signoff-8`` over both edges, as ``make view-arcs`` prints them,
+values of ``signoff-9`` over both edges, as ``make view-arcs`` prints them,
 are given below. The top must balance its tree to the tile's clock pins
 against them.
 
 ============ ============ ============ ============
 Clock        SS (ps)      TT (ps)      FF (ps)
 ============ ============ ============ ============
-``core_clk`` 266 to 387   199 to 288   160 to 232
-``host_clk`` 148 to 199   110 to 147   88 to 118
+``core_clk`` 266 to 387   198 to 287   156 to 230
+``host_clk`` 148 to 198   110 to 146   88 to 117
 ============ ============ ============ ============
 
 2.2 Resets
@@ -199,45 +199,45 @@ typical      TT      0.70 V  25 C        power, clock slew
 fast         FF      0.77 V  0 C         hold
 ============ ======= ======= =========== ==========================
 
-The worst input arcs of ``signoff-8`` (``make view-arcs``) are listed
+The worst input arcs of ``signoff-9`` (``make view-arcs``) are listed
 below in ps, taken over the bits of each group and over rise and fall,
 relative to the tile's clock pin.
 
 ================================ ========== ============ =========== ===========
 Inputs                           Clock      Setup SS     Hold SS     Hold FF
 ================================ ========== ============ =========== ===========
-``pricer_resultN_price``         core_clk   -118.9       198.7       131.6
-``pricer_resultN_tag``           core_clk   -128.7       200.0       132.0
-``pricer_resultN_valid``         core_clk   -121.4       184.8       117.4
-``pricer_requestN_credit``       core_clk   -97.9        172.1       110.7
-``ingress_tdata``                host_clk   58.2         56.1        47.9
-``ingress_tvalid``               host_clk   307.7        58.5        46.8
-``ingress_tlast``                host_clk   155.4        9.9         28.3
-``readout_tready``               host_clk   392.5        74.9        52.5
-``scan_in`` 0-13                 core_clk   -24.7        209.2       130.6
-``scan_in`` 14-15                host_clk   -11.4        101.5       55.4
-``scan_en``                      host_clk   438.4        .           .
+``pricer_resultN_price``         core_clk   -14.4        201.8       135.1
+``pricer_resultN_tag``           core_clk   -23.9        204.9       136.2
+``pricer_resultN_valid``         core_clk   -145.4       208.2       132.3
+``pricer_requestN_credit``       core_clk   -130.0       186.7       118.6
+``ingress_tdata``                host_clk   60.8         54.6        46.6
+``ingress_tvalid``               host_clk   310.7        57.4        46.2
+``ingress_tlast``                host_clk   158.0        7.3         24.3
+``readout_tready``               host_clk   405.8        71.4        50.9
+``scan_in`` 0-13                 core_clk   -38.6        205.7       128.8
+``scan_in`` 14-15                host_clk   -8.3         99.5        51.6
+``scan_en``                      host_clk   420.7        .           .
 ================================ ========== ============ =========== ===========
 
-The output arcs of ``signoff-8`` (``make view-arcs``) are listed below in
+The output arcs of ``signoff-9`` (``make view-arcs``) are listed below in
 ps at the budget's load (4 fF on the pricer ports, 10 fF on the others), as
 the latest clock to output at SS and the earliest at FF over rise and fall.
 
 ================================ ========== ============ ============
 Outputs                          Clock      Latest SS    Earliest FF
 ================================ ========== ============ ============
-``pricer_requestN_valid``        core_clk   786.7        386.1
-``pricer_requestN_position``     core_clk   488.7        250.0
-``pricer_requestN_node``         core_clk   496.8        254.5
-``pricer_requestN_bump``         core_clk   540.4        258.6
-``pricer_requestN_tag``          core_clk   653.4        253.1
-``ingress_tready``               host_clk   607.0        304.9
-``readout_tdata``                host_clk   445.7        185.9
-``readout_tvalid``               host_clk   419.1        215.5
-``readout_tlast``                host_clk   381.4        195.8
-``readout_tuser``                host_clk   406.1        208.6
-``scan_out`` 0-13                core_clk   679.5        284.2
-``scan_out`` 14-15               host_clk   498.4        251.6
+``pricer_requestN_valid``        core_clk   723.4        393.8
+``pricer_requestN_position``     core_clk   562.5        260.6
+``pricer_requestN_node``         core_clk   509.0        263.5
+``pricer_requestN_bump``         core_clk   558.7        267.6
+``pricer_requestN_tag``          core_clk   639.2        261.9
+``ingress_tready``               host_clk   605.0        303.7
+``readout_tdata``                host_clk   453.7        185.9
+``readout_tvalid``               host_clk   420.5        216.4
+``readout_tlast``                host_clk   379.5        195.3
+``readout_tuser``                host_clk   403.9        207.9
+``scan_out`` 0-13                core_clk   647.6        280.8
+``scan_out`` 14-15               host_clk   503.0        249.8
 ================================ ========== ============ ============
 
 ``scan_en`` has setup arcs to both clocks, and the larger one is given
@@ -300,9 +300,10 @@ so the top must hold both resets steady during a capture cycle.
 5 Power
 =======
 
-The tile's power grid has M1 and M2 rails, M5 and M6 straps, and the M7
-straps of section 1, which lie outside the broadcast stripes. The top feeds
-the tile where its horizontal M8 straps cross the tile's M7 straps, and must
+The tile's power grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M5
+straps at 1.62 um over each macro, and the M7 straps of section 1, which lie
+outside the broadcast stripes. The top feeds the tile where its horizontal
+M8 straps cross the tile's M7 straps, and must
 place a stack of M7 to M8 vias at every crossing with a strap of the same
 net. The M8 straps assumed for the tile's drop are given below, with y
 counted from the tile's south edge. Each feed point lies on the centre line
@@ -318,13 +319,13 @@ VSS    y = 15.0 um 20.0 um     x = 7.552 to 241.024  160 (20 straps x 8 crossing
 Sign-off adds the specification's budget of each macro (6 mW for each
 256x64 and 256x32 macro, 3 mW for each 64x64 macro) to the power that the
 macro's Liberty model gives, so the macro part of the total is not a
-measurement. The parts of the power of ``signoff-8`` at TT (0.70 V), with
+measurement. The parts of the power of ``signoff-9`` at TT (0.70 V), with
 the activity of the throughput workload, are listed below.
 
 ============================== ========= ============
 Part                           Instances Power (mW)
 ============================== ========= ============
-standard cells                 66,291    10.2
+standard cells                 66,467    10.2
 macro Liberty models           19        48.9
 macro budgets (17 x 6, 2 x 3)  19        108.0
 total                          .         167.1
@@ -336,17 +337,15 @@ of 3% of the supply on each rail covers the drop from the bumps to every
 cell, and the drops of the top's grid and of the tile add. The tile's share
 is 2.0% on each rail (specification, section 11), so the top's grid from the
 bumps to the feed points of each tile must stay within 1.0% (7 mV) on VDD
-and on VSS. The drops of ``signoff-8`` are listed below. The tile is over
-its share on VDD by 0.027 points (0.2 mV); until a layout meets the share,
-the top's grid must stay within 0.97% on VDD.
+and on VSS. The drops of ``signoff-9`` are listed below.
 
 ====== ============ ========= ================ ==================================
 Rail   Drop         Limit     Tile's share     Worst place
 ====== ============ ========= ================ ==================================
-VDD    14.2 mV      3%        2.0%: 2.027%     ``lane0.context_memory``
-                              used             (x 213.592, y 82.800 um)
-VSS    13.2 mV      3%        2.0%: 1.880%     ``lane0.context_memory``
-                              used             (x 213.592, y 82.800 um)
+VDD    12.6 mV      3%        2.0%: 1.798%     ``walker.directory_memory``
+                              used             (x 101.272, y 142.416 um)
+VSS    10.8 mV      3%        2.0%: 1.540%     ``walker.directory_memory``
+                              used             (x 101.272, y 142.032 um)
 ====== ============ ========= ================ ==================================
 
 Of the 167.1 mW, 156.9 mW is macro power (models and budgets), so both

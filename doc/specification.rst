@@ -242,7 +242,7 @@ holds at 18, and not at 12, where workloads of the shape of section 10.1 take
 --------------
 
 At ``WINDOW_DEPTH`` 18 the tile has 61,500 standard cells after synthesis
-and 66,291 placed standard cells in the final database of run ``signoff-8``,
+and 66,467 placed standard cells in the final database of run ``signoff-9``,
 besides its 19 macros. These measured counts are the planned size of the
 tile from now on. They replace the estimate of 39,000 synthesized and 49,000
 to 52,000 placed cells that the units were first planned with, and the
@@ -296,15 +296,16 @@ port buffers                  placement            ``input*``, ``output*``      
 placement buffers             placement            ``place*``                                            5,321
 tie cells                     placement            named after the load                                    144
 scan enable tree              placement            ``scan_enable_leaf_*``, ``scan_enable_trunk_*``         288
-repair buffers                placement to repair  ``wire*``, ``load_slew*``, ``rebuffer*``, ``clone*``    296
-clock tree cells              clock tree           ``clkbuf_*``, ``clkload*``, ``delaybuf_*``            1,167
+repair buffers                placement to repair  ``wire*``, ``load_slew*``, ``rebuffer*``, ``clone*``    343
+clock tree cells              clock tree           ``clkbuf_*``, ``clkload*``, ``delaybuf_*``            1,157
 macro clock buffers           clock tree           ``macro_clock_buffer_*``                                 21
-clock balance buffers         clock tree           ``clock_delay_*``                                       338
+clock balance buffers         clock tree           ``clock_delay_*``                                       341
 port clock subtree            clock tree           ``port_clock_trunk``, ``port_clock_leaf_*``               7
-hold buffers at macro inputs  clock tree to repair ``hold*``                                                 0
-hold buffers at scan inputs   clock tree to repair ``hold*``                                                28
-hold buffers at other pins    clock tree to repair ``hold*``                                               939
-placed cells                  final database       .                                                    66,291
+pick loop clock subtree       clock tree           ``loop_clock_trunk``, ``loop_clock_leaf_*``              10
+hold buffers at macro inputs  clock tree to repair ``hold*``                                                 1
+hold buffers at scan inputs   clock tree to repair ``hold*``                                                40
+hold buffers at other pins    clock tree to repair ``hold*``                                             1,052
+placed cells                  final database       .                                                    66,467
 ============================= ==================== ==================================================== ======
 
 The causes of the excess over the estimate are given below, unit by unit.
@@ -347,21 +348,22 @@ The causes of the excess over the estimate are given below, unit by unit.
 Synthesis puts 4,134 buffers into the rows. Placement removes them and
 buffers the nets again.
 
-The tables above are those of ``signoff-8``. The chains are stitched
+The tables above are those of ``signoff-9``. The chains are stitched
 again by clock leaf after the tree (section 9), the tree is built without
 dummy loads (section 1.3), and hold is repaired with a margin of 8 ps.
 
 The estimate allowed about 7,000 hold buffers, five for each of the 1,510
 macro inputs, and about 3,000 cells for scan, the clock trees and repair.
 Scan adds no cells of its own, because every register is swapped for its
-scan twin in place; its enable tree adds 288 buffers. No hold buffer
+scan twin in place; its enable tree adds 288 buffers. One hold buffer
 stands at a macro input, since the macro clock pins arrive before most
-registers. Of the 967 hold buffers, 28 stand at scan inputs and 939 at
-other pins (``make buffer-classes``: 712 from registers and 237 from input
-ports into logic, 18 from registers to scan inputs). Placement buffers the
+registers. Of the 1,093 hold buffers, 40 stand at scan inputs and 1,052 at
+other pins (``make buffer-classes``: 780 from registers and 282 from input
+ports into logic, 29 from registers to scan inputs). Placement buffers the
 nets that synthesis had buffered and the ports, and the clock trees add
-1,533 cells: 1,167 tree cells, 21 macro clock buffers, 338 cells of the
-latency balance and the 7 cells of the port subtree (section 1.3).
+1,536 cells: 1,157 tree cells, 21 macro clock buffers, 341 cells of the
+latency balance, the 7 cells of the port subtree and the 10 of the pick
+loop subtree (section 1.3).
 
 3 Pipeline
 ==========
@@ -678,7 +680,7 @@ counters) stays within one cycle. Everything that leaves the loop is
 registered. The loop is to close with at least 120 ps of setup slack at SS
 at placement, so that the rev B guard fits. Its registers are kept in one
 placement region in the core center, below the tile's density, with spare
-cells. At 1,052 ps the placed loop has +241.0 ps (``place-14``), because the
+cells, and its ungated registers hang on one clock subtree (section 1.3). At 1,052 ps the placed loop has +241.0 ps (``place-14``), because the
 placement's repair and SLVT swap act on the loop's whole fan-in at the new
 period, and the rev B RTL placed alone has +212.1 ps (``place-15``). An
 estimate from the +129.2 ps of ``signoff-6`` less the 124 ps of the shorter
@@ -788,7 +790,7 @@ The budget is 6 mW for each 256x64 and 256x32 macro and 3 mW for each 64x64
 context macro, on the workload. The macro views are typical only, so every
 macro figure is an estimate. The table below gives the worst instance of each
 type, measured by ``make targets`` at 850 MHz in ``signoff-6`` and at
-950 MHz in ``signoff-8``. The context macro's Liberty gives 1.345 pJ a clock
+950 MHz in ``signoff-9``. The context macro's Liberty gives 1.345 pJ a clock
 edge, about 4.7 mW at 850 MHz with free-running clocks, which is over its
 budget, so both of its clocks are gated by their enables (section 9).
 
@@ -803,8 +805,8 @@ list, position table)                   mW
 (context, gated)                        1.35 mW
 ============================== ======== ============== ================
 
-On the workload at TT the standard cells drew 10.17 mW in ``signoff-8``
-(11.38 mW at 850 MHz in ``signoff-6``), 3.00 mW of it in the clock network
+On the workload at TT the standard cells drew 10.20 mW in ``signoff-9``
+(11.38 mW at 850 MHz in ``signoff-6``), 3.02 mW of it in the clock network
 (5.00 mW), with the trees of section 1.3.
 
 The static IR drop limit is 3% of the supply per rail, from the bumps to
