@@ -233,10 +233,13 @@ J2   At 1.052 ns the loop has about +5 ps    serious  The loop target stays 120 
      SLVT already, and the rev B ECO may              the measured guard cost       +212.1 ps for the rev B
      not re-place cells, so the guard                 before any ECO swap plus the  RTL (``place-15``); the
      (40 to 70 ps) has no room.                       measured erosion. The loop's  guard's paths in the
-                                                      RTL is restructured where     ECO of ``signoff-8``:
-                                                      needed (it was not: +241 ps), -27.6 ps before any
-                                                      and the region stays below    swap; rev B misses
-                                                      the tile's density.           setup, open
+                                                      RTL is restructured where     ECO of ``signoff-9``:
+                                                      needed (it was not: +241 ps), -24.6 ps as added,
+                                                      the region stays below the    +21.0 ps after the split
+                                                      tile's density, and the       and sizing; rev B
+                                                      loop's ungated registers      setup +11.9 ps at SS
+                                                      share one clock subtree       (``signoff-9``)
+                                                      (specification 1.3).
 J3   With k added request-stage cycles a     minor    At most 9 added cycles; the   no request-stage cycle
      lane needs 7 + k credits in flight.              credit and the context bounds added; workload run:
      At k = 10 the 16 credits allow 16                are both stated               ``sweep_cycles`` 2,540

@@ -120,6 +120,15 @@ repair-12 4b27f18      routed rep. +27.0     0.0          +1.7      .         0 
 signoff-8 4b27f18      sign-off    +27.0     0.0          +1.7      0         0     66,291   9,093   rev A SIGNOFF PASS; IR 2.027% VDD
 revb-8    4b27f18      rev B ECO   -21.5     -54.3        +1.7      .         0     66,408   9,108   signoff FAIL on setup alone
 revb-9    535ac3e      rev B ECO   -37.1     -77.6        +1.7      .         0     .        .       launch split; revb-targets pass
+cts-22    693f0c6      clock tree  +0.7      0.0          +4.7      .         .     66,145   9,076   trial on place-26: loop subtree, loop +230.3
+revb-t7   d6271fb      rev B ECO   +10.3     0.0          +1.7      .         .     .        .       trial on signoff-8: guard sizing -14.5 -> +8.5
+place-27  835496e      placement   +20.5     0.0          -2.8      .         .     63,589   8,682   as place-26; M5 straps over macros
+cts-23    835496e      clock tree  +0.7      0.0          +4.7      .         .     66,139   9,076   loop subtree, 9 leaves within 5.6 ps
+grt-17    835496e      global rt.  +1.9      0.0          +7.6      0         .     .        .       met, no overflow; routed (route-9)
+route-9   835496e      detail rt.  -6.4      -6.4         +0.6      .         0     .        .       44 min at 12 threads, 540,847 um
+repair-13 835496e      routed rep. +7.9      0.0          +6.7      .         0     .        .       80 buffers, router pass 32 min
+signoff-9 835496e      sign-off    +20.2     0.0          +6.7      0         0     66,467   9,113   rev A SIGNOFF PASS; IR 1.798% VDD
+revb-10   4c86955      rev B ECO   +11.9     0.0          +7.3      .         0     .        9,128   guard sizing; rev B SIGNOFF PASS
 ========= ============ =========== ========= ============ ========= ========= ===== ======== ======= =====================================
 
 Area is the standard-cell area in um2, after placement for the placement
@@ -153,4 +162,5 @@ Run record: first routed tile at 1,052 ps (signoff-7)           ``route-7``, ``r
 Run record: candidate of the 950 MHz grade                      ``place-23``, ``place-24``, ``cts-18``, ``cts-19``, ``grt-14``
 Run record: port registers and planned clock trees at 1,052 ps  ``place-14``, ``place-15``, ``cts-13`` to ``cts-17``, ``grt-11``, ``grt-12``
 Run record: reset crossings and the layout of the repaired RTL  ``place-25`` to ``grt-16``, ``signoff-8``, ``revb-8``, ``revb-9``
+Run record: pick loop subtree, macro straps and guard sizing   ``cts-22``, ``revb-t7``, ``place-27`` to ``revb-10``
 ============================================================== =================================

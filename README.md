@@ -12,9 +12,9 @@ main, and ran at 850 MHz (1.176 ns) in releases 1.0 and 1.1. The tile is
 implemented flat with 19 SRAM macros. Rev A is the main design. Rev B adds a starvation guard
 to the scheduler as an ECO script on the routed rev A database.
 
-![Routed tile of run signoff-8, cells by unit](runs/tile.png)
+![Routed tile of run signoff-9, cells by unit](runs/tile.png)
 
-The picture is the routed tile of run `signoff-8` (248.3 x 165.5 um),
+The picture is the routed tile of run `signoff-9` (248.3 x 165.5 um),
 drawn by `make pictures`. The list, directory and position-table macros
 stand in the west half of the north and south rows and the grid macros in
 the east half, the context register files near the east edge, and the
@@ -22,37 +22,47 @@ scheduler in the center. The M7 keep-out stripes are drawn as outlines.
 `runs/clock_tree.png` shows the clock trees by level and
 `runs/congestion.png` the global-route load.
 
-## Status of main: the 950 MHz speed grade, rev A signed off
+## Status of main: the 950 MHz speed grade
 
 Main is the 950 MHz speed grade, with `core_clk` at 1.052 ns and function,
 ports, outline and macros unchanged. The period is set once, in
 `constraints/core_clock.tcl`, which both modes, the flow settings, the
 target report, `make loop-slack` and the rev B stages read. Its run of
-record is `signoff-8` (run record "Run record: reset crossings and the
-layout of the repaired RTL (signoff-8)"): one `make signoff
-SIGNOFF_FLAGS=--record` on main at 4b27f18 with `build/` an empty folder
-under `/var/cache`, whose flow inputs are those of every later commit up to
-the rev B ECO change in 535ac3e.
+record is `signoff-9` (run record "Run record: pick loop subtree, macro
+straps and guard sizing (signoff-9)"): `make signoff
+SIGNOFF_FLAGS=--record` on main at 4c86955 with `build/` an empty folder
+under `/var/cache`, whose recipe was stopped once the rev A views were
+written and continued by hand with the same commands in two streams side
+by side (the rev A sign-off run beside the rev B stages), to save the rev A
+sign-off run's time. Every stage was built by make from committed files.
 
 - Rev A (`vega_engine`): SIGNOFF PASS, 28 checks passed, with `bench`,
   `gatesim`, `mutants`, `equiv`, `rtl` and `crossings` on the repaired RTL.
-- Rev B (`vega_engine_revb`): not signed off. In `signoff-8` its sign-off
-  run failed `slack` alone: setup -21.5 ps at SS on 6 endpoints, all paths
-  through the starvation guard; every other check passed. The ECO script
-  changed after that run (535ac3e: the guard's launch registers are split
-  from their slack-rich loads, and the count flops go on a leaf that
-  drives sinks only). Its rev B (`revb-9`, same rev A build) passes `make
-  revb-targets` but misses setup by 37.1 ps at SS on 3 endpoints, so the
-  best routed figure stays that of `signoff-8`.
+- Rev B (`vega_engine_revb`): SIGNOFF PASS, 29 checks passed, with
+  `frozen` 7 of 7 and `equiv` and `rtl` against the rev B synthesis and
+  RTL; setup +11.9 ps at SS on a guard path. Its first sign-off run failed
+  `slack` only because `signoff/pending` still held the row of the rev B
+  setup miss, which then had nothing under it; the row was removed and the
+  run made again.
 - Own checks: every one passes except `make targets`, which misses the
-  tile's share of the IR-drop limit on VDD (2.027% against 2.0%), and
-  `make revb-targets` on the rev B of `signoff-8`, whose count flops sat
-  on a leaf that also drives a delay cell (passes on `revb-9` with the ECO
-  script of 535ac3e).
+  skew of the `core_clk` macro clock pins by 2 ps (107 ps against 105 ps,
+  listed in `signoff/pending` with its cause). So the grade is not signed
+  off by the project's rule (SIGNOFF PASS at every level and every own
+  check passing), and release 2.0 is not made.
 
-Both misses stand in `signoff/pending` with their figures and causes.
-Release 2.0 is not made: `make release` needs SIGNOFF PASS of both
-revisions.
+The layout of `signoff-9` differs from that of `signoff-8` in three
+places, each from a report of `signoff-8`:
+- The 218 ungated pick loop registers hang on nine clock leaves of their
+  own under one trunk (specification 1.3). On the shared tree the first
+  split ran through the scheduler region, so the rev B guard's launch and
+  capture registers met only at the root and were clocked 50 ps apart. The
+  guard's worst path now shares the tree down to the trunk (39.3 ps of
+  reconvergence credit against 7.4 ps).
+- M5 straps at 1.62 um over each macro, tied to M6, bring the drop on VDD
+  from 2.027% to 1.798% of the supply, within the tile's share of 2.0%.
+- No scan chain ends on a pick loop register.
+The rev B ECO script also sizes the added gates on the guard's worst path
+(5 gates: -4.3 -> +21.0 ps at its placement).
 
 Main holds two RTL repairs that releases 1.0 and 1.1 lack, so both earlier
 releases carry these defects:
@@ -69,40 +79,41 @@ releases carry these defects:
   status beat leave the readout FIFO (interface datasheet 2.2).
 
 The bench runs `test=core_reset` and `test=host_reset` fail on the RTL of
-the releases and pass on main (`make bench`, 16 of 16, and `signoff-8`).
+the releases and pass on main (`make bench`, 16 of 16, and `signoff-9`).
 The tile's share of the 3% IR-drop limit is 2.0% on each rail
 (specification 11), held by `make targets`; the top's grid has the other
 1.0% (integration notes 5).
 
-Figures of `signoff-8`, against `signoff-6` (release 1.1 at 1.176 ns), rev
-A unless named (the sign-off command's figures unless a make target is
-named):
+Figures of `signoff-9`, against `signoff-8` (the layout before the changes
+above) and `signoff-6` (release 1.1 at 1.176 ns), rev A unless named (the
+sign-off command's figures unless a make target is named):
 
-| Figure | `signoff-6` (1.176 ns) | `signoff-8` (1.052 ns) |
-|---|---|---|
-| Setup WNS func SS / TT / FF (TNS 0) | +22.2 / +298.4 / +391.9 ps | +27.0 / +212.7 / +302.5 ps |
-| Setup WNS shift SS / TT / FF | +673.7 / +850.8 / +948.3 ps | +575.4 / +743.3 / +834.8 ps |
-| Hold WNS, func SS / TT / FF (shift alike) | +24.2 / +13.8 / +6.0 ps | +22.5 / +13.2 / +1.7 ps (shift SS +23.5 ps) |
-| Pick loop at placement (`make loop-slack`, at least 120 ps) | +129.2 ps | +258.8 ps |
-| Port skew at SS, `core_clk` (at most 5% of the period) | 49.3 ps (of 58.8) | 46.8 ps (of 52.6) |
-| Port registers from the mean, SS / FF (`make targets`, at most 17 ps) | -91.6 to -63.3 ps at the tree (`cts-10`) | -10.2 to -7.5 / -5.8 to -5.4 ps |
-| `core_clk` registers insertion and skew at SS (`make targets`, 450 / 105 ps) | 403 / 103 ps | 421 / 104 ps |
-| `core_clk` macro pins, `host_clk` (`make targets`) | 341 / 34 ps, 252 / 39 ps | 347 / 26 ps, 220 / 34 ps |
-| Clock slew at TT (at most 60 ps) | 23.4 ps | 42.0 ps |
-| Clock balance cells (`make unit-cells`) | 461 `BUFx8` and `BUFx12` | 338 `BUFx2` and `BUFx4`, 78 moved branches |
-| Placed cells, standard-cell area | 67,782, 9,111.9 um2 | 66,291, 9,093.2 um2 |
-| Hold buffers at scan inputs / other pins (`make unit-cells`) | 29 / 943 | 28 / 939 |
-| SLVT share (`make targets`, at most 28%) | 8.1% | 11.6% (7,572 pick-loop cells at placement, 147 late cells after routing) |
-| Power on the workload, with the macros | 163.5 mW | 167.1 mW |
-| of it standard cells / clock network | 11.38 / 5.00 mW | 10.17 / 3.00 mW |
-| Macro power, worst of each type (`make targets`) | 2.43 / 2.42 / 1.57 mW | 2.70 / 2.69 / 1.69 mW (budgets 6 / 6 / 3 mW) |
-| IR drop VDD / VSS (tile's share 2.0%) | 1.98% / 1.83% | 2.03% / 1.88% |
-| Signal wire length | 531,640 um | 540,967 um |
-| `sweep_cycles` on the workload (at most 2,600) | 2,538 | 2,540 |
-| DRC, LVS, router | 0, 7 of 7, 0 | 0, 7 of 7, 0 |
-| Rev B: cells added or moved (`make revb-targets`, at most 300) | 132 | 123 (`signoff-8`) |
-| Rev B: guard paths at SS before any swap (review J2) | not measured | -27.6 ps (ECO placement of `signoff-8`) |
-| Rev B: setup / hold func SS, hold FF | +22.7 / +25.0 ps, +5.4 ps | -21.5 / +23.4 ps, +1.7 ps (`signoff-8`) |
+| Figure | `signoff-6` (1.176 ns) | `signoff-8` (1.052 ns) | `signoff-9` (1.052 ns) |
+|---|---|---|---|
+| Setup WNS func SS / TT / FF (TNS 0) | +22.2 / +298.4 / +391.9 ps | +27.0 / +212.7 / +302.5 ps | +20.2 / +269.0 / +376.3 ps |
+| Setup WNS shift SS / TT / FF | +673.7 / +850.8 / +948.3 ps | +575.4 / +743.3 / +834.8 ps | +621.5 / +767.5 / +846.6 ps |
+| Hold WNS func SS / TT / FF | +24.2 / +13.8 / +6.0 ps | +22.5 / +13.2 / +1.7 ps | +16.7 / +12.6 / +6.7 ps (shift SS +18.9 ps) |
+| Pick loop at placement (`make loop-slack`, at least 120 ps) | +129.2 ps | +258.8 ps | +258.8 ps |
+| Port skew at SS, `core_clk` (at most 5% of the period) | 49.3 ps (of 58.8) | 46.8 ps (of 52.6) | 49.9 ps (of 52.6) |
+| Port registers from the mean, SS / FF (`make targets`, at most 17 ps) | -91.6 to -63.3 ps at the tree (`cts-10`) | -10.2 to -7.5 / -5.8 to -5.4 ps | +1.0 to +4.2 / -0.3 to +0.3 ps |
+| `core_clk` registers insertion and skew at SS (`make targets`, 450 / 105 ps) | 403 / 103 ps | 421 / 104 ps | 418 / 95 ps |
+| `core_clk` macro pins insertion and skew (`make targets`, 450 / 105 ps) | 341 / 34 ps | 347 / 26 ps | 420 / 107 ps (missed) |
+| `host_clk` registers insertion and skew (`make targets`) | 252 / 39 ps | 220 / 34 ps | 219 / 33 ps |
+| Clock slew at TT (at most 60 ps) | 23.4 ps | 42.0 ps | 49.2 ps |
+| Clock balance cells (`make unit-cells`) | 461 `BUFx8` and `BUFx12` | 338 `BUFx2` and `BUFx4`, 78 moved branches | 341, 74 moved branches |
+| Placed cells, standard-cell area | 67,782, 9,111.9 um2 | 66,291, 9,093.2 um2 | 66,467, 9,113.0 um2 |
+| Hold buffers at scan inputs / other pins (`make unit-cells`) | 29 / 943 | 28 / 939 | 40 / 1,052 (and 1 at a macro input) |
+| SLVT share (`make targets`, at most 28%) | 8.1% | 11.6% | 11.5% |
+| Power on the workload, with the macros | 163.5 mW | 167.1 mW | 167.1 mW |
+| of it standard cells / clock network | 11.38 / 5.00 mW | 10.17 / 3.00 mW | 10.20 / 3.02 mW |
+| Macro power, worst of each type (`make targets`) | 2.43 / 2.42 / 1.57 mW | 2.70 / 2.69 / 1.69 mW | 2.70 / 2.69 / 1.69 mW (budgets 6 / 6 / 3 mW) |
+| IR drop VDD / VSS (tile's share 2.0%) | 1.98% / 1.83% | 2.03% / 1.88% | 1.80% / 1.54% |
+| Signal wire length | 531,640 um | 540,967 um | 541,180 um |
+| `sweep_cycles` on the workload (at most 2,600) | 2,538 | 2,540 | 2,540 |
+| DRC, LVS, router | 0, 7 of 7, 0 | 0, 7 of 7, 0 | 0, 7 of 7, 0 |
+| Rev B: cells added or changed (`make revb-targets`, at most 300) | 132 | 123 | 133 (118 added, 15 swapped) |
+| Rev B: guard paths at SS as added, before the ECO's own repair (review J2) | not measured | -27.6 ps | -24.6 ps (+21.0 ps after the split and sizing) |
+| Rev B: setup / hold func SS, hold FF | +22.7 / +25.0 ps, +5.4 ps | -21.5 / +23.4 ps, +1.7 ps | +11.9 / +19.0 ps, +7.3 ps (setup TT / FF +269.1 / +376.5 ps) |
 
 The standard cells' power is the command's total less its macro power.
 The clock network fell from 5.00 to 3.00 mW with the trees of plan section
@@ -278,30 +289,19 @@ and swap, fill, extraction, the integration views of both revisions, the
 rev B ECO with its own target check, `make signoff`, release 1.0 with
 SIGNOFF PASS for rev A and rev B in `signoff-5`, release 1.1 with SIGNOFF
 PASS for rev A and rev B in `signoff-6`, and for the 950 MHz grade rev A
-with SIGNOFF PASS in `signoff-8`, on the repaired RTL.
+and rev B with SIGNOFF PASS in `signoff-9`, on the repaired RTL, with the
+tile within its IR-drop share.
 
 Open (each in `signoff/pending` with its figure):
-- Rev B at 1.052 ns: setup -21.5 ps at SS in `signoff-8`. The guard
-  adds about 240 ps of logic in front of the search of pick A; its paths
-  measured -27.6 ps before any swap (review J2), their launch registers
-  drive slack-rich loads (one a scan port 95 um away), and the capture
-  registers see the clock up to 53 ps early. Three attempts missed: the
-  ECO as in release 1.1 (-21.5 ps routed, `signoff-8`), trials of a split
-  of the launch registers' loads (best -4.0 ps at the ECO's placement),
-  and that split with the count flops on a sinks-only leaf (-37.1 ps
-  routed, `revb-9`). What is left for a next layout: a tree that clocks
-  the window registers together, or a guard that selects pick A at the
-  end of the search (run record of `signoff-8`).
-- The tile's IR-drop share on VDD: 2.027% (14.2 mV, at
-  `lane0.context_memory`) against 2.0% in `signoff-8`. The drop sits at
-  the context, directory and list macros, whose current reaches their M4
-  pins through the core grid's M5 straps at a pitch of 5.4 um. Trials on
-  the database of `signoff-8`, with the grid rebuilt and the sign-off
-  run's instance powers and feed points, gave 1.88% (VDD) and 1.60% (VSS)
-  with M5 straps at 2.16 um over the macros, and 1.80% (VDD) at 1.62 um.
-  That needs a new layout (the grid is an input of placement) and a new
-  rev B, which this commit does not hold.
-- Release 2.0: `make release` waits for SIGNOFF PASS of rev B.
+- The skew of the `core_clk` macro clock pins: 107 ps against 105 ps
+  (`make targets` on `signoff-9`). The write clock of
+  `lane0.context_memory` arrives at 420 ps, because its clock gate hangs
+  on a leaf that the balance raised by six delay cells for that leaf's
+  registers, and that of `lane1.context_memory` at 314 ps. The balance
+  gives the macro pins no goal of their own; a goal for them, as the port
+  registers have, needs a new tree and a new rev B.
+- Release 2.0: waits for that target, since `make targets` is one of the
+  project's own sign-off checks.
 
 Weaknesses:
 - The register that carries the other domain's reset into each domain is
@@ -312,13 +312,15 @@ Weaknesses:
   reset run then lost the packet behind the cut one (run record of
   `signoff-8`). The FIFO halves also take their other-domain reset from
   that register.
-- Hold at FF on the routed tile is +1.7 ps at sign-off in `signoff-8`
-  (+6.0 ps in `signoff-6`). The hold margin of 8 ps has not been set again
-  from the erosion at 1,052 ps.
-- The clock tree does not favour the pick loop: in `signoff-8` the window
-  registers that end the rev B guard paths see the clock up to 53 ps
-  before the registers that start them, which the guard pays out of its
-  cycle.
+- Hold at FF on the routed tile is +6.7 ps at sign-off in `signoff-9`
+  (+1.7 ps in `signoff-8`, +6.0 ps in `signoff-6`). The hold margin of
+  8 ps has not been set again from the erosion at 1,052 ps.
+- Thin margins in `signoff-9`: `core_clk` port skew 49.9 ps of 52.6 ps
+  (at a window slot register behind its gate), rev B setup +11.9 ps at SS
+  on a guard path, and the macro pin skew over its target (open above).
+- The pick loop's gated registers (window slot entries, conflicts) stay on
+  the shared tree behind their gates; only its ungated registers are on
+  the loop subtree. The rev B guard's paths end on ungated registers.
 - The chain-end rule names the two reset synchronizers of the other
   domains in the flow settings.
 - Icarus 13 cannot elaborate the RTL (loop variables that index packed
@@ -334,12 +336,13 @@ Weaknesses:
   the IR drop that rests on it are estimates.
 - The routed repair routes only the changed nets and those cut on their
   pins, but its router's first iteration still covers the whole tile. In
-  `signoff-8` the SLVT swap left no miss, so the router did not run.
+  `signoff-9` it ran (32 minutes), since the routed tile had two slew
+  misses and hold below the margin, which a flavor swap cannot mend.
 - Six pricer port registers (valid and credit) go through logic to their
   pins, so they stay with the placer and the balance and not on the port
   subtree.
-- 712 hold buffers stand between registers and logic (`make
-  buffer-classes` on `signoff-8`), not traced further.
+- 780 hold buffers stand between registers and logic (`make
+  buffer-classes` on `signoff-9`), not traced further.
 - The scheduler region fences the loop registers alone, which stand as a
   ring around an empty centre (picture above); three region changes tried
   in release 1.1 did not lower cells and area together.
@@ -363,9 +366,9 @@ coverage and mutants, the flow through placement,
 `signoff run --early` on the placed database, the floorplan check with its
 damaged inputs, the four-state reset simulation with its damaged input, and
 the rev B starvation runs against the rev A RTL (`make starvation-reva`),
-with the rev B RTL as their damaged input. It took 21 minutes (exit 0) on
-a clean clone of a4a06af with an empty HOME, beside a placement run, and
-26 minutes on a clean clone of 1876b8a.
+with the rev B RTL as their damaged input. It took 24 minutes (exit 0) on
+a clean clone of 4c86955 with an empty HOME, beside the rev B stages of
+`signoff-9`.
 
 `make signoff` builds every stage from a clean checkout to GDS and the
 integration views, checks the committed feed points against the power grid,
@@ -381,11 +384,11 @@ which renews `runs/signoff.csv`. The command refuses `--record` together
 with `--release`, so a release is `make signoff` followed by `make
 release`, which makes `signoff run signoff/vega_engine.toml --release` and
 `signoff run signoff/vega_engine_revb.toml --release -D revb=build/revb -D
-reva=build/flow` on the finished build. In `signoff-8`, `make signoff` took 1 hour 50 minutes after the flow
-(which took 1 hour 15 minutes to the finished tile: detailed routing 40
-minutes at 12 threads, the routed repair 72 seconds with no router pass),
-rev B's routing 36 minutes and each sign-off run 15 to 17 minutes. In
-`signoff-6`, on a slower machine, `make signoff` took 6 hours 4 minutes.
+reva=build/flow` on the finished build. In `signoff-9` the flow took 1 hour 47 minutes to the finished tile
+(detailed routing 44 minutes at 12 threads, the routed repair 32 minutes
+with a router pass), rev B's ECO 8 minutes and its routing 34 minutes, and
+each sign-off run 12 to 15 minutes. In `signoff-6`, on a slower machine,
+`make signoff` took 6 hours 4 minutes.
 
 Flow stages, each redone only when the content of its inputs changes:
 `synth`, `floorplan`, `pdn`, `place`, `cts` (the tree in one session, the
