@@ -157,12 +157,20 @@ The latest macro pin is the write clock of ``lane0.context_memory``
 (418 ps at its buffer): its clock gate hangs on ``clkbuf_leaf_73``, which
 the balance had raised by six ``BUFx2`` delay cells for that leaf's
 registers (210.7 -> 344.2 ps). The earliest is ``lane1.context_memory``'s
-write clock (314 ps), behind ``clkbuf_leaf_74``, which was not raised. The
-balance holds every sink within 90 ps of the latest at the tree, with
-placement estimates, and gives the macro pins no goal of their own; in
-``signoff-8`` the same pins spread over 26 ps. A goal for the macro pins
-in the balance (as the port registers have) is the remedy; it needs a new
-tree, so it is listed in ``signoff/pending`` and left for the next layout.
+write clock (314 ps), behind ``clkbuf_leaf_74``, which was not raised. On
+the tree database (``4_1_tree.odb``, placement estimates) the two pins
+stood at 442.4 and 338.7 ps, while the balance report gives its 7,851
+sinks within 345.0 to 424.5 ps::
+
+    core_clk  balanced  7851 sinks  345.0  378.2  424.5 ps
+
+and the balance's sink set, ``all_registers -clock core_clk
+-clock_pins`` on that database, holds 8,253 pins with the context macros'
+``rclk`` but without their ``wclk``. The balance therefore never judged
+the write clocks; in ``signoff-8`` the same pins spread over 26 ps by
+chance. The mend is to add every macro clock pin to the balance's sink
+set. It belongs in the tree stage, so it needs a new tree and a new rev B,
+and the item is listed in ``signoff/pending``.
 
 Rev B
 =====

@@ -294,12 +294,16 @@ tile within its IR-drop share.
 
 Open (each in `signoff/pending` with its figure):
 - The skew of the `core_clk` macro clock pins: 107 ps against 105 ps
-  (`make targets` on `signoff-9`). The write clock of
-  `lane0.context_memory` arrives at 420 ps, because its clock gate hangs
-  on a leaf that the balance raised by six delay cells for that leaf's
-  registers, and that of `lane1.context_memory` at 314 ps. The balance
-  gives the macro pins no goal of their own; a goal for them, as the port
-  registers have, needs a new tree and a new rev B.
+  (`make targets` on `signoff-9`). The write clocks of the two context
+  macros, behind their clock gates, arrive at 420 ps (lane0) and 314 ps
+  (lane1). At the tree they stood at 442.4 and 338.7 ps, while the balance
+  reported its 7,851 sinks within 345.0 to 424.5 ps, and the balance's
+  sink set (`all_registers -clock_pins`) holds the context macros' read
+  clock pins but not their write clock pins, so the balance never judged
+  the write clocks. The lane0 gate hangs on a leaf that the balance raised
+  by six delay cells for its registers. The mend (every macro clock pin in
+  the balance's sink set) is in the tree stage, so it needs a new tree and
+  a new rev B.
 - Release 2.0: waits for that target, since `make targets` is one of the
   project's own sign-off checks.
 
