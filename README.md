@@ -35,6 +35,8 @@ under `/var/cache`, whose recipe was stopped once the rev A views were
 written and continued by hand with the same commands in two streams side
 by side (the rev A sign-off run beside the rev B stages), to save the rev A
 sign-off run's time. Every stage was built by make from committed files.
+The commits after 4c86955 change only documents, run records,
+`runs/signoff.csv` and `signoff/pending`.
 
 - Rev A (`vega_engine`): SIGNOFF PASS, 28 checks passed, with `bench`,
   `gatesim`, `mutants`, `equiv`, `rtl` and `crossings` on the repaired RTL.
@@ -304,8 +306,9 @@ Open (each in `signoff/pending` with its figure):
   by six delay cells for its registers. The mend (every macro clock pin in
   the balance's sink set) is in the tree stage, so it needs a new tree and
   a new rev B.
-- Release 2.0: waits for that target, since `make targets` is one of the
-  project's own sign-off checks.
+
+Release 2.0 waits for that target, since `make targets` is one of the
+project's own sign-off checks.
 
 Weaknesses:
 - The register that carries the other domain's reset into each domain is
