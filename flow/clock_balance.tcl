@@ -15,6 +15,20 @@ proc clock_sink_set {clock} {
     foreach pin [all_registers -clock $clock -clock_pins] {
         dict set sinks [get_full_name $pin] 1
     }
+    # all_registers leaves out the context macros' write clock pins
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {clk wclk rclk} && [$iterm getNet] ne "NULL"} {
+                set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+                if {$pin ne "" && $clock in [lmap object [get_property $pin clocks] {get_full_name $object}]} {
+                    dict set sinks [get_full_name $pin] 1
+                }
+            }
+        }
+    }
     return $sinks
 }
 
