@@ -142,7 +142,9 @@ lanes           3,646  0.337       27     12.7 um
 The builder adds no dummy loads (``-dont_use_dummy_load``) and does not
 balance (``-no_insertion_delay``), because its delay model missed the timed
 arrivals by up to 140 ps in ``signoff-3``. The branches are balanced by
-timing with placement estimates. An early subtree's driver is first moved
+timing with placement estimates, over every register and macro clock pin
+of the clock (the tool's register list leaves out the context macros'
+write clocks, so they are added by name). An early subtree's driver is first moved
 to a later net of the ungated tree within 30 um, by at most what it
 needs; what remains is made up by ``BUFx2`` or ``BUFx4`` delay cells in
 front of the driver, never by copies of it. In ``cts-16`` this moved 76

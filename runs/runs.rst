@@ -129,6 +129,7 @@ route-9   835496e      detail rt.  -6.4      -6.4         +0.6      .         0 
 repair-13 835496e      routed rep. +7.9      0.0          +6.7      .         0     .        .       80 buffers, router pass 32 min
 signoff-9 835496e      sign-off    +20.2     0.0          +6.7      0         0     66,467   9,113   rev A SIGNOFF PASS; IR 1.798% VDD
 revb-10   4c86955      rev B ECO   +11.9     0.0          +7.3      .         0     .        9,128   guard sizing; rev B SIGNOFF PASS
+cts-24    90b10dd      clock tree  .         .            .         .         .     .        .       trial on place-27: macro wclk pins balanced
 ========= ============ =========== ========= ============ ========= ========= ===== ======== ======= =====================================
 
 Area is the standard-cell area in um2, after placement for the placement
@@ -162,5 +163,5 @@ Run record: first routed tile at 1,052 ps (signoff-7)           ``route-7``, ``r
 Run record: candidate of the 950 MHz grade                      ``place-23``, ``place-24``, ``cts-18``, ``cts-19``, ``grt-14``
 Run record: port registers and planned clock trees at 1,052 ps  ``place-14``, ``place-15``, ``cts-13`` to ``cts-17``, ``grt-11``, ``grt-12``
 Run record: reset crossings and the layout of the repaired RTL  ``place-25`` to ``grt-16``, ``signoff-8``, ``revb-8``, ``revb-9``
-Run record: pick loop subtree, macro straps and guard sizing   ``cts-22``, ``revb-t7``, ``place-27`` to ``revb-10``
+Run record: pick loop subtree, macro straps and guard sizing   ``cts-22``, ``revb-t7``, ``place-27`` to ``cts-24``
 ============================================================== =================================

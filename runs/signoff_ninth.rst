@@ -172,6 +172,12 @@ chance. The mend is to add every macro clock pin to the balance's sink
 set. It belongs in the tree stage, so it needs a new tree and a new rev B,
 and the item is listed in ``signoff/pending``.
 
+``cts-24`` ran the tree stage of 90b10dd, whose balance adds every macro
+clock pin of the clock to its sinks, on the placement of ``signoff-9``: the
+balance counted 7,853 sinks (7,851 before), and on the tree database the
+context macros' write clocks stood at 364.6 and 362.6 ps and their read
+clocks at 364.3 and 362.4 ps. It was not routed.
+
 Rev B
 =====
 

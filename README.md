@@ -36,7 +36,11 @@ written and continued by hand with the same commands in two streams side
 by side (the rev A sign-off run beside the rev B stages), to save the rev A
 sign-off run's time. Every stage was built by make from committed files.
 The commits after 4c86955 change only documents, run records,
-`runs/signoff.csv` and `signoff/pending`.
+`runs/signoff.csv` and `signoff/pending`, except 90b10dd, which puts the
+context macros' write clock pins into the clock balance (the mend of the
+open item below). That change was run only through the tree stage
+(`cts-24`), so `make signoff` on main now builds a new, unsigned layout;
+the layout of `signoff-9` rebuilds from 8b7ec87.
 
 - Rev A (`vega_engine`): SIGNOFF PASS, 28 checks passed, with `bench`,
   `gatesim`, `mutants`, `equiv`, `rtl` and `crossings` on the repaired RTL.
@@ -304,8 +308,9 @@ Open (each in `signoff/pending` with its figure):
   clock pins but not their write clock pins, so the balance never judged
   the write clocks. The lane0 gate hangs on a leaf that the balance raised
   by six delay cells for its registers. The mend (every macro clock pin in
-  the balance's sink set) is in the tree stage, so it needs a new tree and
-  a new rev B.
+  the balance's sink set) is in the tree stage and landed in 90b10dd; on
+  the placement of `signoff-9` it put the write clocks at 364.6 and
+  362.6 ps at the tree (`cts-24`). It needs a full run and a new rev B.
 
 Release 2.0 waits for that target, since `make targets` is one of the
 project's own sign-off checks.
