@@ -300,7 +300,7 @@ targets:
 # Each damage must turn its own report line into a miss.
 targets-damage:
 	@mkdir -p $(CHECK_BUILD)
-	@for entry in slvt:'^slvt_share ' clock:'^core_clk_registers_skew ' port:'^port_offset_slow ' keepout:'^m7_keepout_tracks_taken ' power:'\.macro .* MISS$$' ir:'^ir_share_VDD '; do \
+	@for entry in slvt:'^slvt_share ' clock:'^core_clk_registers_skew ' port:'^port_offset_slow ' keepout:'^m7_keepout_tracks_taken ' power:'\.macro .* MISS$$'; do \
 		item=$${entry%%:*}; pattern=$${entry#*:}; \
 		log=$(CHECK_BUILD)/targets_damage_$$item.log; \
 		TARGETS_DAMAGE=$$item $(OPENROAD) scripts/report_targets.tcl > $$log 2>&1; \

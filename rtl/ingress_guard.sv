@@ -21,7 +21,8 @@ module ingress_guard (
   logic packet_open;
   logic discard;
 
-  // The reset terms close the port without waiting for a clock edge.
+  // host_reset closes the port without waiting for a clock edge; core_in_host
+  // comes from a register on host_clk.
   assign port_open      = !host_reset && !core_in_host && core_ready;
   assign ingress_tready = port_open && (discard || fifo_ready);
   assign accept         = ingress_tvalid && ingress_tready;

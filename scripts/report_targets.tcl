@@ -5,7 +5,7 @@
 # Usage: openroad -no_init -exit scripts/report_targets.tcl with FLOW_BUILD
 # set. Inputs come from TARGETS_ODB, TARGETS_SPEF_SLOW and POWER_TSV, and
 # TARGETS_DAMAGE=<item> damages the loaded design first (slvt, clock,
-# port, keepout, power, ir), to show that the item fails.
+# port, keepout, power), to show that the item fails.
 
 source flow/settings
 
@@ -23,8 +23,6 @@ set target(m7_free_share_pct)       33.3
 set target(fakeram_256x64_mw)       6.0
 set target(fakeram7_256x32_mw)      6.0
 set target(fakeregfile_64x64_mw)    3.0
-set target(ir_share_VDD_pct)        2.0
-set target(ir_share_VSS_pct)        2.0
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -40,7 +38,6 @@ proc input {name default} {
 set odb_file   [input TARGETS_ODB       build/flow/6_final.odb]
 set spef_slow  [input TARGETS_SPEF_SLOW build/flow/6_final.spef]
 set power_tsv  [input POWER_TSV         build/signoff/vega_engine/power/instances.tsv]
-set ir_report  [input IR_REPORT         build/signoff/vega_engine/report.json]
 set damage     [input TARGETS_DAMAGE    ""]
 
 # The clock targets hold at the slow corner, and the port registers'
@@ -534,20 +531,6 @@ if {$damage eq "power"} {
     lappend command --tamper
 }
 run_judging_script $command macro_power
-
-# ----------------------------------------------------------------------------
-# Static IR drop against the tile's share of the limit
-# ----------------------------------------------------------------------------
-
-# The sign-off run's ir check gives the drop of each rail from the feed
-# points; the tile is held to its share of the 3%, and the top's grid has
-# the rest (specification, section 11).
-set command [list python3 scripts/report_ir_share.py --report $ir_report \
-    --share VDD=$target(ir_share_VDD_pct) --share VSS=$target(ir_share_VSS_pct)]
-if {$damage eq "ir"} {
-    lappend command --tamper
-}
-run_judging_script $command ir_share
 
 # ----------------------------------------------------------------------------
 # Verdict

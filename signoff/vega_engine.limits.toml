@@ -6,8 +6,10 @@ kind  = "block"
 kit   = "asap7"
 cells = 100000
 
+# The tile's share of the 3% static IR drop on each rail (specification,
+# section 11); the top's grid has the other 1.0%.
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 2.0
 
 [routing]
 top_layer        = "M7"

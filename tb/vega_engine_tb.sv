@@ -33,7 +33,7 @@ module vega_engine_tb;
   localparam real    HOST_HALF_NS        = 1.0;
   localparam real    RESET_MINIMUM_NS    = 16.0;
   localparam real    TREADY_ROUTE_NS     = 0.9;
-  localparam real    CORE_RESET_WINDOW   = 6.0;
+  localparam real    CORE_RESET_WINDOW   = 4.0;
   localparam longint GRID_CLEAR_CYCLES   = 256;
   localparam longint SWEEP_CYCLES_BOUND  = 2600;
   localparam longint COMPLETION_DELAY    = 12;
@@ -294,8 +294,9 @@ module vega_engine_tb;
     tready_at_host <= #(TREADY_ROUTE_NS) ingress_tready;
   end
 
-  // A core reset alone reaches the host side through a synchronizer, so a
-  // beat can still be taken in the first host cycles after core_rst_n falls.
+  // A core reset alone reaches the host side at the first host_clk edge
+  // after core_rst_n falls (the second within its setup time), so a beat can
+  // still be taken in the first two host cycles.
   real core_fall_time = -100.0;
 
   always @(negedge core_rst_n) begin
