@@ -132,12 +132,13 @@ both resets together             every register of the tile returns to its
                                  through the next beat with tlast, once the
                                  core is ready again. No reply follows to a
                                  packet taken before the reset or at that
-                                 edge, other than the beat on offer and its
-                                 abort beat. Readout: a beat already offered on
-                                 ``readout_tvalid`` stays offered, unchanged,
-                                 until it is accepted. If that beat did not
-                                 close its packet, one abort beat follows it
-                                 (status ``ABORTED``, tlast and tuser high).
+                                 edge, other than the readout beat on offer
+                                 after that edge and its abort beat. Readout:
+                                 the beat on offer after that edge stays
+                                 offered, unchanged, until it is accepted. If
+                                 it did not close its packet, one abort beat
+                                 follows it (status ``ABORTED``, tlast and
+                                 tuser high).
 ``host_rst_n`` alone             the host side of both streams is reset and the
                                  ingress and readout ports go idle at once. The
                                  core domain sees the reset at the first

@@ -79,8 +79,9 @@ without tlast, cleared by one with tlast), reset only by ``host_reset``. If
 the flag is set when ``core_in_host`` asserts, the host side discards beats
 through the next tlast once the core is ready again. The host side of the
 readout FIFO has an output register and a packet-open flag, both reset only by
-``host_reset``. After a core reset the offered beat stays until accepted and,
-if the packet is still open, one abort beat closes it.
+``host_reset``. After a core reset the beat on offer after the first
+``host_clk`` edge stays until accepted and, if its packet is still open, one
+abort beat closes it.
 
 ``core_ready`` is high when ``core_reset`` is low and the grid clear after
 reset has finished. It crosses to ``host_clk`` through a ``bit_synchronizer``
