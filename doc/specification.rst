@@ -819,4 +819,5 @@ every cell, and the drops of the top's grid and of the tile add. The tile's
 share is 2.0% on VDD and 2.0% on VSS, counted from the feed points of the
 integration notes (section 5) as ideal sources, at TT with the workload's
 power. The top's grid from the bumps to those feed points has the other
-1.0% on each rail. ``make targets`` holds the tile to its share.
+1.0% on each rail. The limits file carries the share (``ir_drop_pct``
+2.0), so the sign-off command's ``ir`` check holds the tile to it.
