@@ -409,23 +409,47 @@ global_route -end_incremental
 # included, read -44.3 ps of hold at FF on an untouched rev A path
 # (scan_in[12]) that has +32.4 ps extracted.
 # The parasitics are made again after the guard's launch is split below.
-proc read_eco_parasitics {} {
-    global eco_dir touched_nets reva timing_corners dropped estimated
-    estimate_parasitics -global_routing -spef_file $eco_dir/estimate.spef
-
-    set estimated {}
-    set stream [open $eco_dir/estimate_[lindex $timing_corners 0].spef]
+#
+# Global routing gives a touched net no new route, and so no estimate, when
+# it leaves the net on its rev A guides, as for a net that loses a load pin
+# to the guard and gains a guard gate's pin close by. A touched net without
+# a route takes the placement estimate (a Steiner tree of its pins), and a
+# touched net with neither stops the script.
+proc spef_net_names {file} {
+    set names {}
+    set stream [open $file]
     while {[gets $stream line] >= 0} {
         if {[string match {\*D_NET *} $line]} {
-            dict set estimated [string map {\\ {}} [lindex [split $line] 1]] 1
+            dict set names [string map {\\ {}} [lindex [split $line] 1]] 1
         }
     }
     close $stream
+    return $names
+}
+
+proc read_eco_parasitics {} {
+    global eco_dir touched_nets reva timing_corners dropped estimated placed_only
+    estimate_parasitics -global_routing -spef_file $eco_dir/estimate.spef
+    set estimated [spef_net_names $eco_dir/estimate_[lindex $timing_corners 0].spef]
+
+    set placed_only {}
     dict for {name net} $touched_nets {
+        set key [string map {\\ {}} $name]
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-            && ![dict exists $estimated [string map {\\ {}} $name]]} {
-            error "revb: touched net $name has no estimate"
+            && ![dict exists $estimated $key]} {
+            dict set placed_only $key 1
         }
+    }
+    if {[dict size $placed_only] > 0} {
+        estimate_parasitics -placement -spef_file $eco_dir/placement.spef
+        set placed [spef_net_names $eco_dir/placement_[lindex $timing_corners 0].spef]
+        dict for {key value} $placed_only {
+            if {![dict exists $placed $key]} {
+                error "revb: touched net $key has no estimate"
+            }
+            dict set estimated $key 1
+        }
+        puts "revb: [dict size $placed_only] touched nets without a global route take the placement estimate: [dict keys $placed_only]"
     }
 
     # rev A nets kept, in the units and name map of its SPEF
@@ -460,37 +484,48 @@ proc read_eco_parasitics {} {
         error "revb: units of $reva/6_final.spef are not pF and ohm"
     }
     foreach corner $timing_corners {
-        set estimate $eco_dir/estimate_$corner.spef
-        if {![regexp -line {^\*C_UNIT 1 FF$} [exec head -20 $estimate]]
-            || ![regexp -line {^\*R_UNIT 1 KOHM$} [exec head -20 $estimate]]} {
-            error "revb: units of $estimate are not fF and kohm"
-        }
         file copy -force $eco_dir/reva_kept.spef $eco_dir/parasitics_$corner.spef
-        set source [open $estimate]
         set target [open $eco_dir/parasitics_$corner.spef a]
-        set keep 0
-        set section ""
-        while {[gets $source line] >= 0} {
-            if {[string match {\*D_NET *} $line]} {
-                lassign [split $line] word name cap
-                set keep 1
-                set section ""
-                set line [format "*D_NET %s %g" $name [expr {$cap * 1e-3}]]
-            } elseif {$line in {*CONN *CAP *RES *END}} {
-                set section $line
-            } elseif {$keep && $section in {*CAP *RES}} {
-                set fields [split $line]
-                set scale [expr {$section eq "*CAP" ? 1e-3 : 1e3}]
-                set line [join [lreplace $fields end end [format %g [expr {[lindex $fields end] * $scale}]]]]
-            }
-            if {$keep} {
-                puts $target $line
-            }
+        append_estimates $eco_dir/estimate_$corner.spef $target {}
+        if {[dict size $placed_only] > 0} {
+            append_estimates $eco_dir/placement_$corner.spef $target $placed_only
         }
-        close $source
         close $target
         read_spef -corner $corner $eco_dir/parasitics_$corner.spef
     }
+}
+
+# Appends the nets of an estimate (all of them, or those named in the dict
+# only) to an open SPEF in pF and ohm.
+proc append_estimates {estimate target only} {
+    if {![regexp -line {^\*C_UNIT 1 FF$} [exec head -20 $estimate]]
+        || ![regexp -line {^\*R_UNIT 1 KOHM$} [exec head -20 $estimate]]} {
+        error "revb: units of $estimate are not fF and kohm"
+    }
+    set source [open $estimate]
+    set keep 0
+    set section ""
+    while {[gets $source line] >= 0} {
+        if {[string match {\*D_NET *} $line]} {
+            lassign [split $line] word name cap
+            set keep [expr {[dict size $only] == 0 || [dict exists $only [string map {\\ {}} $name]]}]
+            set section ""
+            set line [format "*D_NET %s %g" $name [expr {$cap * 1e-3}]]
+        } elseif {$line in {*CONN *CAP *RES *END}} {
+            set section $line
+        } elseif {$keep && $section in {*CAP *RES}} {
+            set fields [split $line]
+            set scale [expr {$section eq "*CAP" ? 1e-3 : 1e3}]
+            set line [join [lreplace $fields end end [format %g [expr {[lindex $fields end] * $scale}]]]]
+        }
+        if {$keep} {
+            puts $target $line
+        }
+        if {$line eq "*END" && [dict size $only] > 0} {
+            set keep 0
+        }
+    }
+    close $source
 }
 read_eco_parasitics
 
