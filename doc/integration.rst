@@ -96,15 +96,15 @@ that driver.
 Both clock trees of the tile are balanced by timing (specification,
 section 1.3). The insertion delay from each clock pin to the tile's
 registers is carried by the timing models as clock tree path arcs. The
-values of ``signoff-9`` over both edges, as ``make view-arcs`` prints them,
+values of ``signoff-10`` over both edges, as ``make view-arcs`` prints them,
 are given below. The top must balance its tree to the tile's clock pins
 against them.
 
 ============ ============ ============ ============
 Clock        SS (ps)      TT (ps)      FF (ps)
 ============ ============ ============ ============
-``core_clk`` 266 to 387   198 to 287   156 to 230
-``host_clk`` 148 to 198   110 to 146   88 to 117
+``core_clk`` 268 to 375   197 to 274   157 to 218
+``host_clk`` 148 to 199   111 to 147   89 to 118
 ============ ============ ============ ============
 
 2.2 Resets
@@ -165,18 +165,17 @@ and capture, with idle shift cycles around it. Both resets are bounded to
 one core period (1,052 ps) with no hold check.
 
 The mean arrivals that the budgets count from, and the spread of the port
-registers around them, were measured in ``signoff-5`` at 1,176 ps as
-follows. The limit at 1,052 ps is 52.6 ps, and these figures are to be
-measured again on the routed tile of the 950 MHz grade.
+registers around them, as the sign-off command measured them in
+``signoff-10``, are as follows.
 
 ============ ========= ========= ========= ================ =============
 Clock        SS (ps)   TT (ps)   FF (ps)   Port skew at SS  Limit
 ============ ========= ========= ========= ================ =============
-``core_clk`` 337.1     249.1     199.9     42.7 ps          58.8 ps
-``host_clk`` 224.6     163.6     129.8     22.2 ps          100 ps
+``core_clk`` 335.7     245.3     194.1     32.8 ps          52.6 ps
+``host_clk`` 192.7     139.3     109.5     19.9 ps          100 ps
 ============ ========= ========= ========= ================ =============
 
-All 219 ``core_clk`` and 1,187 ``host_clk`` port registers of the functional
+All 218 ``core_clk`` and 1,187 ``host_clk`` port registers of the functional
 mode are within the limit at every corner.
 
 3.2 Timing models
@@ -199,45 +198,45 @@ typical      TT      0.70 V  25 C        power, clock slew
 fast         FF      0.77 V  0 C         hold
 ============ ======= ======= =========== ==========================
 
-The worst input arcs of ``signoff-9`` (``make view-arcs``) are listed
+The worst input arcs of ``signoff-10`` (``make view-arcs``) are listed
 below in ps, taken over the bits of each group and over rise and fall,
 relative to the tile's clock pin.
 
 ================================ ========== ============ =========== ===========
 Inputs                           Clock      Setup SS     Hold SS     Hold FF
 ================================ ========== ============ =========== ===========
-``pricer_resultN_price``         core_clk   -14.4        201.8       135.1
-``pricer_resultN_tag``           core_clk   -23.9        204.9       136.2
-``pricer_resultN_valid``         core_clk   -145.4       208.2       132.3
-``pricer_requestN_credit``       core_clk   -130.0       186.7       118.6
-``ingress_tdata``                host_clk   60.8         54.6        46.6
-``ingress_tvalid``               host_clk   310.7        57.4        46.2
-``ingress_tlast``                host_clk   158.0        7.3         24.3
-``readout_tready``               host_clk   405.8        71.4        50.9
-``scan_in`` 0-13                 core_clk   -38.6        205.7       128.8
-``scan_in`` 14-15                host_clk   -8.3         99.5        51.6
-``scan_en``                      host_clk   420.7        .           .
+``pricer_resultN_price``         core_clk   -32.9        207.4       138.0
+``pricer_resultN_tag``           core_clk   -32.7        209.2       138.5
+``pricer_resultN_valid``         core_clk   -141.7       200.3       124.3
+``pricer_requestN_credit``       core_clk   -129.4       193.8       125.0
+``ingress_tdata``                host_clk   60.4         55.1        47.9
+``ingress_tvalid``               host_clk   311.9        60.4        47.5
+``ingress_tlast``                host_clk   159.1        6.7         23.6
+``readout_tready``               host_clk   400.5        74.1        52.2
+``scan_in`` 0-13                 core_clk   -31.4        205.3       130.0
+``scan_in`` 14-15                host_clk   -13.4        95.9        51.8
+``scan_en``                      host_clk   469.0        .           .
 ================================ ========== ============ =========== ===========
 
-The output arcs of ``signoff-9`` (``make view-arcs``) are listed below in
+The output arcs of ``signoff-10`` (``make view-arcs``) are listed below in
 ps at the budget's load (4 fF on the pricer ports, 10 fF on the others), as
 the latest clock to output at SS and the earliest at FF over rise and fall.
 
 ================================ ========== ============ ============
 Outputs                          Clock      Latest SS    Earliest FF
 ================================ ========== ============ ============
-``pricer_requestN_valid``        core_clk   723.4        393.8
-``pricer_requestN_position``     core_clk   562.5        260.6
-``pricer_requestN_node``         core_clk   509.0        263.5
-``pricer_requestN_bump``         core_clk   558.7        267.6
-``pricer_requestN_tag``          core_clk   639.2        261.9
-``ingress_tready``               host_clk   605.0        303.7
-``readout_tdata``                host_clk   453.7        185.9
-``readout_tvalid``               host_clk   420.5        216.4
-``readout_tlast``                host_clk   379.5        195.3
-``readout_tuser``                host_clk   403.9        207.9
-``scan_out`` 0-13                core_clk   647.6        280.8
-``scan_out`` 14-15               host_clk   503.0        249.8
+``pricer_requestN_valid``        core_clk   698.6        401.0
+``pricer_requestN_position``     core_clk   531.7        260.1
+``pricer_requestN_node``         core_clk   509.6        264.8
+``pricer_requestN_bump``         core_clk   556.0        266.3
+``pricer_requestN_tag``          core_clk   567.9        263.5
+``ingress_tready``               host_clk   606.0        304.2
+``readout_tdata``                host_clk   466.2        186.2
+``readout_tvalid``               host_clk   420.1        215.8
+``readout_tlast``                host_clk   379.6        195.1
+``readout_tuser``                host_clk   403.8        207.7
+``scan_out`` 0-13                core_clk   645.8        281.7
+``scan_out`` 14-15               host_clk   501.2        253.2
 ================================ ========== ============ ============
 
 ``scan_en`` has setup arcs to both clocks, and the larger one is given
@@ -319,13 +318,13 @@ VSS    y = 15.0 um 20.0 um     x = 7.552 to 241.024  160 (20 straps x 8 crossing
 Sign-off adds the specification's budget of each macro (6 mW for each
 256x64 and 256x32 macro, 3 mW for each 64x64 macro) to the power that the
 macro's Liberty model gives, so the macro part of the total is not a
-measurement. The parts of the power of ``signoff-9`` at TT (0.70 V), with
+measurement. The parts of the power of ``signoff-10`` at TT (0.70 V), with
 the activity of the throughput workload, are listed below.
 
 ============================== ========= ============
 Part                           Instances Power (mW)
 ============================== ========= ============
-standard cells                 66,467    10.2
+standard cells                 66,341    10.2
 macro Liberty models           19        48.9
 macro budgets (17 x 6, 2 x 3)  19        108.0
 total                          .         167.1
@@ -337,16 +336,18 @@ of 3% of the supply on each rail covers the drop from the bumps to every
 cell, and the drops of the top's grid and of the tile add. The tile's share
 is 2.0% on each rail (specification, section 11), so the top's grid from the
 bumps to the feed points of each tile must stay within 1.0% (7 mV) on VDD
-and on VSS. The drops of ``signoff-9`` are listed below.
+and on VSS. The tile's limits file carries the share, so the sign-off
+command judges the tile's drop against 2.0%. The drops of ``signoff-10``
+are listed below.
 
-====== ============ ========= ================ ==================================
-Rail   Drop         Limit     Tile's share     Worst place
-====== ============ ========= ================ ==================================
-VDD    12.6 mV      3%        2.0%: 1.798%     ``walker.directory_memory``
-                              used             (x 101.272, y 142.416 um)
-VSS    10.8 mV      3%        2.0%: 1.540%     ``walker.directory_memory``
-                              used             (x 101.272, y 142.032 um)
-====== ============ ========= ================ ==================================
+====== ============ ============ ============= ==================================
+Rail   Drop         Of supply    Tile's limit  Worst place
+====== ============ ============ ============= ==================================
+VDD    12.6 mV      1.798%       2.0%          ``walker.directory_memory``
+                                               (x 101.272, y 142.416 um)
+VSS    10.8 mV      1.540%       2.0%          ``walker.directory_memory``
+                                               (x 101.272, y 142.032 um)
+====== ============ ============ ============= ==================================
 
 Of the 167.1 mW, 156.9 mW is macro power (models and budgets), so both
 drops are estimates (section 7).

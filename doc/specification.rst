@@ -247,7 +247,7 @@ holds at 18, and not at 12, where workloads of the shape of section 10.1 take
 --------------
 
 At ``WINDOW_DEPTH`` 18 the tile has 61,500 standard cells after synthesis
-and 66,467 placed standard cells in the final database of run ``signoff-9``,
+and 66,341 placed standard cells in the final database of run ``signoff-10``,
 besides its 19 macros. These measured counts are the planned size of the
 tile from now on. They replace the estimate of 39,000 synthesized and 49,000
 to 52,000 placed cells that the units were first planned with, and the
@@ -301,16 +301,16 @@ port buffers                  placement            ``input*``, ``output*``      
 placement buffers             placement            ``place*``                                            5,321
 tie cells                     placement            named after the load                                    144
 scan enable tree              placement            ``scan_enable_leaf_*``, ``scan_enable_trunk_*``         288
-repair buffers                placement to repair  ``wire*``, ``load_slew*``, ``rebuffer*``, ``clone*``    343
+repair buffers                placement to repair  ``wire*``, ``load_slew*``, ``rebuffer*``, ``clone*``    293
 clock tree cells              clock tree           ``clkbuf_*``, ``clkload*``, ``delaybuf_*``            1,157
 macro clock buffers           clock tree           ``macro_clock_buffer_*``                                 21
-clock balance buffers         clock tree           ``clock_delay_*``                                       341
+clock balance buffers         clock tree           ``clock_delay_*``                                       342
 port clock subtree            clock tree           ``port_clock_trunk``, ``port_clock_leaf_*``               7
 pick loop clock subtree       clock tree           ``loop_clock_trunk``, ``loop_clock_leaf_*``              10
-hold buffers at macro inputs  clock tree to repair ``hold*``                                                 1
-hold buffers at scan inputs   clock tree to repair ``hold*``                                                40
-hold buffers at other pins    clock tree to repair ``hold*``                                             1,052
-placed cells                  final database       .                                                    66,467
+hold buffers at macro inputs  clock tree to repair ``hold*``                                                 0
+hold buffers at scan inputs   clock tree to repair ``hold*``                                                34
+hold buffers at other pins    clock tree to repair ``hold*``                                               982
+placed cells                  final database       .                                                    66,341
 ============================= ==================== ==================================================== ======
 
 The causes of the excess over the estimate are given below, unit by unit.
@@ -353,7 +353,7 @@ The causes of the excess over the estimate are given below, unit by unit.
 Synthesis puts 4,134 buffers into the rows. Placement removes them and
 buffers the nets again.
 
-The tables above are those of ``signoff-9``. The chains are stitched
+The tables above are those of ``signoff-10``. The chains are stitched
 again by clock leaf after the tree (section 9), the tree is built without
 dummy loads (section 1.3), and hold is repaired with a margin of 8 ps.
 
@@ -795,7 +795,7 @@ The budget is 6 mW for each 256x64 and 256x32 macro and 3 mW for each 64x64
 context macro, on the workload. The macro views are typical only, so every
 macro figure is an estimate. The table below gives the worst instance of each
 type, measured by ``make targets`` at 850 MHz in ``signoff-6`` and at
-950 MHz in ``signoff-9``. The context macro's Liberty gives 1.345 pJ a clock
+950 MHz in ``signoff-10``. The context macro's Liberty gives 1.345 pJ a clock
 edge, about 4.7 mW at 850 MHz with free-running clocks, which is over its
 budget, so both of its clocks are gated by their enables (section 9).
 
@@ -810,8 +810,8 @@ list, position table)                   mW
 (context, gated)                        1.35 mW
 ============================== ======== ============== ================
 
-On the workload at TT the standard cells drew 10.20 mW in ``signoff-9``
-(11.38 mW at 850 MHz in ``signoff-6``), 3.02 mW of it in the clock network
+On the workload at TT the standard cells drew 10.19 mW in ``signoff-10``
+(11.38 mW at 850 MHz in ``signoff-6``), 3.01 mW of it in the clock network
 (5.00 mW), with the trees of section 1.3.
 
 The static IR drop limit is 3% of the supply per rail, from the bumps to
