@@ -220,11 +220,11 @@ run records that the last column names.
 ==== ======================================= ======== ============================= =========================
 Id   Failing case                            Severity Fix                           Covered by
 ==== ======================================= ======== ============================= =========================
-J1   Sign-off holds each pricer port         serious  The port registers are placed ``signoff-9``: +1.0 to
-     register within 52.6 ps of the mean              next to their pins on the     +4.2 ps at SS, -0.3 to
-     arrival of all ``core_clk`` registers.           east edge and share one       +0.3 ps at FF (``make
+J1   Sign-off holds each pricer port         serious  The port registers are placed ``signoff-10``: -0.3 to
+     register within 52.6 ps of the mean              next to their pins on the     +2.4 ps at SS, -0.1 to
+     arrival of all ``core_clk`` registers.           east edge and share one       +0.4 ps at FF (``make
      In ``signoff-6`` they sat 49.3 ps                clock subtree whose arrival   targets``), port skew
-     early as a group, which leaves 3.3 ps            is built to within 17 ps of   49.9 ps (``clocks``)
+     early as a group, which leaves 3.3 ps            is built to within 17 ps of   32.8 ps (``clocks``)
      against routing shifts of up to                  the mean at every corner
      35 ps and costs an input path the                (specification 1.3, 8).
      offset out of 451 ps.
@@ -233,12 +233,12 @@ J2   At 1.052 ns the loop has about +5 ps    serious  The loop target stays 120 
      SLVT already, and the rev B ECO may              the measured guard cost       +212.1 ps for the rev B
      not re-place cells, so the guard                 before any ECO swap plus the  RTL (``place-15``); the
      (40 to 70 ps) has no room.                       measured erosion. The loop's  guard's paths in the
-                                                      RTL is restructured where     ECO of ``signoff-9``:
-                                                      needed (it was not: +241 ps), -24.6 ps as added,
-                                                      the region stays below the    +21.0 ps after the split
-                                                      tile's density, and the       and sizing; rev B
-                                                      loop's ungated registers      setup +11.9 ps at SS
-                                                      share one clock subtree       (``signoff-9``)
+                                                      RTL is restructured where     ECO of ``signoff-10``:
+                                                      needed (it was not: +241 ps), +7.7 ps as added,
+                                                      the region stays below the    +29.6 ps after the split;
+                                                      tile's density, and the       rev B setup +24.8 ps at
+                                                      loop's ungated registers      SS (``signoff-10``)
+                                                      share one clock subtree
                                                       (specification 1.3).
 J3   With k added request-stage cycles a     minor    At most 9 added cycles; the   no request-stage cycle
      lane needs 7 + k credits in flight.              credit and the context bounds added; workload run:
@@ -248,7 +248,7 @@ J3   With k added request-stage cycles a     minor    At most 9 added cycles; th
 J4   The sweep bound was stated at two       minor    The depth is 18 everywhere,   workload run:
      depths, with a margin of a few cycles            and the bound is stated once  ``sweep_cycles`` 2,540
      at 16 and 62 at 18.                              (specification 10).
-J5   Context macro power was stated over     minor    Both figures are given, and   ``signoff-9``: 1.69 and
+J5   Context macro power was stated over     minor    Both figures are given, and   ``signoff-10``: 1.69 and
      budget: 3.7 mW ungated, 4.1 mW at                each macro type is listed at  1.45 mW on the workload
      950 MHz, against 3 mW, while the                 both speed grades             (``make targets``)
      gated macros drew 1.57 and 1.35 mW.              (specification 11).

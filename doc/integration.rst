@@ -416,26 +416,25 @@ unchanged. Only the order of requests on the pricer lanes and the
 (interface datasheet, section 5).
 
 The differences are listed below. The figures come from the routed rev B
-database of ``signoff-5``, which the sign-off command passed with
-``--release``.
+database of ``signoff-10``, which the sign-off command passed.
 
 =========================== ==================================================
 Item                        Rev B
 =========================== ==================================================
-cells                       114 added and 88 rev A cells resized to their
-                            SLVT twins (202 of the 300 that the ECO may add
-                            or move), 72,109 placed cells
+cells                       118 added, no rev A cell moved or resized (118 of
+                            the 300 that the ECO may add or move), 66,459
+                            placed cells
 new flops                   4 (``scheduler.guard.starvation_count``), on the
-                            existing ungated ``core_clk`` leaf
-                            ``clock_delay_net_12211``
-scan chain 5                568 flops, not inverted (564 in rev A)
-setup and hold (func)       +22.1 / +258.3 / +368.7 ps setup and +20.0 /
-                            +15.1 / +10.0 ps hold at SS / TT / FF
-port skew, IR drop          42.5 ps (``core_clk``), 1.98% on VDD
-``pricer_requestN_valid``   latest clock to output at SS 904.3 ps (841.5 ps
-                            in rev A), earliest at FF 465.1 ps
-other port arcs             within 0.5 ps of rev A, clock tree path arcs
-                            within 2 ps
+                            pick loop leaf ``loop_clock_leaf_net_5``
+scan chain 6                holds the 4 count flops and otherwise equals rev
+                            A; chains of 587 to 600 flops
+setup and hold (func)       +24.8 / +235.3 / +299.5 ps setup and +24.2 /
+                            +14.5 / +6.8 ps hold at SS / TT / FF
+port skew, IR drop          32.6 ps (``core_clk``), 1.798% on VDD
+``pricer_requestN_valid``   latest clock to output at SS 713.1 ps (698.6 ps
+                            in rev A), earliest at FF 415.0 ps (401.0 ps)
+other port arcs             within 1.5 ps of rev A, clock tree path arcs
+                            within 1 ps
 timing models, SPEF,        written again from the rev B database, and used
 netlist, GDS                only with rev B
 =========================== ==================================================
