@@ -257,7 +257,9 @@ H1   The README named releases by tags,      minor    Each release is named by i
      not hold.                                        fa4feaa.
 H2   The README's status named only rev      minor    The status names both         README
      A's SIGNOFF PASS for release 1.1.                revisions.
-H3   ``make release`` was not itself run     minor    The release of the speed      open: no release of the
-     for release 1.1.                                 grade runs ``make release``.  grade while rev B misses
-                                                                                    setup
+H3   ``make release`` was not itself run     minor    The release of the speed      ``make release`` on the
+     for release 1.1.                                 grade runs ``make release``.  build of ``signoff-10``:
+                                                                                    SIGNOFF PASS with
+                                                                                    ``--release`` for both
+                                                                                    revisions (release 2.0)
 ==== ======================================= ======== ============================= =========================

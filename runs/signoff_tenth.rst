@@ -165,3 +165,24 @@ clock slew at TT                49.2 ps               49.0 ps
 IR drop VDD / VSS               1.798% / 1.540%       1.798% / 1.540%
 placed cells, area              66,467, 9,113.0 um2   66,341, 9,099.2 um2
 =============================== ===================== =====================
+
+Release run
+===========
+
+``make release`` ran on main at 747d071, which holds the record of both
+``--record`` runs above, with ``build/`` linked to the build of
+``signoff-10``. Every stage and view of both revisions reported its inputs
+unchanged, and both sign-off runs with ``--release`` gave SIGNOFF PASS
+with every figure equal to the record::
+
+    PASS  lock         3 of 3 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS vega_engine: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+    PASS  lock         2 of 2 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS vega_engine_revb: 30 passed; not applicable: antenna,
+    rebuilt, levels, faults
+
+make ended with status 0 after 33 minutes.

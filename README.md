@@ -12,9 +12,9 @@ main, and ran at 850 MHz (1.176 ns) in releases 1.0 and 1.1. The tile is
 implemented flat with 19 SRAM macros. Rev A is the main design. Rev B adds a starvation guard
 to the scheduler as an ECO script on the routed rev A database.
 
-![Routed tile of run signoff-9, cells by unit](runs/tile.png)
+![Routed tile of run signoff-10, cells by unit](runs/tile.png)
 
-The picture is the routed tile of run `signoff-9` (248.3 x 165.5 um),
+The picture is the routed tile of run `signoff-10` (248.3 x 165.5 um),
 drawn by `make pictures`. The list, directory and position-table macros
 stand in the west half of the north and south rows and the grid macros in
 the east half, the context register files near the east edge, and the
@@ -27,48 +27,48 @@ scheduler in the center. The M7 keep-out stripes are drawn as outlines.
 Main is the 950 MHz speed grade, with `core_clk` at 1.052 ns and function,
 ports, outline and macros unchanged. The period is set once, in
 `constraints/core_clock.tcl`, which both modes, the flow settings, the
-target report, `make loop-slack` and the rev B stages read. Its run of
-record is `signoff-9` (run record "Run record: pick loop subtree, macro
-straps and guard sizing (signoff-9)"): `make signoff
-SIGNOFF_FLAGS=--record` on main at 4c86955 with `build/` an empty folder
-under `/var/cache`, whose recipe was stopped once the rev A views were
-written and continued by hand with the same commands in two streams side
-by side (the rev A sign-off run beside the rev B stages), to save the rev A
-sign-off run's time. Every stage was built by make from committed files.
-The commits after 4c86955 change only documents, run records,
-`runs/signoff.csv` and `signoff/pending`, except 90b10dd, which puts the
-context macros' write clock pins into the clock balance (the mend of the
-open item below). That change was run only through the tree stage
-(`cts-24`), so `make signoff` on main now builds a new, unsigned layout;
-the layout of `signoff-9` rebuilds from 8b7ec87.
+target report, `make loop-slack` and the rev B stages read. The tile's
+static IR-drop limit is its share of the requirements' 3%: 2.0% on each
+rail, carried in the limits file (`ir_drop_pct`), so the sign-off
+command's `ir` check holds the tile to it (specification 11); the top's
+grid has the other 1.0% (integration notes 5).
 
-- Rev A (`vega_engine`): SIGNOFF PASS, 28 checks passed, with `bench`,
-  `gatesim`, `mutants`, `equiv`, `rtl` and `crossings` on the repaired RTL.
-- Rev B (`vega_engine_revb`): SIGNOFF PASS, 29 checks passed, with
-  `frozen` 7 of 7 and `equiv` and `rtl` against the rev B synthesis and
-  RTL; setup +11.9 ps at SS on a guard path. Its first sign-off run failed
-  `slack` only because `signoff/pending` still held the row of the rev B
-  setup miss, which then had nothing under it; the row was removed and the
-  run made again.
-- Own checks: every one passes except `make targets`, which misses the
-  skew of the `core_clk` macro clock pins by 2 ps (107 ps against 105 ps,
-  listed in `signoff/pending` with its cause). So the grade is not signed
-  off by the project's rule (SIGNOFF PASS at every level and every own
-  check passing), and release 2.0 is not made.
+The signed-off layout is that of run `signoff-10` (run record "Run record:
+macro clock pins in the balance and the tile's IR share (signoff-10)"),
+which `make signoff` on main builds from fafeca7 on; the later commits
+change only documents, run records, pictures, `runs/signoff.csv` and
+`signoff/pending`. The run was
+`make signoff SIGNOFF_FLAGS=--record` with `build/` an empty folder under
+`/var/cache`, in a clean work tree of 901a886. Every rev A stage was built
+by make from the committed files, and rev A gave SIGNOFF PASS with every
+rev A own check passing. The rev B ECO stage stopped on its own check (a
+touched net without a parasitic estimate); fafeca7 mends the ECO script,
+which no rev A stage reads, and the recipe was continued at fafeca7 on the
+same build with the same commands in two streams: `make revb-gds
+views-revb` (the rev A stages reported their inputs unchanged) beside the
+rev A sign-off run made again, then the rev B sign-off run and the rev B
+own checks.
 
-The layout of `signoff-9` differs from that of `signoff-8` in three
-places, each from a report of `signoff-8`:
-- The 218 ungated pick loop registers hang on nine clock leaves of their
-  own under one trunk (specification 1.3). On the shared tree the first
-  split ran through the scheduler region, so the rev B guard's launch and
-  capture registers met only at the root and were clocked 50 ps apart. The
-  guard's worst path now shares the tree down to the trunk (39.3 ps of
-  reconvergence credit against 7.4 ps).
-- M5 straps at 1.62 um over each macro, tied to M6, bring the drop on VDD
-  from 2.027% to 1.798% of the supply, within the tile's share of 2.0%.
-- No scan chain ends on a pick loop register.
-The rev B ECO script also sizes the added gates on the guard's worst path
-(5 gates: -4.3 -> +21.0 ps at its placement).
+- Rev A (`vega_engine`): SIGNOFF PASS, 28 checks passed (with `lock`),
+  with `bench`, `gatesim`, `mutants`, `equiv`, `rtl` and `crossings` on
+  the repaired RTL; setup +26.6 ps at SS, IR drop 1.798% against 2.0%.
+- Rev B (`vega_engine_revb`): SIGNOFF PASS, 29 checks passed (with `lock`),
+  with `frozen` 7 of 7 and `equiv` and `rtl` against the rev B synthesis
+  and RTL; setup +24.8 ps at SS.
+- Own checks: every one passes: `check-floorplan`, `loop-slack`
+  (+258.8 ps), `targets` (all 30 met, the `core_clk` macro pin skew 32 ps
+  against 105 ps), `targets-damage`, `scan-shift` and its damage,
+  `scan-shift-revb`, `reset-x`, `revb-targets` (118 cells added) and its
+  damages, `starvation-reva` and its damage.
+
+The layout of `signoff-10` differs from that of `signoff-9` in one change
+to the tree stage (90b10dd): every macro clock pin of `core_clk` is a sink
+of the clock balance. The balance took its sinks from the timer's clock
+pins of registers, which hold the context macros' read clocks but not
+their write clocks, so the write clocks had never been balanced and spread
+the macro pins over 107 ps in `signoff-9`; they now spread over 32 ps.
+The rev B ECO script gives a touched net that global routing leaves on its
+old guides the placement estimate (fafeca7).
 
 Main holds two RTL repairs that releases 1.0 and 1.1 lack, so both earlier
 releases carry these defects:
@@ -85,45 +85,40 @@ releases carry these defects:
   status beat leave the readout FIFO (interface datasheet 2.2).
 
 The bench runs `test=core_reset` and `test=host_reset` fail on the RTL of
-the releases and pass on main (`make bench`, 16 of 16, and `signoff-9`).
-The tile's share of the 3% IR-drop limit is 2.0% on each rail
-(specification 11), held by `make targets`; the top's grid has the other
-1.0% (integration notes 5).
+the releases and pass on main (`make bench`, 16 of 16, and `signoff-10`).
 
-Figures of `signoff-9`, against `signoff-8` (the layout before the changes
-above) and `signoff-6` (release 1.1 at 1.176 ns), rev A unless named (the
-sign-off command's figures unless a make target is named):
+Figures of `signoff-10`, against `signoff-9` (the layout before the
+balance change) and `signoff-6` (release 1.1 at 1.176 ns), rev A unless
+named (the sign-off command's figures unless a make target is named):
 
-| Figure | `signoff-6` (1.176 ns) | `signoff-8` (1.052 ns) | `signoff-9` (1.052 ns) |
+| Figure | `signoff-6` (1.176 ns) | `signoff-9` (1.052 ns) | `signoff-10` (1.052 ns) |
 |---|---|---|---|
-| Setup WNS func SS / TT / FF (TNS 0) | +22.2 / +298.4 / +391.9 ps | +27.0 / +212.7 / +302.5 ps | +20.2 / +269.0 / +376.3 ps |
-| Setup WNS shift SS / TT / FF | +673.7 / +850.8 / +948.3 ps | +575.4 / +743.3 / +834.8 ps | +621.5 / +767.5 / +846.6 ps |
-| Hold WNS func SS / TT / FF | +24.2 / +13.8 / +6.0 ps | +22.5 / +13.2 / +1.7 ps | +16.7 / +12.6 / +6.7 ps (shift SS +18.9 ps) |
+| Setup WNS func SS / TT / FF (TNS 0) | +22.2 / +298.4 / +391.9 ps | +20.2 / +269.0 / +376.3 ps | +26.6 / +258.2 / +315.2 ps |
+| Setup WNS shift SS / TT / FF | +673.7 / +850.8 / +948.3 ps | +621.5 / +767.5 / +846.6 ps | +618.8 / +764.9 / +842.7 ps |
+| Hold WNS func SS / TT / FF | +24.2 / +13.8 / +6.0 ps | +16.7 / +12.6 / +6.7 ps | +18.2 / +13.8 / +7.2 ps (shift SS +24.2 ps) |
 | Pick loop at placement (`make loop-slack`, at least 120 ps) | +129.2 ps | +258.8 ps | +258.8 ps |
-| Port skew at SS, `core_clk` (at most 5% of the period) | 49.3 ps (of 58.8) | 46.8 ps (of 52.6) | 49.9 ps (of 52.6) |
-| Port registers from the mean, SS / FF (`make targets`, at most 17 ps) | -91.6 to -63.3 ps at the tree (`cts-10`) | -10.2 to -7.5 / -5.8 to -5.4 ps | +1.0 to +4.2 / -0.3 to +0.3 ps |
-| `core_clk` registers insertion and skew at SS (`make targets`, 450 / 105 ps) | 403 / 103 ps | 421 / 104 ps | 418 / 95 ps |
-| `core_clk` macro pins insertion and skew (`make targets`, 450 / 105 ps) | 341 / 34 ps | 347 / 26 ps | 420 / 107 ps (missed) |
-| `host_clk` registers insertion and skew (`make targets`) | 252 / 39 ps | 220 / 34 ps | 219 / 33 ps |
-| Clock slew at TT (at most 60 ps) | 23.4 ps | 42.0 ps | 49.2 ps |
-| Clock balance cells (`make unit-cells`) | 461 `BUFx8` and `BUFx12` | 338 `BUFx2` and `BUFx4`, 78 moved branches | 341, 74 moved branches |
-| Placed cells, standard-cell area | 67,782, 9,111.9 um2 | 66,291, 9,093.2 um2 | 66,467, 9,113.0 um2 |
-| Hold buffers at scan inputs / other pins (`make unit-cells`) | 29 / 943 | 28 / 939 | 40 / 1,052 (and 1 at a macro input) |
-| SLVT share (`make targets`, at most 28%) | 8.1% | 11.6% | 11.5% |
+| Port skew at SS, `core_clk` (at most 5% of the period) | 49.3 ps (of 58.8) | 49.9 ps (of 52.6) | 32.8 ps (of 52.6) |
+| Port registers from the mean, SS / FF (`make targets`, at most 17 ps) | -91.6 to -63.3 ps at the tree (`cts-10`) | +1.0 to +4.2 / -0.3 to +0.3 ps | -0.3 to +2.4 / -0.1 to +0.4 ps |
+| `core_clk` registers insertion and skew at SS (`make targets`, 450 / 105 ps) | 403 / 103 ps | 418 / 95 ps | 404 / 79 ps |
+| `core_clk` macro pins insertion and skew (`make targets`, 450 / 105 ps) | 341 / 34 ps | 420 / 107 ps (missed) | 352 / 32 ps |
+| `host_clk` registers insertion and skew (`make targets`) | 252 / 39 ps | 219 / 33 ps | 220 / 33 ps |
+| Clock slew at TT (at most 60 ps) | 23.4 ps | 49.2 ps | 49.0 ps |
+| Clock balance cells (`make unit-cells`) | 461 `BUFx8` and `BUFx12` | 341, 74 moved branches | 342, 75 moved branches |
+| Placed cells, standard-cell area | 67,782, 9,111.9 um2 | 66,467, 9,113.0 um2 | 66,341, 9,099.2 um2 |
+| Hold buffers at scan inputs / other pins (`make unit-cells`) | 29 / 943 | 40 / 1,052 (and 1 at a macro input) | 34 / 982 |
+| SLVT share (`make targets`, at most 28%) | 8.1% | 11.5% | 11.4% |
 | Power on the workload, with the macros | 163.5 mW | 167.1 mW | 167.1 mW |
-| of it standard cells / clock network | 11.38 / 5.00 mW | 10.17 / 3.00 mW | 10.20 / 3.02 mW |
+| of it standard cells / clock network | 11.38 / 5.00 mW | 10.20 / 3.02 mW | 10.19 / 3.01 mW |
 | Macro power, worst of each type (`make targets`) | 2.43 / 2.42 / 1.57 mW | 2.70 / 2.69 / 1.69 mW | 2.70 / 2.69 / 1.69 mW (budgets 6 / 6 / 3 mW) |
-| IR drop VDD / VSS (tile's share 2.0%) | 1.98% / 1.83% | 2.03% / 1.88% | 1.80% / 1.54% |
-| Signal wire length | 531,640 um | 540,967 um | 541,180 um |
+| IR drop VDD / VSS (limit: 3% in `signoff-6`, the tile's 2.0% from `signoff-10`) | 1.98% / 1.83% | 1.80% / 1.54% | 1.80% / 1.54% |
+| Signal wire length | 531,640 um | 541,180 um | 539,574 um |
 | `sweep_cycles` on the workload (at most 2,600) | 2,538 | 2,540 | 2,540 |
 | DRC, LVS, router | 0, 7 of 7, 0 | 0, 7 of 7, 0 | 0, 7 of 7, 0 |
-| Rev B: cells added or changed (`make revb-targets`, at most 300) | 132 | 123 | 133 (118 added, 15 swapped) |
-| Rev B: guard paths at SS as added, before the ECO's own repair (review J2) | not measured | -27.6 ps | -24.6 ps (+21.0 ps after the split and sizing) |
-| Rev B: setup / hold func SS, hold FF | +22.7 / +25.0 ps, +5.4 ps | -21.5 / +23.4 ps, +1.7 ps | +11.9 / +19.0 ps, +7.3 ps (setup TT / FF +269.1 / +376.5 ps) |
+| Rev B: cells added or changed (`make revb-targets`, at most 300) | 132 | 133 (118 added, 15 swapped) | 118 (118 added) |
+| Rev B: guard paths at SS as added, before the ECO's own repair (review J2) | not measured | -24.6 ps (+21.0 ps after the split and sizing) | +7.7 ps (+29.6 ps after the split) |
+| Rev B: setup / hold func SS, hold FF | +22.7 / +25.0 ps, +5.4 ps | +11.9 / +19.0 ps, +7.3 ps | +24.8 / +24.2 ps, +6.8 ps (setup TT / FF +235.3 / +299.5 ps) |
 
 The standard cells' power is the command's total less its macro power.
-The clock network fell from 5.00 to 3.00 mW with the trees of plan section
-12.5 (balance by moved branches and small delay cells).
 
 Release 1.1 (fa4feaa, `signoff-6`, both revisions SIGNOFF PASS with
 `--release`) stays the signed-off design at 850 MHz. Release 1.0 is
@@ -131,9 +126,30 @@ commit b68eb14 (`signoff-5`). To rebuild release 1.1, clone the
 repository, `git checkout fa4feaa`, make `build/` an empty folder, then run
 `make signoff` and `make release`. Its sign-off compares with the locked
 limits of the speed grade that the machine holds now, so the `lock` check
-fails at fa4feaa (period 1.176 ns against the locked 1.052 ns), as it
-must; every other check judges the 850 MHz design against its own commit's
-limits.
+fails at fa4feaa (period 1.176 ns against the locked 1.052 ns, and an
+IR-drop limit of 3% against the locked 2.0%), as it must; every other
+check judges the 850 MHz design against its own commit's limits.
+
+## Release 2.0
+
+Release 2.0 is the 950 MHz speed grade (`core_clk` 1.052 ns) of both
+revisions, with function, ports, outline and macros of release 1.1, the
+two RTL repairs above, and the tile held to its 2.0% share of the IR-drop
+limit. Its layout is that of `signoff-10`. Its release run is `make
+release` on main at 747d071, the commit that holds the record of
+`signoff-10` (`runs/signoff.csv`), with `build/` linked to the build of
+`signoff-10`: every stage and view reported its inputs unchanged, and both
+sign-off runs with `--release` gave SIGNOFF PASS:
+- rev A: 29 checks passed, `lock` 3 of 3, `record` 16 of 16;
+- rev B: 30 checks passed, `lock` 2 of 2, `frozen` 7 of 7, `record` 16 of
+  16.
+
+Every own check of `make signoff` passed on that build (above), and
+`signoff/pending` lists nothing. To rebuild release 2.0, clone the
+repository, check out the release commit, make `build/` an empty folder,
+then run `make signoff` and `make release`. The release run is recorded in
+"Run record: macro clock pins in the balance and the tile's IR share
+(signoff-10)".
 
 ## Release 1.0
 
@@ -243,49 +259,51 @@ lock, as for release 1.1).
 
 ## Targets and results
 
-The table gives each target of release 1.1 (850 MHz) against its
-measurement in `signoff-6`, the release run of release 1.1, unless another
-run is named. The figures of the 950 MHz grade stand in section "Status
-of main". The runs are
-recorded in `runs/`, and the record "Run record: signoff-6, the release
-run of release 1.1" holds the command's lines. The figures of release 1.0
-(`signoff-5`) stand in the before-and-after table above.
+The table gives each target of release 2.0 (950 MHz) against its
+measurement in `signoff-10`, the run of the released layout, and in the
+release's `--release` runs where named. The runs are recorded in `runs/`,
+and the record "Run record: macro clock pins in the balance and the tile's
+IR share (signoff-10)" holds the command's lines. The figures of release
+1.1 (`signoff-6`) and release 1.0 (`signoff-5`) stand in the
+before-and-after table of release 1.1 above and in their run records.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict, rev A | SIGNOFF PASS | SIGNOFF PASS with `--release`: 29 checks pass, `record` 16 of 16, 5 have nothing to judge (frozen, antenna, rebuilt, levels, faults, each with the command's reason in the run record) | `signoff-6` |
-| Sign-off verdict, rev B | SIGNOFF PASS | SIGNOFF PASS with `--release`: 30 checks pass, `frozen` 7 of 7, `equiv` and `rtl` against the rev B synthesis and RTL, `bench` 16 of 16 with the starvation runs, setup +22.7 / +275.7 / +378.7 ps and hold +25.0 / +14.4 / +5.4 ps (func, SS / TT / FF) and 67,896 cells | `signoff-6` |
-| `sweep_cycles` on the workload | at most 2,600 | 2,538 | `signoff-6` (bench) |
-| Testbench, coverage, mutants, gate-level runs | pass | pass: 16 bench items, 99.8% of lines and 99.1% of branches, mutants 96.7% and 100% (control), 24 gate-level items | `signoff-6` |
-| Equivalence with the synthesized netlist and the RTL | proved | pass (`equiv` 6 of 6, `rtl` 6 of 6) | `signoff-6` |
-| Setup slack, func, SS / TT / FF | at least 0 | +22.2 / +298.4 / +391.9 ps, TNS 0 (shift +673.7 / +850.8 / +948.3 ps) | `signoff-6` |
-| Hold slack, func and shift, SS / TT / FF | at least 0 | +24.2 / +13.8 / +6.0 ps in both modes | `signoff-6` |
-| Clock slew at TT | at most 60 ps | 23.4 ps | `signoff-6` |
-| Port skew at the port registers, `core_clk` | at most 58.8 ps | 49.3 ps | `signoff-6` |
-| Port skew at the port registers, `host_clk` | at most 100 ps | 22.6 ps | `signoff-6` |
-| Pin slew, capacitance and fanout | Liberty's limits | no pin over, worst slew 287.6 ps against 320 ps and worst capacitance 17.1 fF against 23.0 fF at SS | `signoff-6` |
-| Static IR drop | 3% per rail | 1.98% (13.8 mV) on VDD and 1.83% (12.8 mV) on VSS at TT, fed at 320 M7 x M8 points | `signoff-6` |
-| DRC, LVS, routing | clean | 0 DRC violations, LVS 7 of 7, no router violation | `signoff-6` |
-| Power on the workload | (no limit) | 163.5 mW as the command reports it, of which 152.1 mW are the macros (per-macro budgets that the command adds, and the macro models with typical views, an estimate) and 11.38 mW the standard cells, 5.00 mW of it in the clock network | `signoff-6` |
-| Placed cells | about 50,000 | 67,782 (62,444 synthesized, 972 hold buffers, 461 clock balance buffers), with the account by unit in specification 2.1 | `signoff-6` |
-| Outline | 3:2 at 52%, die 41,094 to 41,096 um2 | die 248.292 x 165.510 um (41,094.8 um2), 52.2% at the floorplan | `signoff-6` (goals) |
-| M7 keep-out | a third of the M7 tracks | 1,360 of 3,880 die tracks (35.1%) and 1,292 of 3,812 core tracks (33.9%), with no wire in a stripe | `make check-floorplan` and `make targets` in `signoff-6` |
-| Scan chains | 16, one domain each, within 10% | 16 chains of 564 to 599 flops (6.2%), all 16 shift in simulation of the final netlists of both revisions | `make check-floorplan` and `make scan-shift` in `signoff-6` |
-| SLVT share | at most 28% | 8.1% of 67,782 cells | `make targets` in `signoff-6` |
-| Clock insertion and skew, `core_clk` at SS | at most 450 ps and 120 ps | registers 403 ps and 103 ps, macro pins 341 ps and 34 ps | `make targets` in `signoff-6` |
-| Clock insertion and skew, `host_clk` at SS | at most 350 ps and 80 ps | 252 ps and 39 ps | `make targets` in `signoff-6` |
-| Macro power on the workload | 6 mW (256x64, 256x32), 3 mW (64x64) | all under budget (typical views, estimate) | `make targets` in `signoff-6` |
-| Pick-loop slack at SS, placed | at least +120 ps | +129.2 ps worst | `make loop-slack` in `signoff-6` |
-| Rev B ECO size | at most 300 cells added or moved | 132 (114 added and 18 rev A cells resized to their SLVT twins) | `make revb-targets` in `signoff-6` |
+| Sign-off verdict, rev A | SIGNOFF PASS | SIGNOFF PASS with `--release`: 29 checks pass, `lock` 3 of 3, `record` 16 of 16, 5 have nothing to judge (frozen, antenna, rebuilt, levels, faults, each with the command's reason) | release run of `signoff-10` |
+| Sign-off verdict, rev B | SIGNOFF PASS | SIGNOFF PASS with `--release`: 30 checks pass, `frozen` 7 of 7, `record` 16 of 16, `equiv` and `rtl` against the rev B synthesis and RTL, `bench` 16 of 16 with the starvation runs, setup +24.8 / +235.3 / +299.5 ps and hold +24.2 / +14.5 / +6.8 ps (func, SS / TT / FF), 66,459 cells | release run of `signoff-10` |
+| `sweep_cycles` on the workload | at most 2,600 | 2,540 | `signoff-10` (bench) |
+| Testbench, coverage, mutants, gate-level runs | pass | pass: 16 bench items, 99.8% of lines and 99.2% of branches, mutants 96.7% and 100% (control), 24 gate-level items | `signoff-10` |
+| Equivalence with the synthesized netlist and the RTL | proved | pass (`equiv` 6 of 6, `rtl` 6 of 6) | `signoff-10` |
+| Setup slack, func, SS / TT / FF | at least 0 | +26.6 / +258.2 / +315.2 ps, TNS 0 (shift +618.8 / +764.9 / +842.7 ps) | `signoff-10` |
+| Hold slack, func, SS / TT / FF | at least 0 | +18.2 / +13.8 / +7.2 ps (shift +24.2 / +13.8 / +7.2 ps) | `signoff-10` |
+| Clock slew at TT | at most 60 ps | 49.0 ps | `signoff-10` |
+| Port skew at the port registers, `core_clk` | at most 52.6 ps (5% of the period) | 32.8 ps | `signoff-10` |
+| Port skew at the port registers, `host_clk` | at most 100 ps | 19.9 ps | `signoff-10` |
+| Pin slew, capacitance and fanout | Liberty's limits | no pin over (`electrical` 13 of 13) | `signoff-10` |
+| Static IR drop | the tile's 2.0% per rail (of the 3% limit) | 1.798% (12.6 mV) on VDD and 1.540% (10.8 mV) on VSS at TT, fed at 320 M7 x M8 points | `signoff-10` |
+| DRC, LVS, routing | clean | 0 DRC violations, LVS 7 of 7, no router violation | `signoff-10` |
+| Power on the workload | (no limit) | 167.1 mW as the command reports it, of which 156.9 mW are the macros (per-macro budgets that the command adds, and the macro models with typical views, an estimate) and 10.19 mW the standard cells, 3.01 mW of it in the clock network | `signoff-10` |
+| Placed cells | about 50,000 | 66,341 (61,500 synthesized), with the account by unit in specification 2.1 | `signoff-10` |
+| Outline | 3:2 at 52%, die 41,094 to 41,096 um2 | die 248.292 x 165.510 um (41,094.8 um2) | `signoff-10` (goals) |
+| M7 keep-out | a third of the M7 tracks | 1,292 of 3,812 core tracks (33.9%), with no wire in a stripe | `make check-floorplan` and `make targets` in `signoff-10` |
+| Scan chains | 16, one domain each, within 10% | all 16 shift in simulation of the final netlists of both revisions; rev B chains of 587 to 600 flops (2.2%) | `make check-floorplan`, `make scan-shift` and `make revb-targets` in `signoff-10` |
+| SLVT share | at most 28% | 11.4% of 66,341 cells | `make targets` in `signoff-10` |
+| Clock insertion and skew, `core_clk` at SS | at most 450 ps and 105 ps | registers 404 ps and 79 ps, macro pins 352 ps and 32 ps | `make targets` in `signoff-10` |
+| Port registers from the mean arrival, SS / FF | at most 17 ps | -0.3 to +2.4 ps / -0.1 to +0.4 ps | `make targets` in `signoff-10` |
+| Clock insertion and skew, `host_clk` at SS | at most 350 ps and 80 ps | 220 ps and 33 ps | `make targets` in `signoff-10` |
+| Macro power on the workload | 6 mW (256x64, 256x32), 3 mW (64x64) | worst 2.70, 2.69 and 1.69 mW (typical views, estimate) | `make targets` in `signoff-10` |
+| Pick-loop slack at SS, placed | at least +120 ps | +258.8 ps worst | `make loop-slack` in `signoff-10` |
+| Rev B ECO size | at most 300 cells added or moved | 118 added, none moved or resized | `make revb-targets` in `signoff-10` |
 
 ## Status
 
 RTL freeze holds for the 950 MHz grade from commit 2fad3d5. The RTL then
 changed with a failing test as its reason: the reset crossings and the
 readout abort flag (commit 2b3d4d2, bench runs `test=core_reset` and
-`test=host_reset`). The outline is frozen at die 248.292 x 165.510 um
-(41,095 um2) and core 243.972 x 161.190 um (39,326 um2), and the floorplan
-takes it from the settings.
+`test=host_reset`); 901a886 changes one comment in the ingress guard. The
+outline is frozen at die 248.292 x 165.510 um (41,095 um2) and core
+243.972 x 161.190 um (39,326 um2), and the floorplan takes it from the
+settings.
 
 Closed: the specification, the interface datasheet, the review table, the
 reference model with its cases, the full RTL, the testbench, coverage and
@@ -294,26 +312,13 @@ GDS with scan, a clock tree balanced by timing, routing, a routed repair
 and swap, fill, extraction, the integration views of both revisions, the
 rev B ECO with its own target check, `make signoff`, release 1.0 with
 SIGNOFF PASS for rev A and rev B in `signoff-5`, release 1.1 with SIGNOFF
-PASS for rev A and rev B in `signoff-6`, and for the 950 MHz grade rev A
-and rev B with SIGNOFF PASS in `signoff-9`, on the repaired RTL, with the
-tile within its IR-drop share.
+PASS for rev A and rev B in `signoff-6`, and the 950 MHz grade: rev A and
+rev B with SIGNOFF PASS in `signoff-10` on the repaired RTL, against the
+tile's 2.0% share of the IR-drop limit, with every own check passing.
+Release 2.0 is made (section "Release 2.0"): `make release` gave SIGNOFF
+PASS with `--release` for both revisions.
 
-Open (each in `signoff/pending` with its figure):
-- The skew of the `core_clk` macro clock pins: 107 ps against 105 ps
-  (`make targets` on `signoff-9`). The write clocks of the two context
-  macros, behind their clock gates, arrive at 420 ps (lane0) and 314 ps
-  (lane1). At the tree they stood at 442.4 and 338.7 ps, while the balance
-  reported its 7,851 sinks within 345.0 to 424.5 ps, and the balance's
-  sink set (`all_registers -clock_pins`) holds the context macros' read
-  clock pins but not their write clock pins, so the balance never judged
-  the write clocks. The lane0 gate hangs on a leaf that the balance raised
-  by six delay cells for its registers. The mend (every macro clock pin in
-  the balance's sink set) is in the tree stage and landed in 90b10dd; on
-  the placement of `signoff-9` it put the write clocks at 364.6 and
-  362.6 ps at the tree (`cts-24`). It needs a full run and a new rev B.
-
-Release 2.0 waits for that target, since `make targets` is one of the
-project's own sign-off checks.
+Open: nothing is listed in `signoff/pending`.
 
 Weaknesses:
 - The register that carries the other domain's reset into each domain is
@@ -324,15 +329,24 @@ Weaknesses:
   reset run then lost the packet behind the cut one (run record of
   `signoff-8`). The FIFO halves also take their other-domain reset from
   that register.
-- Hold at FF on the routed tile is +6.7 ps at sign-off in `signoff-9`
-  (+1.7 ps in `signoff-8`, +6.0 ps in `signoff-6`). The hold margin of
+- Hold at FF on the routed tile is +7.2 ps at sign-off in `signoff-10`
+  (+6.7 ps in `signoff-9`, +6.0 ps in `signoff-6`). The hold margin of
   8 ps has not been set again from the erosion at 1,052 ps.
-- Thin margins in `signoff-9`: `core_clk` port skew 49.9 ps of 52.6 ps
-  (at a window slot register behind its gate), rev B setup +11.9 ps at SS
-  on a guard path, and the macro pin skew over its target (open above).
+- Setup at global route missed by 21.1 ps in `signoff-10` (`grt-18`, two
+  paths into the loop's gated conflict registers), and the routed tile
+  started at -42.3 ps; the routed repair and the flavor swap closed it
+  (+26.6 ps), with a router pass of 30 minutes.
+- Margins in `signoff-10`: setup +26.6 ps (rev A) and +24.8 ps (rev B)
+  at SS, both on paths into the loop's gated conflict registers; the
+  guard's worst path has +26.9 ps on the routed rev B; hold +7.2 ps
+  (rev A) and +6.8 ps (rev B) at FF.
 - The pick loop's gated registers (window slot entries, conflicts) stay on
   the shared tree behind their gates; only its ungated registers are on
-  the loop subtree. The rev B guard's paths end on ungated registers.
+  the loop subtree. The worst rev A paths end on those gated registers.
+- The rev B ECO gives a touched net that global routing leaves on its old
+  guides a placement estimate (one net in `signoff-10`), which is cruder
+  than a global-route estimate; the ECO's own timing judgements on such a
+  net rest on it, and the routed rev B is judged from extraction.
 - The chain-end rule names the two reset synchronizers of the other
   domains in the flow settings.
 - Icarus 13 cannot elaborate the RTL (loop variables that index packed
@@ -348,13 +362,14 @@ Weaknesses:
   the IR drop that rests on it are estimates.
 - The routed repair routes only the changed nets and those cut on their
   pins, but its router's first iteration still covers the whole tile. In
-  `signoff-9` it ran (32 minutes), since the routed tile had two slew
+  `signoff-10` it ran (30 minutes), since the routed tile had 21 slew
   misses and hold below the margin, which a flavor swap cannot mend.
 - Six pricer port registers (valid and credit) go through logic to their
   pins, so they stay with the placer and the balance and not on the port
   subtree.
-- 780 hold buffers stand between registers and logic (`make
-  buffer-classes` on `signoff-9`), not traced further.
+- 737 hold buffers stand between registers and logic and 255 between
+  input ports and logic (`make buffer-classes` on `signoff-10`), not
+  traced further.
 - The scheduler region fences the loop registers alone, which stand as a
   ring around an empty centre (picture above); three region changes tried
   in release 1.1 did not lower cells and area together.
@@ -378,9 +393,9 @@ coverage and mutants, the flow through placement,
 `signoff run --early` on the placed database, the floorplan check with its
 damaged inputs, the four-state reset simulation with its damaged input, and
 the rev B starvation runs against the rev A RTL (`make starvation-reva`),
-with the rev B RTL as their damaged input. It took 24 minutes (exit 0) on
-a clean clone of 4c86955 with an empty HOME, beside the rev B stages of
-`signoff-9`.
+with the rev B RTL as their damaged input. It took 17 minutes (exit 0) on
+a clean clone of 015b5b6 with an empty HOME, beside the flow stages of
+`signoff-10`.
 
 `make signoff` builds every stage from a clean checkout to GDS and the
 integration views, checks the committed feed points against the power grid,
@@ -396,10 +411,11 @@ which renews `runs/signoff.csv`. The command refuses `--record` together
 with `--release`, so a release is `make signoff` followed by `make
 release`, which makes `signoff run signoff/vega_engine.toml --release` and
 `signoff run signoff/vega_engine_revb.toml --release -D revb=build/revb -D
-reva=build/flow` on the finished build. In `signoff-9` the flow took 1 hour 47 minutes to the finished tile
-(detailed routing 44 minutes at 12 threads, the routed repair 32 minutes
-with a router pass), rev B's ECO 8 minutes and its routing 34 minutes, and
-each sign-off run 12 to 15 minutes. In `signoff-6`, on a slower machine,
+reva=build/flow` on the finished build. In `signoff-10` the flow took
+1 hour 58 minutes to the finished tile and its views (detailed routing
+48 minutes at 12 threads, the routed repair 35 minutes with a router
+pass), rev B's ECO 6 minutes and its routing 34 minutes, and each sign-off
+run 14 to 16 minutes. In `signoff-6`, on a slower machine,
 `make signoff` took 6 hours 4 minutes.
 
 Flow stages, each redone only when the content of its inputs changes:
