@@ -168,9 +168,10 @@ on the shared tree two of them met only at the root and were clocked up to
 (``signoff-8``). They hang on nine leaves of their own in a grid over the
 region, under one trunk that taps the ungated tree at the mean arrival of
 all ``core_clk`` registers, so that the loop's launch and capture share
-the tree down to that trunk: in ``signoff-9`` the loop registers stood
+the tree down to that trunk: in ``signoff-10`` the loop registers stood
 within 5.6 ps of the mean at the tree, and the rev B guard's worst path
-had 39.3 ps of reconvergence credit (7.4 ps in ``signoff-8``). The loop's
+had 36.0 ps of reconvergence credit in the flow's report of the routed
+rev B (7.4 ps in ``signoff-8``). The loop's
 gated registers (window slot entries and conflicts) stay on their gates.
 
 The targets below are derived for 1,052 ps. About 826 ps of the period is
