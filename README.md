@@ -144,9 +144,11 @@ sign-off runs with `--release` gave SIGNOFF PASS:
 - rev B: 30 checks passed, `lock` 2 of 2, `frozen` 7 of 7, `record` 16 of
   16.
 
-Every own check of `make signoff` passed on that build (above), and
-`signoff/pending` lists nothing. To rebuild release 2.0, clone the
-repository, check out the release commit, make `build/` an empty folder,
+Release 2.0 is commit b436f99 (tag `v2.0` where the clone has tags),
+which adds the release's documents to 747d071; the later commits change
+only documents. Every own check of `make signoff` passed on that build
+(above), and `signoff/pending` lists nothing. To rebuild release 2.0,
+clone the repository, `git checkout b436f99`, make `build/` an empty folder,
 then run `make signoff` and `make release`. The release run is recorded in
 "Run record: macro clock pins in the balance and the tile's IR share
 (signoff-10)".
@@ -393,9 +395,8 @@ coverage and mutants, the flow through placement,
 `signoff run --early` on the placed database, the floorplan check with its
 damaged inputs, the four-state reset simulation with its damaged input, and
 the rev B starvation runs against the rev A RTL (`make starvation-reva`),
-with the rev B RTL as their damaged input. It took 17 minutes (exit 0) on
-a clean clone of 015b5b6 with an empty HOME, beside the flow stages of
-`signoff-10`.
+with the rev B RTL as their damaged input. It took 22 minutes (exit 0) on
+a clean clone of b436f99 with an empty HOME, beside nothing else.
 
 `make signoff` builds every stage from a clean checkout to GDS and the
 integration views, checks the committed feed points against the power grid,
