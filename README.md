@@ -396,7 +396,7 @@ coverage and mutants, the flow through placement,
 damaged inputs, the four-state reset simulation with its damaged input, and
 the rev B starvation runs against the rev A RTL (`make starvation-reva`),
 with the rev B RTL as their damaged input. It took 22 minutes (exit 0) on
-a clean clone of b436f99 with an empty HOME, beside nothing else.
+a clean clone of b436f99 with an empty HOME, with no other run on the machine.
 
 `make signoff` builds every stage from a clean checkout to GDS and the
 integration views, checks the committed feed points against the power grid,
